@@ -1,0 +1,342 @@
+Gafftopsail-SRA specification
+=============================
+
+Gafftopsail-SRA is the strip registration and averaging engine of the eye-tracking retinal OCT processor.
+It takes repeated B-scans as strips of 16 A-scans by 256 depths, measures how far each strip has moved
+axially against a reference strip, shifts the strip back by that amount with sub-sample accuracy, and adds
+it, weighted by the quality of the measurement, into running partial sums that live in external memory.
+The block is ``sra``, one flat ASAP7 block clocked at 1.5 GHz, with about 86,000 placed cells and sixteen
+``fakeram_256x64`` macros on an L-shaped outline.
+
+This document is the plan of the block. It fixes the arithmetic bit for bit, the sequencing of strips, the
+clocks, resets and modes, the implementation and the floorplan. What you see at the ports and registers is
+given in the Gafftopsail-SRA interface document, and the reference model (``model/sra_model.py``) follows
+both documents exactly.
+
+Data flow
+---------
+
+A strip arrives on ``s_live`` as 512 beats. Beat 2d holds A-scans 0 to 7 at depth d and beat 2d+1 holds
+A-scans 8 to 15. The matching reference strip arrives on ``s_ref`` in the same layout, ahead of the live
+strip. Partial sums arrive on ``s_psum`` and leave on ``m_psum`` in the same pixel order, eight 32-bit sums
+to a beat. Each strip passes through six units.
+
+1. Binning adds each group of four neighbouring A-scans into one column. Column c holds A-scans 4c to 4c+3.
+2. The correlator scores 17 axial lags around the coarse offset in four depth windows.
+3. The peak estimator picks the best lag of each window, refines it to 1/32 sample and derives a quality.
+4. The field fit updates each window's shift by a first-order recursion across strips and interpolates a
+   shift for every column and depth.
+5. The resampler moves each A-scan by that shift with four-tap cubic convolution.
+6. The accumulator adds quality times resampled pixel into the partial sums.
+
+Arithmetic
+----------
+
+Every quantity below is an integer. ``>>`` is an arithmetic shift to the right (a floor division by a power
+of two), ``clamp(v, lo, hi)`` limits v to the range, and ``floor`` rounds toward minus infinity. Samples are
+16-bit unsigned. A strip's sample of A-scan a at depth d is ``live[a][d]`` and of the reference ``ref[a][d]``.
+
+Binning
+~~~~~~~
+
+For column c (0 to 3) and depth d, the binned samples are::
+
+    x[c][d] = (live[4c][d] + live[4c+1][d] + live[4c+2][d] + live[4c+3][d]) >> 10
+    y[c][d] = (ref[4c][d] + ref[4c+1][d] + ref[4c+2][d] + ref[4c+3][d]) >> 10
+
+Each is the upper eight bits of the 18-bit sum.
+
+Correlation
+~~~~~~~~~~~
+
+Let ``off`` be the strip's coarse offset from its header, a signed sample count from -128 to 127. Window w
+(0 to 3) covers depths 64w to 64w+63. For each lag L from -8 to +8, with the reference row clamped so that no
+address wraps::
+
+    r(d, L)  = clamp(d + off + L, 0, 255)
+    P[w][L]  = sum over c = 0..3 and d in window w of x[c][d] * y[c][r(d, L)]
+    X[w]     = sum over c and d in window w of x[c][d]
+    Y[w][L]  = sum over c and d in window w of y[c][r(d, L)]
+    S[w][L]  = P[w][L] - (X[w] >> 8) * Y[w][L]
+
+``X[w] >> 8`` is the window's mean binned live sample (256 terms), so ``S`` is the covariance of the live
+and reference windows with the live mean truncated to an integer. The correction multiplies an 8-bit mean by
+a 16-bit sum, which keeps a full-width product off the turnaround. ``P`` needs 24 bits, ``S`` 25 bits signed.
+
+Peak estimate
+~~~~~~~~~~~~~
+
+For each window, drop the index w::
+
+    Lb   = the lag with the largest S[L]; ties go to the smallest |L|, and between -k and +k to -k
+    Smin = the smallest S[L] over all 17 lags
+
+When Lb is -8 or +8, ``frac = 0`` and ``q = 0``. Otherwise, with ``sm = S[Lb-1]``, ``s0 = S[Lb]`` and
+``sp = S[Lb+1]``::
+
+    D    = 2*s0 - sm - sp                       curvature, never negative
+    frac = 0                                    if D = 0
+    frac = sign(sp - sm) * ((floor(32*|sp - sm| / D) + 1) >> 1)     otherwise
+    R    = 2*(s0 - Smin)
+    q    = 0                                    if R = 0
+    q    = floor(255*D / R)                     otherwise
+
+``frac`` is the parabola's vertex in 1/32 sample, rounded half away from zero, and lies in -16 to 16.
+``q`` is the sharpness of the peak against the spread of the scores and lies in 0 to 255, because D never
+exceeds R. A flat window (a blink) gives ``D = R = 0`` and so ``frac = q = 0``, and neither divide ever sees
+a zero divisor. The measured shift of the window, in 1/32 sample, is ``m = 32*Lb + frac``.
+
+Field fit
+~~~~~~~~~
+
+Each window keeps a shift ``F[w]`` relative to the coarse offset, in 1/1024 sample (16 bits signed, always
+within -8192 to 8192). The gain comes from the 16-entry table ``GAIN`` (9 bits, 256 is a gain of one) by the
+upper four bits of the quality::
+
+    g       = GAIN[q >> 4]
+    M       = m << 5
+    Fold    = 0 at the start of a frame, else F[w] of the previous strip
+    F[w]    = Fold + ((g * (M - Fold) + 128) >> 8)
+
+Each strip commits a field of four shifts ``C[w] = F[w]``, the previous strip's field ``Pv[w]`` (equal to
+``C[w]`` at the start of a frame), its four qualities ``q[w]`` and its offset. A strip starts a frame when
+its header's start-of-frame bit is set, when it is the first strip after the core reset, or when a restart
+command is pending at its beat 0 (the interface document gives the rule). The table's reset values are
+``GAIN[i] = 16*i``, so that a window of quality under 16 keeps its shift.
+
+Interpolation
+~~~~~~~~~~~~~
+
+The shift is interpolated linearly across strips at column granularity, so that the four A-scans of a
+column share one shift, and across window centres (depth 64w + 31.5) in depth::
+
+    A[w](c) = Pv[w] + (((C[w] - Pv[w]) * (c + 1)) >> 2)
+    s(c, d) = A[0](c)                                      for d < 32
+    s(c, d) = A[3](c)                                      for d > 223
+    s(c, d) = A[w](c) + (((A[w+1](c) - A[w](c)) * (2k + 1)) >> 7)
+              with w = (d - 32) >> 6 and k = (d - 32) & 63, otherwise
+
+Adjacent window shifts differ by at most 16 samples over 64 rows, so the source row advances by 0 to 2 rows
+from one output row to the next (0.75 to 1.25 before rounding).
+
+Resampling
+~~~~~~~~~~
+
+The output at depth d takes the live strip from depth ``d - off - s/1024``, so that a feature that the
+correlator found at ``d + off + L`` in the reference lands at that depth::
+
+    T32 = ((off << 10) + s(c, d) + 16) >> 5       total shift in 1/32 sample, rounded half up
+    X32 = (d << 5) - T32
+    i   = X32 >> 5                                 integer row
+    p   = X32 & 31                                 phase
+    row_k = clamp(i - 1 + k, 0, 255) for k = 0..3
+    acc = sum over k of h[p][k] * live[a][row_k]
+    out = clamp((acc + 128) >> 8, 0, 65535)
+
+Rows past 0 or 255 repeat the edge row. The coefficients ``h`` are the cubic convolution kernel with
+a = -0.5, in 1/256, held in a ROM of 32 phases by 4 taps (signed 10 bits). Each is
+``floor(256*W(t) + 1/2)`` for the tap's distance t, and the difference of their sum from 256 goes to tap 1
+for phases under 16 and to tap 2 otherwise, so that every phase has unit gain. ``model/coefficients.py``
+computes the table, and the RTL's ROM is generated from it.
+
+.. table:: Coefficient ROM (taps at rows i-1, i, i+1, i+2)
+
+   ===== ==== ==== ==== ==== ===== ==== ==== ==== ====
+   phase h0   h1   h2   h3   phase h0   h1   h2   h3
+   ===== ==== ==== ==== ==== ===== ==== ==== ==== ====
+   0     0    256  0    0    16    -16  144  144  -16
+   1     -4   256  4    0    17    -15  133  155  -17
+   2     -7   253  10   0    18    -14  122  166  -18
+   3     -10  251  16   -1   19    -13  111  176  -18
+   4     -12  247  23   -2   20    -11  100  186  -19
+   5     -14  242  31   -3   21    -10  89   196  -19
+   6     -16  237  39   -4   22    -9   78   206  -19
+   7     -17  230  48   -5   23    -7   68   214  -19
+   8     -18  222  58   -6   24    -6   58   222  -18
+   9     -19  214  68   -7   25    -5   48   230  -17
+   10    -19  206  78   -9   26    -4   39   237  -16
+   11    -19  196  89   -10  27    -3   31   242  -14
+   12    -19  186  100  -11  28    -2   23   247  -12
+   13    -18  176  111  -13  29    -1   16   251  -10
+   14    -18  166  122  -14  30    0    10   253  -7
+   15    -17  155  133  -15  31    0    4    256  -4
+   ===== ==== ==== ==== ==== ===== ==== ==== ==== ====
+
+Accumulation
+~~~~~~~~~~~~
+
+Each output row uses the quality of its own depth window in its own strip, ``q[d >> 6]``::
+
+    sum_out = (sum_in + q[d >> 6] * out) mod 2^32
+
+The product needs 24 bits. Sums wrap, because the memory fabric sizes its repeat count.
+
+Strip sequencing
+----------------
+
+The block pairs the n-th live strip after reset with the n-th reference strip. Framing is by count. A
+stream's ``tlast`` is only checked (the interface document gives the error flags), so a wrong ``tlast``
+never shifts the data.
+
+Three rules set when beats are accepted. Together they keep the turnaround constant under any
+backpressure and make the strip period 513 cycles plus the turnaround.
+
+1. Live beat 0 of strip n, and the priming of its reference window, wait until reference strip n is
+   complete in its bank. A late reference strip therefore stalls the live stream and is never read while it
+   is being written.
+2. Priming reads the 16 reference rows ``off - 8`` to ``off + 7`` (clamped) as soon as the header is offered,
+   one row of all four reference macros a cycle. Beat 0 is accepted once priming is done. A header that is
+   offered later than the previous strip's turnaround allows stalls beat 0 for the rest of the priming.
+3. Live beat 511 of strip n waits until every beat of strip n-1 has been accepted on ``m_psum`` and at least
+   four partial sums of strip n are buffered from ``s_psum``. The field of strip n is then committed into a
+   resampler that is idle, its first output beat meets an empty output path, and the live bank of strip n-1
+   is free for strip n+1.
+
+A reference strip is accepted into the bank that the correlator released last. The reference stream
+therefore stalls when it runs two strips ahead of the live stream. The ``s_psum`` buffer holds 8 beats and
+accepts beats of later strips as soon as it has room. The output lanes stall while fewer beats are buffered
+than the smaller of four and the beats left in the strip, so the last beats of a strip never wait for beats
+of the next.
+
+Throughput
+~~~~~~~~~~
+
+With two lane groups and no backpressure, a strip takes 513 + t cycles, where t is the turnaround (35 in
+the plan, at most 37). That is 548 cycles, or 43.8 million A-scans a second at 1.5 GHz, against the 20
+million that the scanner delivers. With one group the live port accepts a beat every second cycle and a
+strip takes 1025 + t cycles.
+
+The fit turnaround runs from the cycle in which live beat 511 is accepted to the cycle in which the
+strip's first ``m_psum`` beat is valid. Rule 3 makes it independent of backpressure, so the testbench checks
+it on every strip of every run.
+
+Clocks, resets and modes
+------------------------
+
+.. table:: Clocks
+
+   ============ ============ ============ ==========================================
+   clock        port         period (ns)  use
+   ============ ============ ============ ==========================================
+   ``clk``      ``clk``      0.666667     everything but the AXI4-Lite slave
+   ``lite_clk`` ``lite_clk`` 1.333333     AXI4-Lite slave, gain table and commands
+   ============ ============ ============ ==========================================
+
+``lite_clk`` is divided from ``clk`` outside the block, and its rising edges fall on every second rising
+edge of ``clk``. Paths between the two clocks are timed as synchronous paths. Values cross as held levels,
+and events cross as toggles, because a ``clk`` pulse can fall between ``lite_clk`` edges and a ``lite_clk``
+strobe is seen on two ``clk`` edges.
+
+Each domain has an active-low reset (``rst_n``, ``lite_rst_n``), asserted asynchronously and released
+through a two-stage synchronizer. All other registers reset synchronously, so that every one can be a scan
+flop. Ready and valid outputs are their registers ANDed with the domain's synchronized reset, so they fall
+as soon as the reset is asserted. Registers behind a clock gate see edges during reset, because the gate's
+enable is ORed with the reset. Each synchronized reset is also sent to the other domain, so that a toggle
+crossing loads its receiver's copy without an event while either side is in reset and for one receiver
+cycle after it.
+
+``test_mode`` bypasses the synchronizers and holds their flops in reset, so the block leaves test mode in
+reset and comes out of it two cycles after ``test_mode`` falls.
+
+.. table:: Modes
+
+   ========= ================================================ ==================================
+   mode      clocks                                           held
+   ========= ================================================ ==================================
+   ``func``  ``clk`` at 1.5 GHz, ``lite_clk`` at 750 MHz      ``test_mode`` = 0, ``scan_en`` = 0
+   ``shift`` both clock ports at 250 MHz, in phase            ``test_mode`` = 1, ``scan_en`` = 1
+   ========= ================================================ ==================================
+
+Scan is full. Every register but the reset synchronizers is a scan flop. Sixteen chains are stitched by
+placement, the last of them for ``lite_clk`` alone, so no chain crosses a clock domain.
+
+Implementation
+--------------
+
+Units
+~~~~~
+
+.. table:: Units and their estimated size at two lane groups
+
+   ======================================== ============================================== ======
+   module                                   function                                       cells
+   ======================================== ============================================== ======
+   ``sra``                                  top, wiring only                               0
+   ``sra_axis_in``                          live and reference ports, header capture       3,000
+   ``sra_bin``                              live and reference binning                     2,000
+   ``sra_corr``, ``sra_corr_lag``           17 lag cells by 4 windows a group              30,000
+   ``sra_peak``, ``sra_div``                argmax, parabolic fit, quality, two dividers   5,000
+   ``sra_fit``                              recursion, pending field, interpolation        4,000
+   ``sra_rsmp``, ``sra_rsmp_lane``          four lanes a group, coefficient ROM            26,000
+   ``sra_acc``                              four accumulator lanes a group                 6,400
+   ``sra_psum_io``                          partial-sum buffers, skid buffers              3,000
+   ``sra_strip_buf``, ``sra_sram``          bank control, SRAM wrappers                    4,000
+   ``sra_csr``                              AXI4-Lite registers and gain table             2,500
+   ``sra_ctrl``, ``sra_clkgate``,           strip sequencer, clock gates, reset            1,500
+   ``sra_reset_sync``
+   ======================================== ============================================== ======
+
+``LANE_GROUPS`` (1 or 2, 2 by default) sets the number of lane groups. Group g correlates and resamples
+columns g and g+2 on alternate cycles. With one group, the group takes the four columns in turn.
+
+Memories
+~~~~~~~~
+
+Live and reference strips each have two banks of four ``fakeram_256x64`` macros
+(``u_live_b{0,1}_m{0..3}``, ``u_ref_b{0,1}_m{0..3}``). Macro c of a bank holds column c, four A-scans of
+one depth to a 64-bit word, at the depth's address. A bank is written by one strip while the other is read,
+so no macro sees a read and a write in one cycle. Every macro sits behind ``sra_sram``, which registers the
+address, controls and read data next to it, so a read takes three cycles from the requesting register. The
+macro has a typical view only, so timing through it is an estimate.
+
+Turnaround chain
+~~~~~~~~~~~~~~~~
+
+.. table:: Turnaround allocation
+
+   ========================================================== ====== ==========
+   stage                                                      cycles cumulative
+   ========================================================== ====== ==========
+   live port register, binning, broadcast to the lag cells    3      3
+   lag multiply and window accumulate                         2      5
+   group sum and mean correction                              2      7
+   argmax over 17 lags                                        2      9
+   fit operands, then both divides in parallel (radix 4)      5      14
+   gain lookup, recursion multiply and add, field commit      4      18
+   shift interpolation and phase register (replicated)        3      21
+   live bank address, four SRAM reads, tap select             6      27
+   four-tap multiply, sum, round and clamp                    4      31
+   quality multiply, partial-sum add, ``m_psum`` register     4      35
+   ========================================================== ====== ==========
+
+The chain may not grow past 37 cycles, because every added cycle stalls the input. Windows 0 to 2 are fitted
+while the strip is still arriving, and only window 3 sets the turnaround. Shift and phase registers feed 16
+multipliers each and binned samples feed 17 lag cells, so these broadcast registers are replicated in the
+RTL behind keep attributes. Placement-driven cloning splits any other datapath register that drives more
+than 24 loads.
+
+Floorplan
+---------
+
+The outline is an L in a bounding box of 1.2 to 1 (width to height), with a notch of 40% of the width and
+half the height at the south-east corner, where the tracking unit sits. Utilization is 63% of the L, counted
+at the floorplan on the netlist as placed with scan flops. The first synthesis fixes the box, and the flow
+reports it. Signals route on M1 to M7, and M8 and M9 carry power.
+
+The macros stand as back-to-back pairs (R0 and MY, 33.4 by 42 um), with a channel of at least 10 um before
+every pin face.
+
+- The live banks form a row of four pairs along the bottom of the north band, crossing the notch corner,
+  with the resampler lanes directly above them and the accumulator lanes and partial-sum buffers above those,
+  under their pins on the north edge. Group 0 takes the west half and group 1 the east half.
+- The reference banks form two stacks of two pairs along the south edge of the west leg, with their binning
+  in the channels.
+- The stream port registers and the live binning sit at the west edge. Correlator group 0 fills the south
+  part of the west leg, and group 1 the middle of the north band.
+- The peak estimator sits in the north-east of the west leg, the field fit above the live row at the notch
+  corner, and the AXI4-Lite registers along the notch's west edge.
+- Every region starts at or below 60% density, and the floorplan script reports it.
+
+The power grid has M1 rails, M5 and M6 straps and an M8 and M9 mesh. The block draws about 70 mW, of which
+25.6 mW is the macros' 1.6 mW each. The static drop is analysed with each rail fed at points on the M9 straps
+under the pads of a 50 um bump array, against the specification's limit of 3% per rail.
