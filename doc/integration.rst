@@ -1,0 +1,67 @@
+Gafftopsail-SRA integration notes
+=================================
+
+``sra`` is a hard block for the OCT processor's top level. This page says what you must provide around
+it and what you get from it. Ports, registers and reset behaviour are in the Gafftopsail-SRA interface
+document.
+
+Placement at the top
+--------------------
+
+The block is an L. The tracking unit sits in the notch at the south-east corner, and its AXI4-Lite bridge
+meets the block on the notch's inner edges. The stream ports lie on the west edge (live and reference, from
+the input fabric) and the north edge (partial sums, to the memory fabric). The clock and reset pins sit at
+the notch corner, and the test pins on the south edge of the west leg.
+
+Signals use M1 to M7 inside the block. M8 and M9 carry the block's power mesh, and you feed it from the
+bump array above the block. No top-level signal may cross the block on M1 to M7.
+
+Clocks
+------
+
+Drive ``clk`` at 1.5 GHz and ``lite_clk`` at 750 MHz from the same source, with ``lite_clk`` rising on
+every second rising edge of ``clk``. The block times the paths between them as synchronous paths, so you
+must balance the two clocks at the block's pins to within the skew that the block's own tree allows (the
+run record gives the insertion delay of each tree). Do not declare the two clocks asynchronous.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers.
+
+.. table:: Port budgets (external delay, both directions)
+
+   ============================ ============= ==========
+   ports                        clock         budget
+   ============================ ============= ==========
+   ``s_live_*``, ``s_ref_*``    ``clk``       365 ps
+   ``s_psum_*``, ``m_psum_*``   ``clk``       330 ps
+   ``s_axil_*``                 ``lite_clk``  470 ps
+   other ports in ``func``      ``clk``       333 ps
+   every port in ``shift``      both          1,000 ps
+   ============================ ============= ==========
+
+Stream sources
+--------------
+
+The reference strip for a position must arrive before the live strip, and the block stalls the live stream
+until it is complete. The live stream also stalls at its last beat until the previous strip's partial sums
+have left on ``m_psum`` and four partial sums of the current strip are buffered. A partial-sum source that
+waits for the live strip to finish before it sends partial sums therefore deadlocks the block: send the
+strip's partial sums as soon as the block accepts them.
+
+After ``rst_n`` every stream starts again at beat 0 of a strip. Reset the stream sources together with the
+block.
+
+Test
+----
+
+Scan uses 16 chains, shifted at 250 MHz with ``test_mode`` and ``scan_en`` at 1. Chain 15 holds the
+``lite_clk`` registers and the others the ``clk`` registers, so both clock pins must be pulsed together in
+shift. The block leaves test mode in reset, two ``clk`` cycles after ``test_mode`` falls.
+
+Power
+-----
+
+The block draws about 70 mW at 1.5 GHz on the sustained workload, of which 25.6 mW is in the macros. This
+is the plan's estimate; the power figure of a sign-off run replaces it once one exists.
