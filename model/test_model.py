@@ -1,0 +1,331 @@
+# Reference model self-tests
+
+import filecmp
+import random
+import shutil
+import sys
+import tempfile
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import gen_cases
+from coefficients import coefficient_rom
+from sra_model import (ASCANS, DEPTHS, GAIN_ONE, LAGS, RESET_GAINS, WINDOWS, SraModel, encode_header,
+                       estimate_peak, fit_window, store_gain)
+
+REPO = Path(__file__).resolve().parent.parent
+SPEC = REPO / "doc" / "spec.rst"
+CASES = REPO / "tests" / "cases"
+FULL_GAIN = [GAIN_ONE] * 16
+
+
+def zero_sums():
+    return [[0] * DEPTHS for _ in range(ASCANS)]
+
+
+def speckle_profile(seed, length):
+    rng = random.Random(seed)
+    return [[rng.randrange(8000, 56000) for _ in range(length)] for _ in range(ASCANS)]
+
+
+def shifted_pair(seed, offset, motion):
+    # Reference row r is profile row r + 200, and live row d holds reference row d + offset + motion
+    profile = speckle_profile(seed, 700)
+    ref = [[profile[a][d + 200] for d in range(DEPTHS)] for a in range(ASCANS)]
+    live = [[profile[a][d + offset + motion + 200] for d in range(DEPTHS)] for a in range(ASCANS)]
+    return live, ref
+
+
+def spec_rom():
+    lines = SPEC.read_text().splitlines()
+    start = next(n for n, line in enumerate(lines) if line.strip().startswith(".. table:: Coefficient ROM"))
+    rows = {}
+    for line in lines[start + 1:]:
+        fields = line.split()
+        if fields and fields[0].isdigit():
+            if len(fields) != 10:
+                raise AssertionError(f"unexpected ROM row in the specification: {line!r}")
+            values = [int(field) for field in fields]
+            rows[values[0]] = values[1:5]
+            rows[values[5]] = values[6:10]
+        elif rows and not line.strip():
+            break
+    return rows
+
+
+# Coefficient ROM
+
+def test_rom_matches_specification():
+    rows = spec_rom()
+    assert sorted(rows) == list(range(32)), f"specification table has phases {sorted(rows)}"
+    rom = coefficient_rom()
+    for phase in range(32):
+        assert rom[phase] == rows[phase], f"phase {phase}: computed {rom[phase]}, specified {rows[phase]}"
+
+
+def test_rom_unit_gain_and_width():
+    for phase, taps in enumerate(coefficient_rom()):
+        assert sum(taps) == 256, f"phase {phase} sums to {sum(taps)}"
+        assert all(-512 <= tap < 512 for tap in taps), f"phase {phase} exceeds 10 bits: {taps}"
+
+
+# Peak estimate
+
+def test_peak_ties_and_edges():
+    scores = {lag: -abs(lag) for lag in LAGS}
+    scores[-3] = scores[3] = 10
+    assert estimate_peak(scores).lag == -3
+
+    scores = {lag: 0 for lag in LAGS}
+    scores[-5] = scores[2] = 7
+    assert estimate_peak(scores).lag == 2
+
+    scores = {lag: 5 for lag in LAGS}
+    peak = estimate_peak(scores)
+    assert (peak.lag, peak.frac, peak.quality) == (0, 0, 0)
+
+    scores = {lag: lag for lag in LAGS}
+    peak = estimate_peak(scores)
+    assert (peak.lag, peak.frac, peak.quality, peak.shift) == (8, 0, 0, 256)
+
+
+def test_peak_fraction_rounding():
+    # Samples of -(x - 0.25)^2 around lag 2 put the vertex at frac 8
+    scores = {lag: -1000 for lag in LAGS}
+    scores.update({1: -25, 2: -1, 3: -9})
+    peak = estimate_peak(scores)
+    assert (peak.lag, peak.frac, peak.shift) == (2, 8, 72)
+    assert (peak.curvature, peak.spread, peak.quality) == (32, 1998, (255 * 32) // 1998)
+
+    # Exactly half a step rounds away from zero, just under half rounds to zero
+    scores = {lag: -100 for lag in LAGS}
+    scores.update({-1: 0, 0: 33, 1: 2})
+    assert estimate_peak(scores).frac == 1
+    scores.update({-1: 2, 0: 33, 1: 0})
+    assert estimate_peak(scores).frac == -1
+    scores.update({-1: 0, 0: 34, 1: 2})
+    assert estimate_peak(scores).frac == 0
+
+
+# Whole strips
+
+def test_identical_strip():
+    live, ref = shifted_pair(11, 0, 0)
+    result = SraModel().run_strip(live, ref, encode_header(0, 1), RESET_GAINS, 0, zero_sums())
+    for w, peak in enumerate(result.peaks):
+        assert (peak.lag, peak.frac) == (0, 0), f"window {w}: Lb {peak.lag} frac {peak.frac}"
+        assert peak.quality > 0, f"window {w}: q {peak.quality}"
+
+
+def test_live_three_rows_ahead():
+    # Live row d holds reference row d + off + 3, so the correlator finds L = +3 for every offset
+    for offset in (0, -20, 37):
+        live, ref = shifted_pair(12, offset, 3)
+        result = SraModel().run_strip(live, ref, encode_header(offset, 1), FULL_GAIN, 0, zero_sums())
+        for w, peak in enumerate(result.peaks):
+            assert (peak.lag, peak.frac) == (3, 0), f"offset {offset} window {w}: {peak}"
+            assert peak.quality >= 128, f"offset {offset} window {w}: q {peak.quality}"
+        assert result.field == [3 * 1024] * WINDOWS
+
+        # Full gain moves every row back onto its reference row
+        for a in range(ASCANS):
+            for d in range(DEPTHS):
+                source = d - offset - 3
+                if 0 <= source < DEPTHS:
+                    assert result.resampled[a][d] == ref[a][d], f"offset {offset} A-scan {a} depth {d}"
+
+
+def test_blink_keeps_field():
+    model = SraModel()
+    live, ref = shifted_pair(13, 0, 2)
+    first = model.run_strip(live, ref, encode_header(0, 1), RESET_GAINS, 0, zero_sums())
+    assert all(shift > 0 for shift in first.field)
+
+    blink = [[31000] * DEPTHS for _ in range(ASCANS)]
+    result = model.run_strip(blink, ref, encode_header(0, 0), RESET_GAINS, 0, zero_sums())
+    assert result.qualities == [0] * WINDOWS
+    assert all(peak.frac == 0 for peak in result.peaks)
+    assert result.field == first.field
+    assert result.psum_out == zero_sums()
+
+
+def test_recursion_gain_and_restart():
+    assert store_gain(0x1FF) == 256 and store_gain(0x101) == 256 and store_gain(255) == 255
+    assert fit_window(-700, 100, 256) == 3200
+    assert fit_window(1000, 0, 0) == 1000
+    assert fit_window(0, 1, 128) == 16
+    assert fit_window(0, -4, 1) == 0 and fit_window(0, -5, 1) == -1
+
+    live, ref = shifted_pair(14, 0, 2)
+    model = SraModel()
+    gains = [GAIN_ONE // 2] * 16
+    first = model.run_strip(live, ref, encode_header(0, 1), gains, 0, zero_sums())
+    assert first.field == [1024] * WINDOWS and first.previous_field == first.field
+
+    second = model.run_strip(live, ref, encode_header(0, 0), gains, 0, zero_sums())
+    assert second.frame_start == 0 and second.previous_field == first.field
+    assert second.field == [1536] * WINDOWS
+
+    restarted = model.run_strip(live, ref, encode_header(0, 0), gains, 1, zero_sums())
+    assert restarted.frame_start == 1 and restarted.field == [1024] * WINDOWS
+    assert restarted.offset_register() == 0x100
+
+
+def test_accumulator_wraps():
+    live, ref = shifted_pair(15, 0, 0)
+    sums = [[(1 << 32) - 1] * DEPTHS for _ in range(ASCANS)]
+    result = SraModel().run_strip(live, ref, encode_header(0, 1), RESET_GAINS, 0, sums)
+    for a in range(ASCANS):
+        for d in range(DEPTHS):
+            expected = result.qualities[d >> 6] * result.resampled[a][d] - 1
+            assert result.psum_out[a][d] == expected % (1 << 32)
+
+
+# Case files
+
+def scratch_folder():
+    base = REPO / "build" / "model"
+    try:
+        base.mkdir(parents=True, exist_ok=True)
+        return Path(tempfile.mkdtemp(prefix="check_", dir=base))
+    except OSError:
+        return Path(tempfile.mkdtemp(prefix="sra_model_"))
+
+
+def test_cases_reproducible():
+    folder = scratch_folder()
+    try:
+        for name in gen_cases.CASES:
+            gen_cases.generate_case(name, folder / name, quiet=True)
+            expected = sorted(path.name for path in (CASES / name).iterdir())
+            assert sorted(path.name for path in (folder / name).iterdir()) == expected, name
+            match, mismatch, errors = filecmp.cmpfiles(CASES / name, folder / name, expected, shallow=False)
+            assert not mismatch and not errors, f"{name}: differs in {mismatch + errors}"
+    finally:
+        shutil.rmtree(folder)
+
+
+def test_cases_replay():
+    for name in gen_cases.CASES:
+        mismatches = gen_cases.check_case(CASES / name)
+        assert not mismatches, f"{name}: {mismatches[:3]}"
+
+
+def test_wrong_expectation_detected():
+    folder = scratch_folder()
+    try:
+        shutil.copytree(CASES / "short", folder / "short")
+        psum_out = folder / "short" / "psum_out.hex"
+        lines = psum_out.read_text().splitlines()
+        lines[1 + 512 + 77] = f"{int(lines[1 + 512 + 77], 16) ^ (1 << 100):064x}"
+        psum_out.write_text("\n".join(lines) + "\n")
+
+        fit = folder / "short" / "fit.hex"
+        lines = fit.read_text().splitlines()
+        lines[1 + 4 * 2 + 3] = f"{int(lines[1 + 4 * 2 + 3], 16) + 1:08x}"
+        fit.write_text("\n".join(lines) + "\n")
+
+        mismatches = gen_cases.check_case(folder / "short")
+        assert len(mismatches) == 2, mismatches
+        assert mismatches[0].startswith("strip 1 beat 77:"), mismatches
+        assert mismatches[1].startswith("strip 2 FIT3:"), mismatches
+    finally:
+        shutil.rmtree(folder)
+
+
+def read_case(name):
+    return {path.stem: gen_cases.read_hex(path) for path in (CASES / name).glob("*.hex")}
+
+
+def test_case_format():
+    digits = {"count": 2, "hdr": 4, "ctl": 1, "gain": 3, "live": 32, "ref": 32, "psum_in": 64,
+              "psum_out": 64, "fit": 8, "offset": 8}
+    lines_per_strip = {"hdr": 1, "ctl": 1, "gain": 16, "live": 512, "ref": 512, "psum_in": 512,
+                       "psum_out": 512, "fit": 4, "offset": 1}
+    total = 0
+    for name in gen_cases.CASES:
+        for key, width in digits.items():
+            lines = (CASES / name / f"{key}.hex").read_text().splitlines()
+            assert lines[0] == gen_cases.HEADER, f"{name}/{key}.hex: first line {lines[0]!r}"
+            assert all(len(line) == width for line in lines[1:]), f"{name}/{key}.hex: line width"
+        assert (CASES / name / "trace.txt").read_text().startswith(gen_cases.HEADER + "\n")
+
+        data = read_case(name)
+        count = data["count"][0]
+        assert 1 <= count <= 16, f"{name}: {count} strips"
+        for key, size in lines_per_strip.items():
+            assert len(data[key]) == size * count, f"{name}/{key}.hex: {len(data[key])} lines"
+        assert data["hdr"][0] & 0x100, f"{name}: strip 0 has no sof"
+        assert data["ctl"][0] == 0, f"{name}: RESTART before strip 0"
+        total += sum(path.stat().st_size for path in (CASES / name).iterdir())
+    assert total < 8 << 20, f"cases take {total} bytes"
+
+
+def test_case_coverage():
+    qualities = [(fit >> 16) & 0xFF for name in gen_cases.CASES for fit in read_case(name)["fit"]]
+
+    offsets = read_case("offsets")
+    values = [((header & 0xFF) ^ 0x80) - 0x80 for header in offsets["hdr"]]
+    assert len(set(values)) == len(values) and {-128, 127, 0} <= set(values), values
+    assert any(header >> 9 for header in offsets["hdr"]), "no reserved header bits set"
+
+    gains = read_case("gains")
+    assert any(value > 256 for value in gains["gain"])
+    restarted = [n for n, ctl in enumerate(gains["ctl"]) if ctl & 1]
+    assert any(not gains["hdr"][n] & 0x100 for n in restarted), "no RESTART without sof"
+    assert len({tuple(gains["gain"][16 * n:16 * n + 16]) for n in range(gains["count"][0])}) >= 5
+
+    workload = read_case("workload")
+    assert workload["count"][0] == 12 and sum(bool(h & 0x100) for h in workload["hdr"]) == 2
+
+    bands = {quality >> 4 for quality in qualities}
+    assert len(bands) >= 8, f"quality bands {sorted(bands)}"
+    assert sum(quality > 0 for quality in qualities) > len(qualities) // 2
+
+    wrapped = 0
+    for value_in, value_out in zip(workload["psum_in"], workload["psum_out"]):
+        for pixel in range(8):
+            before = (value_in >> (32 * pixel)) & 0xFFFFFFFF
+            after = (value_out >> (32 * pixel)) & 0xFFFFFFFF
+            wrapped += after < before
+    assert wrapped > 100, f"only {wrapped} sums wrap in workload"
+
+
+def test_flat_case_peaks():
+    strips = gen_cases.case_flat()
+    model = SraModel()
+    lags, exact_ties = set(), 0
+    for spec in strips:
+        result = model.run_strip(spec["live"], spec["ref"], spec["tuser"], spec["gains"], spec["restart"],
+                                 spec["psum_in"])
+        for window, peak in zip(result.windows, result.peaks):
+            lags.add(peak.lag)
+            top = window.scores[peak.lag]
+            exact_ties += sum(1 for lag in LAGS if lag != peak.lag and window.scores[lag] == top
+                              and len(set(window.scores.values())) > 1)
+    assert {-8, 8} <= lags, sorted(lags)
+    assert exact_ties >= 2, exact_ties
+
+
+# Plain runner
+
+def main():
+    tests = [(name, function) for name, function in globals().items()
+             if name.startswith("test_") and callable(function)]
+    passed = failed = 0
+    for name, function in tests:
+        try:
+            function()
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {name}: {type(error).__name__}: {error}")
+        else:
+            passed += 1
+            print(f"pass {name}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed or not passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
