@@ -1,0 +1,338 @@
+// Control and status registers
+
+module sra_csr #(
+  parameter int LANE_GROUPS = 2
+) (
+  // AXI4-Lite slave
+  input  logic         lite_clk,
+  input  logic         rst_n_lite,
+  input  logic [11:0]  s_axil_awaddr,
+  input  logic         s_axil_awvalid,
+  output logic         s_axil_awready,
+  input  logic [31:0]  s_axil_wdata,
+  input  logic [3:0]   s_axil_wstrb,
+  input  logic         s_axil_wvalid,
+  output logic         s_axil_wready,
+  output logic [1:0]   s_axil_bresp,
+  output logic         s_axil_bvalid,
+  input  logic         s_axil_bready,
+  input  logic [11:0]  s_axil_araddr,
+  input  logic         s_axil_arvalid,
+  output logic         s_axil_arready,
+  output logic [31:0]  s_axil_rdata,
+  output logic [1:0]   s_axil_rresp,
+  output logic         s_axil_rvalid,
+  input  logic         s_axil_rready,
+
+  // Core clock domain
+  input  logic         clk,
+  input  logic         rst_n_core,
+  input  logic         ev_live_tlast_err,
+  input  logic         ev_ref_tlast_err,
+  input  logic         ev_psum_tlast_err,
+  input  logic         ev_strip_done,
+  input  logic         commit_valid,
+  input  logic [63:0]  commit_shift,
+  input  logic [31:0]  commit_quality,
+  input  logic [7:0]   commit_offset,
+  input  logic         commit_sof,
+  output logic [143:0] gain_table,
+  output logic         restart_pending,
+  input  logic         restart_take,
+
+  // Scan test
+  input  logic         test_mode
+);
+
+  // Word addresses
+  localparam logic [9:0] ADDR_ID     = 10'h000;
+  localparam logic [9:0] ADDR_CTRL   = 10'h001;
+  localparam logic [9:0] ADDR_STATUS = 10'h002;
+  localparam logic [9:0] ADDR_STRIPS = 10'h003;
+  localparam logic [9:0] ADDR_FIT0   = 10'h004;
+  localparam logic [9:0] ADDR_FIT1   = 10'h005;
+  localparam logic [9:0] ADDR_FIT2   = 10'h006;
+  localparam logic [9:0] ADDR_FIT3   = 10'h007;
+  localparam logic [9:0] ADDR_OFFSET = 10'h008;
+  localparam logic [5:0] GAIN_BLOCK  = 6'h04;
+
+  localparam logic [31:0] ID_VALUE = {16'h5352, 8'h01, 8'(LANE_GROUPS)};
+
+  // AXI4-Lite domain
+  logic        awready_reg;
+  logic        wready_reg;
+  logic        bvalid_reg;
+  logic        arready_reg;
+  logic        rvalid_reg;
+  logic        address_held;
+  logic        data_held;
+  logic        read_held;
+  logic [9:0]  write_word;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+  logic [9:0]  read_word;
+  logic [31:0] read_data;
+  logic [31:0] read_value;
+
+  logic aw_fire;
+  logic w_fire;
+  logic b_fire;
+  logic ar_fire;
+  logic r_fire;
+  logic write_go;
+
+  // Outputs drop as soon as the domain enters reset
+  assign s_axil_awready = awready_reg & rst_n_lite;
+  assign s_axil_wready  = wready_reg & rst_n_lite;
+  assign s_axil_bvalid  = bvalid_reg & rst_n_lite;
+  assign s_axil_arready = arready_reg & rst_n_lite;
+  assign s_axil_rvalid  = rvalid_reg & rst_n_lite;
+  assign s_axil_bresp   = 2'b00;
+  assign s_axil_rresp   = 2'b00;
+  assign s_axil_rdata   = read_data;
+
+  assign aw_fire = s_axil_awvalid & s_axil_awready;
+  assign w_fire  = s_axil_wvalid & s_axil_wready;
+  assign b_fire  = s_axil_bvalid & s_axil_bready;
+  assign ar_fire = s_axil_arvalid & s_axil_arready;
+  assign r_fire  = s_axil_rvalid & s_axil_rready;
+
+  // Carry out the write once both address and data are held
+  assign write_go = address_held & data_held;
+
+  // Write channel handshakes
+  always_ff @(posedge lite_clk) begin
+    if (!rst_n_lite) begin
+      awready_reg  <= 1'b1;
+      wready_reg   <= 1'b1;
+      bvalid_reg   <= 1'b0;
+      address_held <= 1'b0;
+      data_held    <= 1'b0;
+    end else begin
+      if (aw_fire) begin
+        awready_reg  <= 1'b0;
+        address_held <= 1'b1;
+      end
+      if (w_fire) begin
+        wready_reg <= 1'b0;
+        data_held  <= 1'b1;
+      end
+      if (write_go) begin
+        address_held <= 1'b0;
+        data_held    <= 1'b0;
+        bvalid_reg   <= 1'b1;
+      end
+      if (b_fire) begin
+        bvalid_reg  <= 1'b0;
+        awready_reg <= 1'b1;
+        wready_reg  <= 1'b1;
+      end
+    end
+  end
+
+  // Capture write address and data
+  always_ff @(posedge lite_clk) begin
+    if (aw_fire) begin
+      write_word <= s_axil_awaddr[11:2];
+    end
+    if (w_fire) begin
+      write_data   <= s_axil_wdata;
+      write_strobe <= s_axil_wstrb;
+    end
+  end
+
+  // Gain table
+  logic              gain_write;
+  logic [15:0][8:0]  gain_value;
+  logic [8:0]        gain_old;
+  logic [31:0]       gain_merged;
+  logic [8:0]        gain_new;
+
+  assign gain_write = write_go & (write_word[9:4] == GAIN_BLOCK);
+
+  // Merge the strobed bytes into the addressed entry, then clamp the whole word
+  assign gain_old           = gain_value[write_word[3:0]];
+  assign gain_merged[7:0]   = write_strobe[0] ? write_data[7:0] : gain_old[7:0];
+  assign gain_merged[15:8]  = write_strobe[1] ? write_data[15:8] : {7'd0, gain_old[8]};
+  assign gain_merged[23:16] = write_strobe[2] ? write_data[23:16] : 8'd0;
+  assign gain_merged[31:24] = write_strobe[3] ? write_data[31:24] : 8'd0;
+  assign gain_new           = (gain_merged > 32'd256) ? 9'd256 : gain_merged[8:0];
+
+  for (genvar entry = 0; entry < 16; entry++) begin : g_gain
+    logic       gain_gclk;
+    logic [8:0] gain_reg;
+
+    sra_clkgate u_gate (
+      .clk       (lite_clk),
+      .enable    (gain_write & (write_word[3:0] == 4'(entry))),
+      .rst_n     (rst_n_lite),
+      .test_mode (test_mode),
+      .gclk      (gain_gclk)
+    );
+
+    always_ff @(posedge gain_gclk) begin
+      if (!rst_n_lite) begin
+        gain_reg <= 9'(16 * entry);
+      end else begin
+        gain_reg <= gain_new;
+      end
+    end
+
+    assign gain_value[entry]        = gain_reg;
+    assign gain_table[9*entry +: 9] = gain_reg;
+  end
+
+  // Command toggles
+  logic restart_toggle;
+  logic clear_toggle;
+  logic ctrl_write;
+
+  assign ctrl_write = write_go & (write_word == ADDR_CTRL) & write_strobe[0];
+
+  always_ff @(posedge lite_clk) begin
+    if (!rst_n_lite) begin
+      restart_toggle <= 1'b0;
+      clear_toggle   <= 1'b0;
+    end else if (ctrl_write) begin
+      restart_toggle <= restart_toggle ^ write_data[0];
+      clear_toggle   <= clear_toggle ^ write_data[1];
+    end
+  end
+
+  // Read channel handshakes
+  always_ff @(posedge lite_clk) begin
+    if (!rst_n_lite) begin
+      arready_reg <= 1'b1;
+      rvalid_reg  <= 1'b0;
+      read_held   <= 1'b0;
+      read_data   <= 32'd0;
+    end else begin
+      if (ar_fire) begin
+        arready_reg <= 1'b0;
+        read_held   <= 1'b1;
+      end
+      if (read_held) begin
+        read_held  <= 1'b0;
+        rvalid_reg <= 1'b1;
+        read_data  <= read_value;
+      end
+      if (r_fire) begin
+        rvalid_reg  <= 1'b0;
+        arready_reg <= 1'b1;
+      end
+    end
+  end
+
+  // Capture read address
+  always_ff @(posedge lite_clk) begin
+    if (ar_fire) begin
+      read_word <= s_axil_araddr[11:2];
+    end
+  end
+
+  // Core clock domain
+  logic        reset_tail;
+  logic        command_quiet;
+  logic        restart_seen;
+  logic        clear_seen;
+  logic        restart_event;
+  logic        clear_event;
+  logic [2:0]  status;
+  logic [2:0]  status_set;
+  logic [31:0] strips;
+  logic        commit_gclk;
+  logic [3:0][23:0] fit;
+  logic [8:0]  offset_record;
+
+  // Extend either reset by one receiver clock
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      reset_tail <= 1'b1;
+    end else begin
+      reset_tail <= ~rst_n_lite;
+    end
+  end
+
+  assign command_quiet = ~rst_n_core | ~rst_n_lite | reset_tail;
+
+  // Receive the command toggles
+  // The copies follow the toggles on every edge and carry no reset of their
+  // own. While either reset is active they reload without raising an event.
+  always_ff @(posedge clk) begin
+    restart_seen <= restart_toggle;
+    clear_seen   <= clear_toggle;
+  end
+
+  assign restart_event = (restart_toggle ^ restart_seen) & ~command_quiet;
+  assign clear_event   = (clear_toggle ^ clear_seen) & ~command_quiet;
+
+  // Hold a restart until a strip takes it
+  // A new command in the cycle of a take stays pending for the next strip.
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      restart_pending <= 1'b0;
+    end else begin
+      restart_pending <= restart_event | (restart_pending & ~restart_take);
+    end
+  end
+
+  // Error flags and strip count, with events of the clear cycle kept
+  assign status_set = {ev_psum_tlast_err, ev_ref_tlast_err, ev_live_tlast_err};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      status <= 3'd0;
+      strips <= 32'd0;
+    end else if (clear_event) begin
+      status <= status_set;
+      strips <= {31'd0, ev_strip_done};
+    end else begin
+      status <= status | status_set;
+      strips <= strips + {31'd0, ev_strip_done};
+    end
+  end
+
+  // Commit record
+  sra_clkgate u_commit_gate (
+    .clk       (clk),
+    .enable    (commit_valid),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (commit_gclk)
+  );
+
+  always_ff @(posedge commit_gclk) begin
+    if (!rst_n_core) begin
+      fit           <= '0;
+      offset_record <= 9'd0;
+    end else begin
+      for (int window = 0; window < 4; window++) begin
+        fit[window] <= {commit_quality[8*window +: 8], commit_shift[16*window +: 16]};
+      end
+      offset_record <= {commit_sof, commit_offset};
+    end
+  end
+
+  // Register read
+  // Core registers are sampled directly because both clocks are timed as one
+  // synchronous pair. Each register is loaded whole, so a read never mixes values.
+  always_comb begin
+    read_value = 32'd0;
+    if (read_word[9:4] == GAIN_BLOCK) begin
+      read_value = {23'd0, gain_value[read_word[3:0]]};
+    end else begin
+      case (read_word)
+        ADDR_ID:     read_value = ID_VALUE;
+        ADDR_STATUS: read_value = {29'd0, status};
+        ADDR_STRIPS: read_value = strips;
+        ADDR_FIT0:   read_value = {8'd0, fit[0]};
+        ADDR_FIT1:   read_value = {8'd0, fit[1]};
+        ADDR_FIT2:   read_value = {8'd0, fit[2]};
+        ADDR_FIT3:   read_value = {8'd0, fit[3]};
+        ADDR_OFFSET: read_value = {23'd0, offset_record};
+        default:     read_value = 32'd0;
+      endcase
+    end
+  end
+
+endmodule
