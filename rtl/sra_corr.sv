@@ -1,0 +1,386 @@
+// Correlator
+
+module sra_corr #(
+  parameter int LANE_GROUPS = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n_core,
+  input  logic         test_mode,
+
+  // Binned live samples, two columns of one beat
+  input  logic         x_valid,
+  input  logic [8:0]   x_index,
+  input  logic [15:0]  x_pair,
+
+  // Binned reference rows, four columns
+  input  logic         y_valid,
+  input  logic         y_prime,
+  input  logic [31:0]  y_row,
+  output logic         ref_row_pop,
+
+  // Mean-corrected scores of one window, lag -8 at the bottom
+  output logic         score_valid,
+  output logic [1:0]   score_window,
+  output logic [424:0] score
+);
+
+  localparam int COLUMNS       = 4 / LANE_GROUPS;
+  localparam int LAGS          = 17;
+  localparam int COPIES        = 3;
+  localparam int COPY_SPAN     = 6;
+  localparam int FIFO_DEPTH    = 8;
+  localparam int PRODUCT_SUM_W = (COLUMNS == 4) ? 24 : 23;
+  localparam int SAMPLE_SUM_W  = (COLUMNS == 4) ? 16 : 15;
+  localparam int SCORE_W       = 25;
+  localparam int MEAN_W        = 24;
+  localparam int SLOT_W        = (COLUMNS == 4) ? 2 : 1;
+
+  // ------------------------------------------------------------------
+  // Sample order
+  // ------------------------------------------------------------------
+
+  logic       sample_valid;
+  logic [1:0] sample_slot;
+  logic [7:0] sample_depth;
+  logic [7:0] sample_live [LANE_GROUPS];
+
+  if (LANE_GROUPS == 2) begin : g_two_groups
+    // Group g takes column g on even beats and column g+2 on odd beats
+    assign sample_valid   = x_valid;
+    assign sample_slot    = {1'b0, x_index[0]};
+    assign sample_depth   = x_index[8:1];
+    assign sample_live[0] = x_pair[7:0];
+    assign sample_live[1] = x_pair[15:8];
+  end else begin : g_one_group
+    logic       held_valid;
+    logic [7:0] held_live;
+    logic [8:0] held_index;
+
+    // Take the beat's second column one cycle later
+    always_ff @(posedge clk) begin
+      if (!rst_n_core) begin
+        held_valid <= 1'b0;
+      end else begin
+        held_valid <= x_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      held_live  <= x_pair[15:8];
+      held_index <= x_index;
+    end
+
+    assign sample_valid   = x_valid | held_valid;
+    assign sample_slot    = held_valid ? {held_index[0], 1'b1} : {x_index[0], 1'b0};
+    assign sample_depth   = held_valid ? held_index[8:1] : x_index[8:1];
+    assign sample_live[0] = held_valid ? held_live : x_pair[7:0];
+  end
+
+  logic sample_first;
+  logic sample_last;
+  logic sample_pop;
+
+  assign sample_first = sample_valid & (sample_depth[5:0] == 6'd0) & (sample_slot == 2'd0);
+  assign sample_last  = sample_valid & (sample_depth[5:0] == 6'd63) & (sample_slot == 2'(COLUMNS - 1));
+  assign sample_pop   = sample_valid & (sample_slot == 2'(COLUMNS - 1));
+
+  logic prime_push;
+  logic row_push;
+
+  assign prime_push = y_valid & y_prime;
+  assign row_push   = y_valid & ~y_prime;
+
+  // ------------------------------------------------------------------
+  // Lane groups
+  // ------------------------------------------------------------------
+
+  logic [SAMPLE_SUM_W-1:0]  group_live_sum    [LANE_GROUPS];
+  logic [PRODUCT_SUM_W-1:0] group_product_sum [LANE_GROUPS][LAGS];
+  logic [SAMPLE_SUM_W-1:0]  group_ref_sum     [LANE_GROUPS][LAGS];
+
+  for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_group
+    logic [8*COLUMNS-1:0] row_columns;
+    logic [8*COLUMNS-1:0] fifo [FIFO_DEPTH];
+    logic [2:0]           write_pointer;
+    logic [2:0]           read_pointer;
+    logic [8*COLUMNS-1:0] head;
+    logic [7:0]           window [COLUMNS][LAGS];
+
+    // Pick this group's columns in slot order
+    for (genvar slot = 0; slot < COLUMNS; slot++) begin : g_column
+      assign row_columns[8*slot +: 8] = y_row[8*(group + LANE_GROUPS*slot) +: 8];
+    end
+
+    // Queue the rows read ahead
+    // The sequencer never has more rows in flight than the FIFO holds.
+    always_ff @(posedge clk) begin
+      if (!rst_n_core) begin
+        write_pointer <= 3'd0;
+        read_pointer  <= 3'd0;
+      end else begin
+        if (row_push) begin
+          write_pointer <= write_pointer + 3'd1;
+        end
+        if (sample_pop) begin
+          read_pointer <= read_pointer + 3'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (row_push) begin
+        fifo[write_pointer] <= row_columns;
+      end
+    end
+
+    assign head = fifo[read_pointer];
+
+    // Shift the reference windows, one a column
+    // Priming shifts every window in place. A live sample then rotates them,
+    // so that window 0 always belongs to the column of the sample at the
+    // multipliers, shifted one row on.
+    always_ff @(posedge clk) begin
+      if (prime_push) begin
+        for (int rank = 0; rank < COLUMNS; rank++) begin
+          for (int lag = 0; lag < LAGS - 1; lag++) begin
+            window[rank][lag] <= window[rank][lag + 1];
+          end
+          window[rank][LAGS - 1] <= row_columns[8*(COLUMNS - 1 - rank) +: 8];
+        end
+      end else if (sample_valid) begin
+        for (int lag = 0; lag < LAGS - 1; lag++) begin
+          window[0][lag] <= window[COLUMNS - 1][lag + 1];
+        end
+        window[0][LAGS - 1] <= head[8*sample_slot[SLOT_W-1:0] +: 8];
+        for (int rank = 1; rank < COLUMNS; rank++) begin
+          window[rank] <= window[rank - 1];
+        end
+      end
+    end
+
+    // Broadcast the live sample and its flags
+    (* keep *) logic [7:0] live_copy  [COPIES];
+    (* keep *) logic       valid_copy [COPIES];
+    (* keep *) logic       first_copy [COPIES];
+
+    always_ff @(posedge clk) begin
+      for (int copy = 0; copy < COPIES; copy++) begin
+        live_copy[copy] <= sample_valid ? sample_live[group] : 8'd0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n_core) begin
+        for (int copy = 0; copy < COPIES; copy++) begin
+          valid_copy[copy] <= 1'b0;
+          first_copy[copy] <= 1'b0;
+        end
+      end else begin
+        for (int copy = 0; copy < COPIES; copy++) begin
+          valid_copy[copy] <= sample_valid;
+          first_copy[copy] <= sample_first;
+        end
+      end
+    end
+
+    // Sum the live samples
+    logic [SAMPLE_SUM_W-1:0] live_sum;
+
+    always_ff @(posedge clk) begin
+      live_sum <= (first_copy[0] ? '0 : live_sum) + SAMPLE_SUM_W'(live_copy[0]);
+    end
+
+    assign group_live_sum[group] = live_sum;
+
+    // Lag cells
+    for (genvar lag = 0; lag < LAGS; lag++) begin : g_lag
+      sra_corr_lag #(
+        .PRODUCT_SUM_W (PRODUCT_SUM_W),
+        .SAMPLE_SUM_W  (SAMPLE_SUM_W)
+      ) u_lag (
+        .clk          (clk),
+        .live_sample  (live_copy[lag / COPY_SPAN]),
+        .ref_sample   (window[0][lag]),
+        .sample_valid (valid_copy[lag / COPY_SPAN]),
+        .window_first (first_copy[lag / COPY_SPAN]),
+        .product_sum  (group_product_sum[group][lag]),
+        .ref_sum      (group_ref_sum[group][lag])
+      );
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Window end
+  // ------------------------------------------------------------------
+
+  logic       multiply_last;
+  logic [1:0] multiply_window;
+  logic       accumulate_last;
+  logic [1:0] accumulate_window;
+  logic       sum_done;
+  logic [1:0] sum_window;
+  logic       product_done;
+  logic [1:0] product_window;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      ref_row_pop     <= 1'b0;
+      multiply_last   <= 1'b0;
+      accumulate_last <= 1'b0;
+      sum_done        <= 1'b0;
+      product_done    <= 1'b0;
+      score_valid     <= 1'b0;
+    end else begin
+      ref_row_pop     <= sample_pop;
+      multiply_last   <= sample_last;
+      accumulate_last <= multiply_last;
+      sum_done        <= accumulate_last;
+      product_done    <= sum_done;
+      score_valid     <= product_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    multiply_window   <= sample_depth[7:6];
+    accumulate_window <= multiply_window;
+    sum_window        <= accumulate_window;
+    product_window    <= sum_window;
+  end
+
+  // ------------------------------------------------------------------
+  // Group sums and mean correction
+  // ------------------------------------------------------------------
+
+  logic [15:0] live_total;
+  logic [15:0] ref_total     [LAGS];
+  logic [23:0] product_total [LAGS];
+
+  always_comb begin
+    live_total = '0;
+    for (int group = 0; group < LANE_GROUPS; group++) begin
+      live_total = live_total + 16'(group_live_sum[group]);
+    end
+  end
+
+  always_comb begin
+    for (int lag = 0; lag < LAGS; lag++) begin
+      ref_total[lag]     = '0;
+      product_total[lag] = '0;
+      for (int group = 0; group < LANE_GROUPS; group++) begin
+        ref_total[lag]     = ref_total[lag] + 16'(group_ref_sum[group][lag]);
+        product_total[lag] = product_total[lag] + 24'(group_product_sum[group][lag]);
+      end
+    end
+  end
+
+  // Take the live mean, one copy a lag, and the reference sums
+  logic                  sum_gclk;
+  (* keep *) logic [7:0] mean_copy      [LAGS];
+  logic [15:0]           ref_window_sum [LAGS];
+
+  sra_clkgate u_sum_gate (
+    .clk       (clk),
+    .enable    (accumulate_last),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (sum_gclk)
+  );
+
+  always_ff @(posedge sum_gclk) begin
+    for (int lag = 0; lag < LAGS; lag++) begin
+      mean_copy[lag]      <= live_total[15:8];
+      ref_window_sum[lag] <= ref_total[lag];
+    end
+  end
+
+  // Multiply mean and reference sum in carry-save form
+  function automatic logic [2*MEAN_W-1:0] mean_product(input logic [7:0] mean, input logic [15:0] sum);
+    logic [MEAN_W-1:0] row [8];
+    logic [MEAN_W-1:0] sum_a1;
+    logic [MEAN_W-1:0] carry_a1;
+    logic [MEAN_W-1:0] sum_b1;
+    logic [MEAN_W-1:0] carry_b1;
+    logic [MEAN_W-1:0] sum_a2;
+    logic [MEAN_W-1:0] carry_a2;
+    logic [MEAN_W-1:0] sum_b2;
+    logic [MEAN_W-1:0] carry_b2;
+    logic [MEAN_W-1:0] sum_3;
+    logic [MEAN_W-1:0] carry_3;
+    logic [MEAN_W-1:0] sum_4;
+    logic [MEAN_W-1:0] carry_4;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      row[bit_index] = mean[bit_index] ? (MEAN_W'(sum) << bit_index) : '0;
+    end
+    sum_a1   = row[0] ^ row[1] ^ row[2];
+    carry_a1 = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    sum_b1   = row[3] ^ row[4] ^ row[5];
+    carry_b1 = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+    sum_a2   = sum_a1 ^ carry_a1 ^ sum_b1;
+    carry_a2 = ((sum_a1 & carry_a1) | (sum_a1 & sum_b1) | (carry_a1 & sum_b1)) << 1;
+    sum_b2   = carry_b1 ^ row[6] ^ row[7];
+    carry_b2 = ((carry_b1 & row[6]) | (carry_b1 & row[7]) | (row[6] & row[7])) << 1;
+    sum_3    = sum_a2 ^ carry_a2 ^ sum_b2;
+    carry_3  = ((sum_a2 & carry_a2) | (sum_a2 & sum_b2) | (carry_a2 & sum_b2)) << 1;
+    sum_4    = sum_3 ^ carry_3 ^ carry_b2;
+    carry_4  = ((sum_3 & carry_3) | (sum_3 & carry_b2) | (carry_3 & carry_b2)) << 1;
+    return {carry_4, sum_4};
+  endfunction
+
+  logic              product_gclk;
+  logic [23:0]       window_product [LAGS];
+  logic [MEAN_W-1:0] mean_sum       [LAGS];
+  logic [MEAN_W-1:0] mean_carry     [LAGS];
+
+  sra_clkgate u_product_gate (
+    .clk       (clk),
+    .enable    (sum_done),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (product_gclk)
+  );
+
+  always_ff @(posedge product_gclk) begin
+    for (int lag = 0; lag < LAGS; lag++) begin
+      window_product[lag]              <= product_total[lag];
+      {mean_carry[lag], mean_sum[lag]} <= mean_product(mean_copy[lag], ref_window_sum[lag]);
+    end
+  end
+
+  // Subtract the correction, S = P - (X >> 8) * Y
+  // Both correction terms enter inverted. One unit goes into the free bit of
+  // the carry vector and the other into the adder.
+  logic               score_gclk;
+  logic [SCORE_W-1:0] minuend          [LAGS];
+  logic [SCORE_W-1:0] subtrahend_sum   [LAGS];
+  logic [SCORE_W-1:0] subtrahend_carry [LAGS];
+  logic [SCORE_W-1:0] difference_sum   [LAGS];
+  logic [SCORE_W-1:0] difference_carry [LAGS];
+
+  always_comb begin
+    for (int lag = 0; lag < LAGS; lag++) begin
+      minuend[lag]             = SCORE_W'(window_product[lag]);
+      subtrahend_sum[lag]      = ~SCORE_W'(mean_sum[lag]);
+      subtrahend_carry[lag]    = ~SCORE_W'(mean_carry[lag]);
+      difference_sum[lag]      = minuend[lag] ^ subtrahend_sum[lag] ^ subtrahend_carry[lag];
+      difference_carry[lag]    = ((minuend[lag] & subtrahend_sum[lag]) | (minuend[lag] & subtrahend_carry[lag]) |
+                                  (subtrahend_sum[lag] & subtrahend_carry[lag])) << 1;
+      difference_carry[lag][0] = 1'b1;
+    end
+  end
+
+  sra_clkgate u_score_gate (
+    .clk       (clk),
+    .enable    (product_done),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (score_gclk)
+  );
+
+  always_ff @(posedge score_gclk) begin
+    for (int lag = 0; lag < LAGS; lag++) begin
+      score[SCORE_W*lag +: SCORE_W] <= difference_sum[lag] + difference_carry[lag] + SCORE_W'(1);
+    end
+    score_window <= product_window;
+  end
+
+endmodule

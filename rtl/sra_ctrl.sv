@@ -1,0 +1,162 @@
+// Strip sequencer
+
+module sra_ctrl (
+  input  logic       clk,
+  input  logic       rst_n_core,
+
+  // Header of the strip being offered
+  input  logic       header_valid,
+  input  logic [7:0] header_offset,
+
+  // Accepted beats
+  input  logic       live_beat_valid,
+  input  logic [8:0] live_beat_index,
+  input  logic       ref_beat_valid,
+  input  logic [8:0] ref_beat_index,
+  input  logic       ref_beat_bank,
+
+  // Reference rows
+  input  logic       ref_row_pop,
+  input  logic       y_valid,
+  input  logic       y_first,
+
+  // Sequencing
+  output logic       live_primed,
+  output logic [1:0] ref_busy,
+
+  // Reference row reads
+  output logic       ref_rd_en,
+  output logic       ref_rd_bank,
+  output logic [7:0] ref_rd_addr,
+  output logic       ref_rd_prime,
+  output logic       ref_rd_first
+);
+
+  // Rows off-8 to off+263 of the reference strip are read in order. The
+  // first 16 prime the correlator windows and the rest run at most six rows
+  // ahead of the live samples, which covers the nine cycles from a pop to the
+  // row that it makes room for.
+  localparam int PRIME_ROWS = 16;
+  localparam int LAST_ROW   = PRIME_ROWS + 255;
+  localparam int AHEAD      = 6;
+
+  logic [1:0] ref_done;
+  logic       read_bank;
+  logic       reading;
+  logic [8:0] row_count;
+  logic [9:0] row;
+  logic [2:0] ahead;
+  logic       start;
+  logic       priming;
+  logic       issue;
+  logic       finish;
+
+  assign start   = ~reading & header_valid & ref_done[read_bank];
+  assign priming = row_count < 9'(PRIME_ROWS);
+  assign issue   = reading & (priming | (ahead < 3'(AHEAD)));
+  assign finish  = issue & (row_count == 9'(LAST_ROW));
+
+  // Walk the rows of one strip
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      reading   <= 1'b0;
+      read_bank <= 1'b0;
+      row_count <= 9'd0;
+    end else if (start) begin
+      reading   <= 1'b1;
+      row_count <= 9'd0;
+    end else if (issue) begin
+      row_count <= row_count + 9'd1;
+      if (finish) begin
+        reading   <= 1'b0;
+        read_bank <= ~read_bank;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      row <= {{2{header_offset[7]}}, header_offset} - 10'd8;
+    end else if (issue) begin
+      row <= row + 10'd1;
+    end
+  end
+
+  // Count the rows read ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      ahead <= 3'd0;
+    end else begin
+      ahead <= ahead + {2'd0, issue & ~priming} - {2'd0, ref_row_pop};
+    end
+  end
+
+  // Request the row, clamped to the strip
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      ref_rd_en <= 1'b0;
+    end else begin
+      ref_rd_en <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ref_rd_bank  <= read_bank;
+    ref_rd_addr  <= row[9] ? 8'd0 : (row[8] ? 8'd255 : row[7:0]);
+    ref_rd_prime <= priming;
+    ref_rd_first <= row_count == 9'(PRIME_ROWS);
+  end
+
+  // Track the reference bank of the arriving live strip
+  // Its last row is read some beats before live beat 511. The bank is freed
+  // only with that beat, so a reference strip is never taken two strips ahead
+  // of the live stream.
+  logic live_ref_bank;
+  logic release_bank;
+
+  assign release_bank = live_beat_valid & (live_beat_index == 9'd511);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      live_ref_bank <= 1'b0;
+    end else if (release_bank) begin
+      live_ref_bank <= ~live_ref_bank;
+    end
+  end
+
+  // Mark each reference bank busy from beat 0 until it is freed
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      ref_busy <= 2'b00;
+      ref_done <= 2'b00;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (release_bank & (live_ref_bank == 1'(bank))) begin
+          ref_busy[bank] <= 1'b0;
+          ref_done[bank] <= 1'b0;
+        end else if (ref_beat_valid & (ref_beat_bank == 1'(bank))) begin
+          if (ref_beat_index == 9'd0) begin
+            ref_busy[bank] <= 1'b1;
+          end
+          if (ref_beat_index == 9'd511) begin
+            ref_done[bank] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Open live beat 0 once the windows and the first row are in
+  // Priming ends 27 cycles or more after live beat 511, so beat 0 of the
+  // next strip is never accepted before T+20, as the gain copy requires.
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      live_primed <= 1'b0;
+    end else if (y_valid & y_first) begin
+      live_primed <= 1'b1;
+    end else if (live_beat_valid & (live_beat_index == 9'd0)) begin
+      live_primed <= 1'b0;
+    end
+  end
+
+endmodule

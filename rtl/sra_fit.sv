@@ -1,0 +1,603 @@
+// Field fit and shift interpolation
+
+module sra_fit #(
+  parameter int LANE_GROUPS = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n_core,
+  input  logic         test_mode,
+
+  // Peak results
+  input  logic         pk_valid,
+  input  logic [1:0]   pk_window,
+  input  logic [9:0]   pk_shift,
+  input  logic [7:0]   pk_quality,
+  input  logic [7:0]   pk_offset,
+  input  logic         pk_sof,
+  input  logic         pk_bank,
+  input  logic [143:0] gain_snap,
+
+  input  logic         lane_stall_next,
+
+  // Commit record
+  output logic         commit_valid,
+  output logic [63:0]  commit_shift,
+  output logic [31:0]  commit_quality,
+  output logic [7:0]   commit_offset,
+  output logic         commit_sof,
+
+  // Strip field and per-row source position
+  output logic         strip_start,
+  output logic         field_bank,
+  output logic [31:0]  field_quality,
+  output logic         row_first,
+  output logic [43:0]  row_low,
+  output logic [19:0]  row_phase
+);
+
+  localparam int TICK = 4 / LANE_GROUPS;
+  localparam int PRODUCT_BITS = 27;
+  localparam int PRODUCT_ROWS = 10;
+
+  // Rows left after each level of 3:2 compression
+  function automatic int rows_after(input int rows, input int levels);
+    int count;
+    count = rows;
+    for (int level = 0; level < levels; level++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int levels_to_two(input int rows);
+    int count;
+    int levels;
+    count = rows;
+    levels = 0;
+    while (count > 2) begin
+      count = count - count / 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int PRODUCT_LEVELS = levels_to_two(PRODUCT_ROWS);
+
+  // ------------------------------------------------------------------
+  // Recursion F = Fold + ((g * (M - Fold) + 128) >> 8)
+  // ------------------------------------------------------------------
+
+  logic signed [15:0] fit_state [4];
+
+  logic               s1_valid;
+  logic [1:0]         s1_window;
+  logic               s1_sof;
+  logic [7:0]         s1_quality;
+  logic [8:0]         s1_gain;
+  logic signed [14:0] s1_target;
+  logic signed [15:0] s1_fold;
+
+  logic               s2_valid;
+  logic [1:0]         s2_window;
+  logic               s2_sof;
+  logic [7:0]         s2_quality;
+  logic [8:0]         s2_gain;
+  logic signed [16:0] s2_diff;
+  logic signed [15:0] s2_fold;
+
+  logic                 s3_valid;
+  logic [1:0]           s3_window;
+  logic                 s3_sof;
+  logic [7:0]           s3_quality;
+  logic signed [15:0]   s3_fold;
+  logic [PRODUCT_BITS-1:0] s3_sum;
+  logic [PRODUCT_BITS-1:0] s3_carry;
+
+  logic                 s4_valid;
+  logic [1:0]           s4_window;
+  logic [7:0]           s4_quality;
+  logic signed [15:0]   s4_shift;
+  logic signed [15:0]   s4_prev;
+  logic signed [15:0]   s3_result;
+
+  // Look up the gain and the previous shift
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      s1_valid <= 1'b0;
+      s1_window <= '0;
+      s1_sof <= 1'b0;
+      s1_quality <= '0;
+      s1_gain <= '0;
+      s1_target <= '0;
+      s1_fold <= '0;
+    end else begin
+      s1_valid <= pk_valid;
+      s1_window <= pk_window;
+      s1_sof <= pk_sof;
+      s1_quality <= pk_quality;
+      s1_gain <= gain_snap[9 * pk_quality[7:4] +: 9];
+      s1_target <= {pk_shift, 5'b0};
+      s1_fold <= pk_sof ? 16'sd0 : fit_state[pk_window];
+    end
+  end
+
+  // Subtract the previous shift from the measured one
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      s2_valid <= 1'b0;
+      s2_window <= '0;
+      s2_sof <= 1'b0;
+      s2_quality <= '0;
+      s2_gain <= '0;
+      s2_diff <= '0;
+      s2_fold <= '0;
+    end else begin
+      s2_valid <= s1_valid;
+      s2_window <= s1_window;
+      s2_sof <= s1_sof;
+      s2_quality <= s1_quality;
+      s2_gain <= s1_gain;
+      s2_diff <= 17'(s1_target) - 17'(s1_fold);
+      s2_fold <= s1_fold;
+    end
+  end
+
+  // Form g * diff + Fold * 256 + 128 as ten rows and compress them to two
+  for (genvar level = 0; level <= PRODUCT_LEVELS; level++) begin : g_product
+    localparam int ROWS = rows_after(PRODUCT_ROWS, level);
+    logic [PRODUCT_BITS-1:0] rows [ROWS];
+    if (level == 0) begin : g_rows
+      for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_gain_bit
+        assign rows[bit_index] = s2_gain[bit_index] ? (PRODUCT_BITS'(s2_diff) << bit_index) : '0;
+      end
+      assign rows[9] = {{(PRODUCT_BITS - 24){s2_fold[15]}}, s2_fold, 8'h80};
+    end else begin : g_compress
+      localparam int GROUPS = rows_after(PRODUCT_ROWS, level - 1) / 3;
+      for (genvar group = 0; group < GROUPS; group++) begin : g_csa
+        logic [PRODUCT_BITS-1:0] a;
+        logic [PRODUCT_BITS-1:0] b;
+        logic [PRODUCT_BITS-1:0] c;
+        assign a = g_product[level - 1].rows[3 * group];
+        assign b = g_product[level - 1].rows[3 * group + 1];
+        assign c = g_product[level - 1].rows[3 * group + 2];
+        assign rows[2 * group] = a ^ b ^ c;
+        assign rows[2 * group + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+      for (genvar row = 2 * GROUPS; row < ROWS; row++) begin : g_pass
+        assign rows[row] = g_product[level - 1].rows[row + GROUPS];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      s3_valid <= 1'b0;
+      s3_window <= '0;
+      s3_sof <= 1'b0;
+      s3_quality <= '0;
+      s3_fold <= '0;
+      s3_sum <= '0;
+      s3_carry <= '0;
+    end else begin
+      s3_valid <= s2_valid;
+      s3_window <= s2_window;
+      s3_sof <= s2_sof;
+      s3_quality <= s2_quality;
+      s3_fold <= s2_fold;
+      s3_sum <= g_product[PRODUCT_LEVELS].rows[0];
+      s3_carry <= g_product[PRODUCT_LEVELS].rows[1];
+    end
+  end
+
+  // Add and keep the new shift of the window
+  assign s3_result = 16'((s3_sum + s3_carry) >> 8);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      s4_valid <= 1'b0;
+      s4_window <= '0;
+      s4_quality <= '0;
+      s4_shift <= '0;
+      s4_prev <= '0;
+      commit_valid <= 1'b0;
+      for (int window = 0; window < 4; window++) begin
+        fit_state[window] <= '0;
+      end
+    end else begin
+      s4_valid <= s3_valid;
+      s4_window <= s3_window;
+      s4_quality <= s3_quality;
+      s4_shift <= s3_result;
+      s4_prev <= s3_sof ? s3_result : s3_fold;
+      commit_valid <= s3_valid & (s3_window == 2'd3);
+      if (s3_valid) begin
+        fit_state[s3_window] <= s3_result;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Column anchors G = 15 - A(c), A(c) = Pv + (((C - Pv) * (c + 1)) >> 2)
+  // ------------------------------------------------------------------
+
+  logic               s5_valid;
+  logic [1:0]         s5_window;
+  logic [7:0]         s5_quality;
+  logic signed [16:0] s5_delta;
+  logic signed [16:0] s5_base;
+
+  logic               s6_valid;
+  logic [1:0]         s6_window;
+  logic [7:0]         s6_quality;
+  logic signed [16:0] s6_base;
+  logic signed [16:0] s6_part [4];
+  logic signed [18:0] s5_triple;
+
+  logic               s7_valid;
+  logic [1:0]         s7_window;
+  logic [7:0]         s7_quality;
+  logic signed [17:0] s7_anchor [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      s5_valid <= 1'b0;
+      s5_window <= '0;
+      s5_quality <= '0;
+      s5_delta <= '0;
+      s5_base <= '0;
+    end else begin
+      s5_valid <= s4_valid;
+      s5_window <= s4_window;
+      s5_quality <= s4_quality;
+      s5_delta <= 17'(s4_shift) - 17'(s4_prev);
+      s5_base <= 17'sd15 - 17'(s4_prev);
+    end
+  end
+
+  // Scale the strip-to-strip change by (c + 1) / 4
+  assign s5_triple = 19'(s5_delta) + (19'(s5_delta) <<< 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      s6_valid <= 1'b0;
+      s6_window <= '0;
+      s6_quality <= '0;
+      s6_base <= '0;
+      for (int column = 0; column < 4; column++) begin
+        s6_part[column] <= '0;
+      end
+    end else begin
+      s6_valid <= s5_valid;
+      s6_window <= s5_window;
+      s6_quality <= s5_quality;
+      s6_base <= s5_base;
+      s6_part[0] <= s5_delta >>> 2;
+      s6_part[1] <= s5_delta >>> 1;
+      s6_part[2] <= 17'(s5_triple >>> 2);
+      s6_part[3] <= s5_delta;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      s7_valid <= 1'b0;
+      s7_window <= '0;
+      s7_quality <= '0;
+      for (int column = 0; column < 4; column++) begin
+        s7_anchor[column] <= '0;
+      end
+    end else begin
+      s7_valid <= s6_valid;
+      s7_window <= s6_window;
+      s7_quality <= s6_quality;
+      for (int column = 0; column < 4; column++) begin
+        s7_anchor[column] <= 18'(s6_base) - 18'(s6_part[column]);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Pending field (windows 0 to 2 of the arriving strip)
+  // ------------------------------------------------------------------
+
+  logic               pending_gclk [3];
+  logic signed [17:0] pending_anchor0 [4];
+  logic signed [17:0] pending_anchor1 [4];
+  logic signed [17:0] pending_anchor2 [4];
+  logic signed [18:0] pending_step0 [4];
+  logic signed [18:0] pending_step1 [4];
+  logic [7:0]         pending_quality0;
+  logic [7:0]         pending_quality1;
+  logic [7:0]         pending_quality2;
+
+  // Gate each window's bank on its own anchors
+  for (genvar window = 0; window < 3; window++) begin : g_pending_gate
+    sra_clkgate u_gate (
+      .clk       (clk),
+      .enable    (s7_valid & (s7_window == 2'(window))),
+      .rst_n     (rst_n_core),
+      .test_mode (test_mode),
+      .gclk      (pending_gclk[window])
+    );
+  end
+
+  always_ff @(posedge pending_gclk[0]) begin
+    if (!rst_n_core) begin
+      pending_quality0 <= '0;
+      for (int column = 0; column < 4; column++) begin
+        pending_anchor0[column] <= '0;
+      end
+    end else begin
+      pending_quality0 <= s7_quality;
+      for (int column = 0; column < 4; column++) begin
+        pending_anchor0[column] <= s7_anchor[column];
+      end
+    end
+  end
+
+  always_ff @(posedge pending_gclk[1]) begin
+    if (!rst_n_core) begin
+      pending_quality1 <= '0;
+      for (int column = 0; column < 4; column++) begin
+        pending_anchor1[column] <= '0;
+        pending_step0[column] <= '0;
+      end
+    end else begin
+      pending_quality1 <= s7_quality;
+      for (int column = 0; column < 4; column++) begin
+        pending_anchor1[column] <= s7_anchor[column];
+        pending_step0[column] <= 19'(pending_anchor0[column]) - 19'(s7_anchor[column]);
+      end
+    end
+  end
+
+  always_ff @(posedge pending_gclk[2]) begin
+    if (!rst_n_core) begin
+      pending_quality2 <= '0;
+      for (int column = 0; column < 4; column++) begin
+        pending_anchor2[column] <= '0;
+        pending_step1[column] <= '0;
+      end
+    end else begin
+      pending_quality2 <= s7_quality;
+      for (int column = 0; column < 4; column++) begin
+        pending_anchor2[column] <= s7_anchor[column];
+        pending_step1[column] <= 19'(pending_anchor1[column]) - 19'(s7_anchor[column]);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Active field, loaded when window 3 arrives
+  // ------------------------------------------------------------------
+
+  logic               start;
+  logic               active_gclk;
+  logic               last_gclk;
+  logic signed [17:0] active_anchor0 [4];
+  logic signed [17:0] active_anchor1 [4];
+  logic signed [17:0] active_anchor2 [4];
+  logic signed [17:0] active_anchor3 [4];
+  logic signed [18:0] active_step0 [4];
+  logic signed [18:0] active_step1 [4];
+  logic signed [18:0] active_step2 [4];
+  logic [31:0]        active_quality;
+  logic [7:0]         active_offset;
+  logic               active_sof;
+  logic               active_bank;
+
+  assign start = pk_valid & (pk_window == 2'd3);
+
+  sra_clkgate u_active_gate (
+    .clk       (clk),
+    .enable    (start),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (active_gclk)
+  );
+
+  always_ff @(posedge active_gclk) begin
+    if (!rst_n_core) begin
+      active_offset <= '0;
+      active_sof <= 1'b0;
+      active_bank <= 1'b0;
+      active_quality <= '0;
+      for (int column = 0; column < 4; column++) begin
+        active_anchor0[column] <= '0;
+        active_anchor1[column] <= '0;
+        active_anchor2[column] <= '0;
+        active_step0[column] <= '0;
+        active_step1[column] <= '0;
+      end
+    end else begin
+      active_offset <= pk_offset;
+      active_sof <= pk_sof;
+      active_bank <= pk_bank;
+      active_quality <= {pk_quality, pending_quality2, pending_quality1, pending_quality0};
+      for (int column = 0; column < 4; column++) begin
+        active_anchor0[column] <= pending_anchor0[column];
+        active_anchor1[column] <= pending_anchor1[column];
+        active_anchor2[column] <= pending_anchor2[column];
+        active_step0[column] <= pending_step0[column];
+        active_step1[column] <= pending_step1[column];
+      end
+    end
+  end
+
+  // Window 3's anchors arrive seven cycles after the start, long before row 160 needs them
+  sra_clkgate u_last_gate (
+    .clk       (clk),
+    .enable    (s7_valid & (s7_window == 2'd3)),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (last_gclk)
+  );
+
+  always_ff @(posedge last_gclk) begin
+    if (!rst_n_core) begin
+      for (int column = 0; column < 4; column++) begin
+        active_anchor3[column] <= '0;
+        active_step2[column] <= '0;
+      end
+    end else begin
+      for (int column = 0; column < 4; column++) begin
+        active_anchor3[column] <= s7_anchor[column];
+        active_step2[column] <= 19'(active_anchor2[column]) - 19'(s7_anchor[column]);
+      end
+    end
+  end
+
+  assign commit_shift = {fit_state[3], fit_state[2], fit_state[1], fit_state[0]};
+  assign commit_quality = active_quality;
+  assign commit_offset = active_offset;
+  assign commit_sof = active_sof;
+
+  assign field_bank = active_bank;
+  assign field_quality = active_quality;
+
+  // ------------------------------------------------------------------
+  // Depth interpolation, one row per column every TICK advancing cycles
+  // ------------------------------------------------------------------
+
+  (* keep *) logic              depth_stall;
+  logic                         advance;
+  logic                         depth_run;
+  logic                         depth_hold;
+  logic                         depth_head;
+  logic [$clog2(TICK)-1:0]      depth_tick;
+  logic [7:0]                   depth_row;
+  logic signed [10:0]           depth_low;
+  logic signed [17:0]           depth_base [4];
+  logic signed [25:0]           depth_acc [4];
+  logic signed [19:0]           depth_step [4];
+  logic                         depth_next;
+
+  logic                         pos_head;
+  logic signed [10:0]           pos_low;
+  logic signed [19:0]           pos_value [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      depth_stall <= 1'b0;
+    end else begin
+      depth_stall <= lane_stall_next;
+    end
+  end
+
+  assign advance = ~depth_stall;
+  assign depth_next = advance & depth_run & (depth_tick == $clog2(TICK)'(TICK - 1)) & ~depth_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      strip_start <= 1'b0;
+    end else begin
+      strip_start <= start;
+    end
+  end
+
+  // Row 0 stays for two ticks with two lane groups, so that its four reads fit before row 1
+  // Step the row: restart each window segment, else add 2 * (A[w+1] - A[w])
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      depth_run <= 1'b0;
+      depth_hold <= 1'b0;
+      depth_head <= 1'b0;
+      depth_tick <= '0;
+      depth_row <= '0;
+      depth_low <= '0;
+      for (int column = 0; column < 4; column++) begin
+        depth_base[column] <= '0;
+        depth_acc[column] <= '0;
+        depth_step[column] <= '0;
+      end
+    end else if (strip_start) begin
+      depth_run <= 1'b1;
+      depth_hold <= (TICK == 2);
+      depth_head <= 1'b1;
+      depth_tick <= '0;
+      depth_row <= '0;
+      depth_low <= -11'sd1 - 11'(signed'(active_offset));
+      for (int column = 0; column < 4; column++) begin
+        depth_base[column] <= active_anchor0[column];
+        depth_acc[column] <= '0;
+        depth_step[column] <= '0;
+      end
+    end else if (advance) begin
+      depth_head <= 1'b0;
+      if (depth_run) begin
+        depth_tick <= (depth_tick == $clog2(TICK)'(TICK - 1)) ? '0 : depth_tick + 1'b1;
+      end
+      if (depth_run & (depth_tick == $clog2(TICK)'(TICK - 1)) & depth_hold) begin
+        depth_hold <= 1'b0;
+      end
+      if (depth_next & (depth_row == 8'd255)) begin
+        depth_run <= 1'b0;
+      end
+      if (depth_next & (depth_row != 8'd255)) begin
+        depth_row <= depth_row + 1'b1;
+        depth_low <= depth_low + 11'sd1;
+        for (int column = 0; column < 4; column++) begin
+          case (depth_row)
+            8'd31: begin
+              depth_acc[column] <= 26'(active_step0[column]);
+              depth_step[column] <= 20'(active_step0[column]) <<< 1;
+            end
+            8'd95: begin
+              depth_base[column] <= active_anchor1[column];
+              depth_acc[column] <= 26'(active_step1[column]);
+              depth_step[column] <= 20'(active_step1[column]) <<< 1;
+            end
+            8'd159: begin
+              depth_base[column] <= active_anchor2[column];
+              depth_acc[column] <= 26'(active_step2[column]);
+              depth_step[column] <= 20'(active_step2[column]) <<< 1;
+            end
+            8'd223: begin
+              depth_base[column] <= active_anchor3[column];
+              depth_acc[column] <= '0;
+              depth_step[column] <= '0;
+            end
+            default: begin
+              depth_acc[column] <= depth_acc[column] + 26'(depth_step[column]);
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+  // Form 15 - s in 1/1024 sample
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      pos_head <= 1'b0;
+      pos_low <= '0;
+      for (int column = 0; column < 4; column++) begin
+        pos_value[column] <= '0;
+      end
+    end else if (advance) begin
+      pos_head <= depth_head;
+      pos_low <= depth_low;
+      for (int column = 0; column < 4; column++) begin
+        pos_value[column] <= 20'(depth_base[column]) - 20'(depth_acc[column] >>> 7);
+      end
+    end
+  end
+
+  // Split into the first tap row and the phase
+  // With X32 = 32d - ((off << 10) + s + 16) >> 5, row i - 1 is d - off - 1 + ((15 - s) >> 10) and the
+  // phase is bits 9:5 of 15 - s, so one add per row remains here.
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      row_first <= 1'b0;
+      row_low <= '0;
+      row_phase <= '0;
+    end else if (advance) begin
+      row_first <= pos_head;
+      for (int column = 0; column < 4; column++) begin
+        row_low[11 * column +: 11] <= pos_low + 11'(pos_value[column] >>> 10);
+        row_phase[5 * column +: 5] <= pos_value[column][9:5];
+      end
+    end
+  end
+
+endmodule
