@@ -1,7 +1,7 @@
 // Strip registration and averaging engine
 
 module sra #(
-  parameter int LANE_GROUPS = 2
+  parameter int LANE_GROUPS = 1
 ) (
   input  logic         clk,
   input  logic         lite_clk,
@@ -66,22 +66,48 @@ module sra #(
   // Resets
   // ------------------------------------------------------------------
 
-  logic rst_n_core;
-  logic rst_n_lite;
+  // The port gates take each synchronizer's output, every unit a registered copy of it
+  localparam int CORE_UNITS = 11;
 
-  sra_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (rst_n_core)
+  logic                  rst_n_core_port;
+  logic [CORE_UNITS-1:0] rst_n_core_unit;
+  logic                  rst_n_lite_port;
+  logic                  rst_n_lite;
+
+  sra_reset_sync #(
+    .COPIES (CORE_UNITS)
+  ) u_core_reset (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (rst_n_core_port),
+    .rst_n_copy (rst_n_core_unit)
   );
 
-  sra_reset_sync u_lite_reset (
-    .clk       (lite_clk),
-    .rst_n_in  (lite_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (rst_n_lite)
+  sra_reset_sync #(
+    .COPIES (1)
+  ) u_lite_reset (
+    .clk        (lite_clk),
+    .rst_n_in   (lite_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (rst_n_lite_port),
+    .rst_n_copy (rst_n_lite)
   );
+
+  logic rst_n_axis_in;
+  logic rst_n_ctrl;
+  logic rst_n_strip_buf;
+  logic rst_n_bin;
+  logic rst_n_corr;
+  logic rst_n_peak;
+  logic rst_n_fit;
+  logic rst_n_rsmp;
+  logic rst_n_acc;
+  logic rst_n_psum_io;
+  logic rst_n_csr;
+
+  assign {rst_n_csr, rst_n_psum_io, rst_n_acc, rst_n_rsmp, rst_n_fit, rst_n_peak, rst_n_corr, rst_n_bin,
+          rst_n_strip_buf, rst_n_ctrl, rst_n_axis_in} = rst_n_core_unit;
 
   // ------------------------------------------------------------------
   // Front end
@@ -106,6 +132,7 @@ module sra #(
   logic [143:0] gain_snap;
   logic         restart_pending;
   logic         restart_take;
+  logic         strip_go;
   logic         ev_live_tlast_err;
   logic         ev_ref_tlast_err;
 
@@ -113,7 +140,8 @@ module sra #(
     .LANE_GROUPS (LANE_GROUPS)
   ) u_axis_in (
     .clk               (clk),
-    .rst_n_core        (rst_n_core),
+    .rst_n_core        (rst_n_axis_in),
+    .rst_n_port        (rst_n_core_port),
     .test_mode         (test_mode),
     .s_live_tdata      (s_live_tdata),
     .s_live_tuser      (s_live_tuser),
@@ -139,6 +167,7 @@ module sra #(
     .strip_offset      (pk_offset),
     .strip_sof         (pk_sof),
     .strip_bank        (pk_bank),
+    .strip_go          (strip_go),
     .gain_table        (gain_table),
     .gain_snap         (gain_snap),
     .restart_pending   (restart_pending),
@@ -157,10 +186,14 @@ module sra #(
   logic [7:0]   ref_rd_addr;
   logic         ref_rd_prime;
   logic         ref_rd_first;
+  logic         ref_row_valid;
+  logic         ref_row_prime;
+  logic         ref_row_first;
+  logic [255:0] ref_row_data;
 
   sra_ctrl u_ctrl (
     .clk             (clk),
-    .rst_n_core      (rst_n_core),
+    .rst_n_core      (rst_n_ctrl),
     .header_valid    (header_valid),
     .header_offset   (header_offset),
     .live_beat_valid (live_beat_valid),
@@ -169,6 +202,8 @@ module sra #(
     .ref_beat_index  (ref_beat_index),
     .ref_beat_bank   (ref_beat_bank),
     .ref_row_pop     (ref_row_pop),
+    .ref_row_valid   (ref_row_valid),
+    .ref_row_first   (ref_row_first),
     .y_valid         (y_valid),
     .y_first         (y_first),
     .live_primed     (live_primed),
@@ -184,14 +219,10 @@ module sra #(
   logic         live_rd_bank;
   logic [31:0]  live_rd_addr;
   logic [255:0] live_rd_data;
-  logic         ref_row_valid;
-  logic         ref_row_prime;
-  logic         ref_row_first;
-  logic [255:0] ref_row_data;
 
   sra_strip_buf u_strip_buf (
     .clk             (clk),
-    .rst_n_core      (rst_n_core),
+    .rst_n_core      (rst_n_strip_buf),
     .live_beat_valid (live_beat_valid),
     .live_beat_index (live_beat_index),
     .live_beat_bank  (pk_bank),
@@ -221,7 +252,7 @@ module sra #(
 
   sra_bin u_bin (
     .clk             (clk),
-    .rst_n_core      (rst_n_core),
+    .rst_n_core      (rst_n_bin),
     .live_beat_valid (live_beat_valid),
     .live_beat_index (live_beat_index),
     .live_beat_data  (live_beat_data),
@@ -246,7 +277,7 @@ module sra #(
     .LANE_GROUPS (LANE_GROUPS)
   ) u_corr (
     .clk          (clk),
-    .rst_n_core   (rst_n_core),
+    .rst_n_core   (rst_n_corr),
     .test_mode    (test_mode),
     .x_valid      (x_valid),
     .x_index      (x_index),
@@ -267,7 +298,7 @@ module sra #(
 
   sra_peak u_peak (
     .clk          (clk),
-    .rst_n_core   (rst_n_core),
+    .rst_n_core   (rst_n_peak),
     .test_mode    (test_mode),
     .score_valid  (score_valid),
     .score_window (score_window),
@@ -300,8 +331,9 @@ module sra #(
     .LANE_GROUPS (LANE_GROUPS)
   ) u_fit (
     .clk             (clk),
-    .rst_n_core      (rst_n_core),
+    .rst_n_core      (rst_n_fit),
     .test_mode       (test_mode),
+    .strip_go        (strip_go),
     .pk_valid        (pk_valid),
     .pk_window       (pk_window),
     .pk_shift        (pk_shift),
@@ -325,13 +357,13 @@ module sra #(
   );
 
   logic         rsmp_valid;
-  logic [127:0] rsmp_data;
+  logic [64*LANE_GROUPS-1:0] rsmp_data;
 
   sra_rsmp #(
     .LANE_GROUPS (LANE_GROUPS)
   ) u_rsmp (
     .clk             (clk),
-    .rst_n_core      (rst_n_core),
+    .rst_n_core      (rst_n_rsmp),
     .test_mode       (test_mode),
     .lane_stall_next (lane_stall_next),
     .strip_start     (strip_start),
@@ -357,7 +389,7 @@ module sra #(
     .LANE_GROUPS (LANE_GROUPS)
   ) u_acc (
     .clk             (clk),
-    .rst_n_core      (rst_n_core),
+    .rst_n_core      (rst_n_acc),
     .lane_stall_next (lane_stall_next),
     .acc_stall_next  (acc_stall_next),
     .strip_start     (strip_start),
@@ -376,7 +408,8 @@ module sra #(
 
   sra_psum_io u_psum_io (
     .clk             (clk),
-    .rst_n_core      (rst_n_core),
+    .rst_n_core      (rst_n_psum_io),
+    .rst_n_port      (rst_n_core_port),
     .test_mode       (test_mode),
     .s_psum_tdata    (s_psum_tdata),
     .s_psum_tlast    (s_psum_tlast),
@@ -408,6 +441,7 @@ module sra #(
   ) u_csr (
     .lite_clk          (lite_clk),
     .rst_n_lite        (rst_n_lite),
+    .rst_n_lite_port   (rst_n_lite_port),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
@@ -426,7 +460,7 @@ module sra #(
     .s_axil_rvalid     (s_axil_rvalid),
     .s_axil_rready     (s_axil_rready),
     .clk               (clk),
-    .rst_n_core        (rst_n_core),
+    .rst_n_core        (rst_n_csr),
     .ev_live_tlast_err (ev_live_tlast_err),
     .ev_ref_tlast_err  (ev_ref_tlast_err),
     .ev_psum_tlast_err (psum_tlast_err),

@@ -13,7 +13,7 @@ module sra_acc #(
 
   // Resampled samples and the oldest buffered partial sums
   input  logic         rsmp_valid,
-  input  logic [127:0] rsmp_data,
+  input  logic [64*LANE_GROUPS-1:0] rsmp_data,
   input  logic [255:0] psum_head,
 
   output logic         psum_pop,

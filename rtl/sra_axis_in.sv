@@ -5,6 +5,7 @@ module sra_axis_in #(
 ) (
   input  logic         clk,
   input  logic         rst_n_core,
+  input  logic         rst_n_port,
   input  logic         test_mode,
 
   // Live stream
@@ -49,6 +50,9 @@ module sra_axis_in #(
   input  logic         restart_pending,
   output logic         restart_take,
 
+  // Pulse in the cycle after live beat 511 is accepted
+  output logic         strip_go,
+
   // Error events
   output logic         ev_live_tlast_err,
   output logic         ev_ref_tlast_err
@@ -65,7 +69,7 @@ module sra_axis_in #(
   logic       live_allow_now;
   logic       live_allow_next;
 
-  assign s_live_tready   = live_ready & rst_n_core;
+  assign s_live_tready   = live_ready & rst_n_port;
   assign live_fire       = s_live_tvalid & s_live_tready;
   assign live_count_next = live_count + 9'd1;
 
@@ -124,7 +128,7 @@ module sra_axis_in #(
     live_beat_data  <= s_live_tdata;
   end
 
-  // Record the strip at beat 0
+  // Record the strip at beat 0, and start the back end after beat 511
   logic live_take;
   logic first_strip;
 
@@ -135,8 +139,10 @@ module sra_axis_in #(
       first_strip  <= 1'b1;
       strip_bank   <= 1'b1;
       restart_take <= 1'b0;
+      strip_go     <= 1'b0;
     end else begin
       restart_take <= live_take & restart_pending;
+      strip_go     <= live_fire & (live_count == 9'd511);
       if (live_take) begin
         first_strip <= 1'b0;
         strip_bank  <= ~strip_bank;
@@ -177,15 +183,16 @@ module sra_axis_in #(
   logic       ref_write_bank;
   logic       ref_write_bank_next;
 
-  assign s_ref_tready        = ref_ready & rst_n_core;
+  assign s_ref_tready        = ref_ready & rst_n_port;
   assign ref_fire            = s_ref_tvalid & s_ref_tready;
   assign ref_count_next      = ref_count + 9'd1;
   assign ref_write_bank_next = ref_write_bank ^ (ref_count == 9'd511);
 
   // Hold beat 0 until its bank is released
+  // Ready resets low and rises on the first edge after the reset, when the logic behind it runs.
   always_ff @(posedge clk) begin
     if (!rst_n_core) begin
-      ref_ready      <= 1'b1;
+      ref_ready      <= 1'b0;
       ref_count      <= 9'd0;
       ref_write_bank <= 1'b0;
     end else if (ref_fire) begin

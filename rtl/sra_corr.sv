@@ -26,13 +26,12 @@ module sra_corr #(
 
   localparam int COLUMNS       = 4 / LANE_GROUPS;
   localparam int LAGS          = 17;
-  localparam int COPIES        = 3;
-  localparam int COPY_SPAN     = 6;
+  localparam int COPIES        = 9;
+  localparam int COPY_SPAN     = 2;
   localparam int FIFO_DEPTH    = 8;
   localparam int PRODUCT_SUM_W = (COLUMNS == 4) ? 24 : 23;
   localparam int SAMPLE_SUM_W  = (COLUMNS == 4) ? 16 : 15;
   localparam int SCORE_W       = 25;
-  localparam int MEAN_W        = 24;
   localparam int SLOT_W        = (COLUMNS == 4) ? 2 : 1;
 
   // ------------------------------------------------------------------
@@ -94,9 +93,12 @@ module sra_corr #(
   // Lane groups
   // ------------------------------------------------------------------
 
-  logic [SAMPLE_SUM_W-1:0]  group_live_sum    [LANE_GROUPS];
-  logic [PRODUCT_SUM_W-1:0] group_product_sum [LANE_GROUPS][LAGS];
-  logic [SAMPLE_SUM_W-1:0]  group_ref_sum     [LANE_GROUPS][LAGS];
+  logic [SAMPLE_SUM_W-1:0]  group_live_sum        [LANE_GROUPS];
+  logic [SAMPLE_SUM_W-1:0]  group_live_pending    [LANE_GROUPS];
+  logic [PRODUCT_SUM_W-1:0] group_product_sum     [LANE_GROUPS][LAGS];
+  logic [PRODUCT_SUM_W-1:0] group_product_pending [LANE_GROUPS][LAGS];
+  logic [SAMPLE_SUM_W-1:0]  group_ref_sum         [LANE_GROUPS][LAGS];
+  logic [SAMPLE_SUM_W-1:0]  group_ref_pending     [LANE_GROUPS][LAGS];
 
   for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_group
     logic [8*COLUMNS-1:0] row_columns;
@@ -138,22 +140,43 @@ module sra_corr #(
     // Shift the reference windows, one a column
     // Priming shifts every window in place. A live sample then rotates them,
     // so that window 0 always belongs to the column of the sample at the
-    // multipliers, shifted one row on.
-    always_ff @(posedge clk) begin
-      if (prime_push) begin
-        for (int rank = 0; rank < COLUMNS; rank++) begin
-          for (int lag = 0; lag < LAGS - 1; lag++) begin
-            window[rank][lag] <= window[rank][lag + 1];
+    // multipliers, shifted one row on. The two controls select every window
+    // bit, so each lag decodes its own copy of them with gates of its own.
+    (* dont_touch *) logic prime_copy  [LAGS];
+    (* dont_touch *) logic rotate_copy [LAGS];
+
+    for (genvar lag = 0; lag < LAGS; lag++) begin : g_window
+      logic [7:0] taps       [COLUMNS];
+      logic [7:0] prime_next [COLUMNS];
+      logic [7:0] sample_next;
+
+      assign prime_copy[lag]  = prime_push;
+      assign rotate_copy[lag] = sample_valid & ~prime_push;
+
+      // Take the next lag's bits, or the new row at the top lag
+      for (genvar rank = 0; rank < COLUMNS; rank++) begin : g_rank
+        if (lag < LAGS - 1) begin : g_inner
+          assign prime_next[rank] = window[rank][lag + 1];
+        end else begin : g_top
+          assign prime_next[rank] = row_columns[8*(COLUMNS - 1 - rank) +: 8];
+        end
+        assign window[rank][lag] = taps[rank];
+      end
+
+      if (lag < LAGS - 1) begin : g_rotate_inner
+        assign sample_next = window[COLUMNS - 1][lag + 1];
+      end else begin : g_rotate_top
+        assign sample_next = head[8*sample_slot[SLOT_W-1:0] +: 8];
+      end
+
+      always_ff @(posedge clk) begin
+        if (prime_copy[lag]) begin
+          taps <= prime_next;
+        end else if (rotate_copy[lag]) begin
+          taps[0] <= sample_next;
+          for (int rank = 1; rank < COLUMNS; rank++) begin
+            taps[rank] <= taps[rank - 1];
           end
-          window[rank][LAGS - 1] <= row_columns[8*(COLUMNS - 1 - rank) +: 8];
-        end
-      end else if (sample_valid) begin
-        for (int lag = 0; lag < LAGS - 1; lag++) begin
-          window[0][lag] <= window[COLUMNS - 1][lag + 1];
-        end
-        window[0][LAGS - 1] <= head[8*sample_slot[SLOT_W-1:0] +: 8];
-        for (int rank = 1; rank < COLUMNS; rank++) begin
-          window[rank] <= window[rank - 1];
         end
       end
     end
@@ -183,14 +206,26 @@ module sra_corr #(
       end
     end
 
-    // Sum the live samples
+    // Sum the live samples in two chunks, as the lag cells sum theirs
     logic [SAMPLE_SUM_W-1:0] live_sum;
+    logic                    live_carry;
+    logic [7:0]              live_low;
+    logic                    live_low_carry;
+    logic [SAMPLE_SUM_W-9:0] live_high;
+    logic                    live_continue;
+
+    assign live_continue              = ~first_copy[0];
+    assign {live_low_carry, live_low} = 9'(live_sum[7:0] & {8{live_continue}}) + 9'(live_copy[0]);
+    assign live_high                  = (live_sum[SAMPLE_SUM_W-1:8] & {(SAMPLE_SUM_W - 8){live_continue}}) +
+                                        (SAMPLE_SUM_W - 8)'(live_carry & live_continue);
 
     always_ff @(posedge clk) begin
-      live_sum <= (first_copy[0] ? '0 : live_sum) + SAMPLE_SUM_W'(live_copy[0]);
+      live_sum   <= {live_high, live_low};
+      live_carry <= live_low_carry;
     end
 
-    assign group_live_sum[group] = live_sum;
+    assign group_live_sum[group]     = live_sum;
+    assign group_live_pending[group] = SAMPLE_SUM_W'(live_carry) << 8;
 
     // Lag cells
     for (genvar lag = 0; lag < LAGS; lag++) begin : g_lag
@@ -203,8 +238,10 @@ module sra_corr #(
         .ref_sample   (window[0][lag]),
         .sample_valid (valid_copy[lag / COPY_SPAN]),
         .window_first (first_copy[lag / COPY_SPAN]),
-        .product_sum  (group_product_sum[group][lag]),
-        .ref_sum      (group_ref_sum[group][lag])
+        .product_sum     (group_product_sum[group][lag]),
+        .product_pending (group_product_pending[group][lag]),
+        .ref_sum         (group_ref_sum[group][lag]),
+        .ref_pending     (group_ref_pending[group][lag])
       );
     end
   end
@@ -252,23 +289,20 @@ module sra_corr #(
   // ------------------------------------------------------------------
 
   logic [15:0] live_total;
-  logic [15:0] ref_total     [LAGS];
-  logic [23:0] product_total [LAGS];
+  logic [15:0] ref_total [LAGS];
 
   always_comb begin
     live_total = '0;
     for (int group = 0; group < LANE_GROUPS; group++) begin
-      live_total = live_total + 16'(group_live_sum[group]);
+      live_total = live_total + 16'(group_live_sum[group]) + 16'(group_live_pending[group]);
     end
   end
 
   always_comb begin
     for (int lag = 0; lag < LAGS; lag++) begin
-      ref_total[lag]     = '0;
-      product_total[lag] = '0;
+      ref_total[lag] = '0;
       for (int group = 0; group < LANE_GROUPS; group++) begin
-        ref_total[lag]     = ref_total[lag] + 16'(group_ref_sum[group][lag]);
-        product_total[lag] = product_total[lag] + 24'(group_product_sum[group][lag]);
+        ref_total[lag] = ref_total[lag] + 16'(group_ref_sum[group][lag]) + 16'(group_ref_pending[group][lag]);
       end
     end
   end
@@ -293,43 +327,57 @@ module sra_corr #(
     end
   end
 
-  // Multiply mean and reference sum in carry-save form
-  function automatic logic [2*MEAN_W-1:0] mean_product(input logic [7:0] mean, input logic [15:0] sum);
-    logic [MEAN_W-1:0] row [8];
-    logic [MEAN_W-1:0] sum_a1;
-    logic [MEAN_W-1:0] carry_a1;
-    logic [MEAN_W-1:0] sum_b1;
-    logic [MEAN_W-1:0] carry_b1;
-    logic [MEAN_W-1:0] sum_a2;
-    logic [MEAN_W-1:0] carry_a2;
-    logic [MEAN_W-1:0] sum_b2;
-    logic [MEAN_W-1:0] carry_b2;
-    logic [MEAN_W-1:0] sum_3;
-    logic [MEAN_W-1:0] carry_3;
-    logic [MEAN_W-1:0] sum_4;
-    logic [MEAN_W-1:0] carry_4;
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      row[bit_index] = mean[bit_index] ? (MEAN_W'(sum) << bit_index) : '0;
-    end
-    sum_a1   = row[0] ^ row[1] ^ row[2];
-    carry_a1 = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
-    sum_b1   = row[3] ^ row[4] ^ row[5];
-    carry_b1 = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
-    sum_a2   = sum_a1 ^ carry_a1 ^ sum_b1;
-    carry_a2 = ((sum_a1 & carry_a1) | (sum_a1 & sum_b1) | (carry_a1 & sum_b1)) << 1;
-    sum_b2   = carry_b1 ^ row[6] ^ row[7];
-    carry_b2 = ((carry_b1 & row[6]) | (carry_b1 & row[7]) | (row[6] & row[7])) << 1;
-    sum_3    = sum_a2 ^ carry_a2 ^ sum_b2;
-    carry_3  = ((sum_a2 & carry_a2) | (sum_a2 & sum_b2) | (carry_a2 & sum_b2)) << 1;
-    sum_4    = sum_3 ^ carry_3 ^ carry_b2;
-    carry_4  = ((sum_3 & carry_3) | (sum_3 & carry_b2) | (carry_3 & carry_b2)) << 1;
-    return {carry_4, sum_4};
+  // Reduce the products and the negated mean correction to carry-save form
+  // Each of the eight correction rows enters inverted, which leaves 8 to add.
+  // The free low bits of the carry vectors take them: all eight with two
+  // groups, and seven with one group, where the score adder adds the last.
+  function automatic logic [2*SCORE_W-1:0] add3(input logic [SCORE_W-1:0] a,
+                                                input logic [SCORE_W-1:0] b,
+                                                input logic [SCORE_W-1:0] c,
+                                                input logic               unit);
+    logic [SCORE_W-1:0] carry;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    carry[0] = unit;
+    return {carry, a ^ b ^ c};
   endfunction
 
-  logic              product_gclk;
-  logic [23:0]       window_product [LAGS];
-  logic [MEAN_W-1:0] mean_sum       [LAGS];
-  logic [MEAN_W-1:0] mean_carry     [LAGS];
+  logic [SCORE_W-1:0] score_rows [LAGS][10];
+  logic [SCORE_W-1:0] score_sum  [LAGS];
+  logic [SCORE_W-1:0] score_carry [LAGS];
+
+  always_comb begin
+    for (int lag = 0; lag < LAGS; lag++) begin
+      logic [SCORE_W-1:0] level1 [6];
+      logic [SCORE_W-1:0] level2 [4];
+      logic [SCORE_W-1:0] level3 [2];
+      logic [SCORE_W-1:0] level4 [2];
+
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        score_rows[lag][bit_index] = ~(mean_copy[lag][bit_index] ? SCORE_W'(ref_window_sum[lag]) << bit_index : '0);
+      end
+      score_rows[lag][8] = SCORE_W'(group_product_sum[0][lag]);
+      score_rows[lag][9] = SCORE_W'(group_product_sum[LANE_GROUPS - 1][lag]);
+
+      {level1[1], level1[0]} = add3(score_rows[lag][0], score_rows[lag][1], score_rows[lag][2], 1'b1);
+      {level1[3], level1[2]} = add3(score_rows[lag][3], score_rows[lag][4], score_rows[lag][5], 1'b1);
+      {level1[5], level1[4]} = add3(score_rows[lag][6], score_rows[lag][7], score_rows[lag][8], 1'b1);
+      {level2[1], level2[0]} = add3(level1[0], level1[1], level1[2], 1'b1);
+      {level2[3], level2[2]} = add3(level1[3], level1[4], level1[5], 1'b1);
+      {level3[1], level3[0]} = add3(level2[0], level2[1], level2[2], 1'b1);
+      {level4[1], level4[0]} = add3(level3[0], level3[1], level2[3], 1'b1);
+      if (LANE_GROUPS == 2) begin
+        {score_carry[lag], score_sum[lag]} = add3(level4[0], level4[1], score_rows[lag][9], 1'b1);
+      end else begin
+        score_sum[lag]   = level4[0];
+        score_carry[lag] = level4[1];
+      end
+    end
+  end
+
+  logic                     product_gclk;
+  logic [SCORE_W-1:0]       window_sum     [LAGS];
+  logic [SCORE_W-1:0]       window_carry   [LAGS];
+  logic [PRODUCT_SUM_W-1:0] window_pending [LANE_GROUPS][LAGS];
 
   sra_clkgate u_product_gate (
     .clk       (clk),
@@ -340,31 +388,21 @@ module sra_corr #(
   );
 
   always_ff @(posedge product_gclk) begin
-    for (int lag = 0; lag < LAGS; lag++) begin
-      window_product[lag]              <= product_total[lag];
-      {mean_carry[lag], mean_sum[lag]} <= mean_product(mean_copy[lag], ref_window_sum[lag]);
-    end
+    window_sum     <= score_sum;
+    window_carry   <= score_carry;
+    window_pending <= group_product_pending;
   end
 
-  // Subtract the correction, S = P - (X >> 8) * Y
-  // Both correction terms enter inverted. One unit goes into the free bit of
-  // the carry vector and the other into the adder.
+  // Resolve S = P - (X >> 8) * Y with the product carries still pending
   logic               score_gclk;
-  logic [SCORE_W-1:0] minuend          [LAGS];
-  logic [SCORE_W-1:0] subtrahend_sum   [LAGS];
-  logic [SCORE_W-1:0] subtrahend_carry [LAGS];
-  logic [SCORE_W-1:0] difference_sum   [LAGS];
-  logic [SCORE_W-1:0] difference_carry [LAGS];
+  logic [SCORE_W-1:0] score_next [LAGS];
 
   always_comb begin
     for (int lag = 0; lag < LAGS; lag++) begin
-      minuend[lag]             = SCORE_W'(window_product[lag]);
-      subtrahend_sum[lag]      = ~SCORE_W'(mean_sum[lag]);
-      subtrahend_carry[lag]    = ~SCORE_W'(mean_carry[lag]);
-      difference_sum[lag]      = minuend[lag] ^ subtrahend_sum[lag] ^ subtrahend_carry[lag];
-      difference_carry[lag]    = ((minuend[lag] & subtrahend_sum[lag]) | (minuend[lag] & subtrahend_carry[lag]) |
-                                  (subtrahend_sum[lag] & subtrahend_carry[lag])) << 1;
-      difference_carry[lag][0] = 1'b1;
+      score_next[lag] = window_sum[lag] + window_carry[lag] + SCORE_W'(LANE_GROUPS == 1);
+      for (int group = 0; group < LANE_GROUPS; group++) begin
+        score_next[lag] = score_next[lag] + SCORE_W'(window_pending[group][lag]);
+      end
     end
   end
 
@@ -378,7 +416,7 @@ module sra_corr #(
 
   always_ff @(posedge score_gclk) begin
     for (int lag = 0; lag < LAGS; lag++) begin
-      score[SCORE_W*lag +: SCORE_W] <= difference_sum[lag] + difference_carry[lag] + SCORE_W'(1);
+      score[SCORE_W*lag +: SCORE_W] <= score_next[lag];
     end
     score_window <= product_window;
   end

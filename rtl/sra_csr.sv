@@ -6,6 +6,7 @@ module sra_csr #(
   // AXI4-Lite slave
   input  logic         lite_clk,
   input  logic         rst_n_lite,
+  input  logic         rst_n_lite_port,
   input  logic [11:0]  s_axil_awaddr,
   input  logic         s_axil_awvalid,
   output logic         s_axil_awready,
@@ -59,6 +60,7 @@ module sra_csr #(
   localparam logic [31:0] ID_VALUE = {16'h5352, 8'h01, 8'(LANE_GROUPS)};
 
   // AXI4-Lite domain
+  logic        slave_open;
   logic        awready_reg;
   logic        wready_reg;
   logic        bvalid_reg;
@@ -82,11 +84,11 @@ module sra_csr #(
   logic write_go;
 
   // Outputs drop as soon as the domain enters reset
-  assign s_axil_awready = awready_reg & rst_n_lite;
-  assign s_axil_wready  = wready_reg & rst_n_lite;
-  assign s_axil_bvalid  = bvalid_reg & rst_n_lite;
-  assign s_axil_arready = arready_reg & rst_n_lite;
-  assign s_axil_rvalid  = rvalid_reg & rst_n_lite;
+  assign s_axil_awready = awready_reg & rst_n_lite_port;
+  assign s_axil_wready  = wready_reg & rst_n_lite_port;
+  assign s_axil_bvalid  = bvalid_reg & rst_n_lite_port;
+  assign s_axil_arready = arready_reg & rst_n_lite_port;
+  assign s_axil_rvalid  = rvalid_reg & rst_n_lite_port;
   assign s_axil_bresp   = 2'b00;
   assign s_axil_rresp   = 2'b00;
   assign s_axil_rdata   = read_data;
@@ -100,15 +102,29 @@ module sra_csr #(
   // Carry out the write once both address and data are held
   assign write_go = address_held & data_held;
 
+  // Open the slave on the first edge after the reset
+  // The readies reset low and rise only then, because the port gates release one edge before the rest.
+  always_ff @(posedge lite_clk) begin
+    if (!rst_n_lite) begin
+      slave_open <= 1'b0;
+    end else begin
+      slave_open <= 1'b1;
+    end
+  end
+
   // Write channel handshakes
   always_ff @(posedge lite_clk) begin
     if (!rst_n_lite) begin
-      awready_reg  <= 1'b1;
-      wready_reg   <= 1'b1;
+      awready_reg  <= 1'b0;
+      wready_reg   <= 1'b0;
       bvalid_reg   <= 1'b0;
       address_held <= 1'b0;
       data_held    <= 1'b0;
     end else begin
+      if (!slave_open) begin
+        awready_reg <= 1'b1;
+        wready_reg  <= 1'b1;
+      end
       if (aw_fire) begin
         awready_reg  <= 1'b0;
         address_held <= 1'b1;
@@ -202,11 +218,14 @@ module sra_csr #(
   // Read channel handshakes
   always_ff @(posedge lite_clk) begin
     if (!rst_n_lite) begin
-      arready_reg <= 1'b1;
+      arready_reg <= 1'b0;
       rvalid_reg  <= 1'b0;
       read_held   <= 1'b0;
       read_data   <= 32'd0;
     end else begin
+      if (!slave_open) begin
+        arready_reg <= 1'b1;
+      end
       if (ar_fire) begin
         arready_reg <= 1'b0;
         read_held   <= 1'b1;

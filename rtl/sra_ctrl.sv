@@ -17,6 +17,8 @@ module sra_ctrl (
 
   // Reference rows
   input  logic       ref_row_pop,
+  input  logic       ref_row_valid,
+  input  logic       ref_row_first,
   input  logic       y_valid,
   input  logic       y_first,
 
@@ -47,14 +49,19 @@ module sra_ctrl (
   logic [9:0] row;
   logic [2:0] ahead;
   logic       start;
+  logic [8:0] issue_count;
+  logic [9:0] issue_row;
   logic       priming;
   logic       issue;
   logic       finish;
 
-  assign start   = ~reading & header_valid & ref_done[read_bank];
-  assign priming = row_count < 9'(PRIME_ROWS);
-  assign issue   = reading & (priming | (ahead < 3'(AHEAD)));
-  assign finish  = issue & (row_count == 9'(LAST_ROW));
+  // Issue the first row in the cycle the strip starts
+  assign start       = ~reading & header_valid & ref_done[read_bank];
+  assign issue_count = start ? 9'd0 : row_count;
+  assign issue_row   = start ? {{2{header_offset[7]}}, header_offset} - 10'd8 : row;
+  assign priming     = issue_count < 9'(PRIME_ROWS);
+  assign issue       = start | (reading & (priming | (ahead < 3'(AHEAD))));
+  assign finish      = issue & (issue_count == 9'(LAST_ROW));
 
   // Walk the rows of one strip
   always_ff @(posedge clk) begin
@@ -62,23 +69,18 @@ module sra_ctrl (
       reading   <= 1'b0;
       read_bank <= 1'b0;
       row_count <= 9'd0;
-    end else if (start) begin
-      reading   <= 1'b1;
-      row_count <= 9'd0;
     end else if (issue) begin
-      row_count <= row_count + 9'd1;
+      reading   <= ~finish;
+      row_count <= issue_count + 9'd1;
       if (finish) begin
-        reading   <= 1'b0;
         read_bank <= ~read_bank;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      row <= {{2{header_offset[7]}}, header_offset} - 10'd8;
-    end else if (issue) begin
-      row <= row + 10'd1;
+    if (issue) begin
+      row <= issue_row + 10'd1;
     end
   end
 
@@ -102,9 +104,9 @@ module sra_ctrl (
 
   always_ff @(posedge clk) begin
     ref_rd_bank  <= read_bank;
-    ref_rd_addr  <= row[9] ? 8'd0 : (row[8] ? 8'd255 : row[7:0]);
+    ref_rd_addr  <= issue_row[9] ? 8'd0 : (issue_row[8] ? 8'd255 : issue_row[7:0]);
     ref_rd_prime <= priming;
-    ref_rd_first <= row_count == 9'(PRIME_ROWS);
+    ref_rd_first <= issue_count == 9'(PRIME_ROWS);
   end
 
   // Track the reference bank of the arriving live strip
@@ -146,16 +148,27 @@ module sra_ctrl (
     end
   end
 
-  // Open live beat 0 once the windows and the first row are in
-  // Priming ends 27 cycles or more after live beat 511, so beat 0 of the
-  // next strip is never accepted before T+20, as the gain copy requires.
+  // Open live beat 0 as the first row after priming leaves the bank
+  // Its binned row reaches the correlator two cycles later, one cycle ahead of
+  // beat 0's first sample. Priming starts once beat 0's header is held, in the
+  // second cycle after live beat 511 at the earliest, so beat 0 is accepted at
+  // T+24 at the earliest. Window 3's peak reads the strip record and the gain
+  // copy that beat 0 replaces, so it must come by then, as the fit checks.
   always_ff @(posedge clk) begin
     if (!rst_n_core) begin
       live_primed <= 1'b0;
-    end else if (y_valid & y_first) begin
+    end else if (ref_row_valid & ref_row_first) begin
       live_primed <= 1'b1;
     end else if (live_beat_valid & (live_beat_index == 9'd0)) begin
       live_primed <= 1'b0;
+    end
+  end
+
+  // Check that the binned first row is queued by the cycle after beat 0
+  always_ff @(posedge clk) begin
+    if (rst_n_core & y_valid & y_first) begin
+      assert (live_primed)
+        else $error("live beat 0 accepted before the first reference row reached the correlator");
     end
   end
 

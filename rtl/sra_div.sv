@@ -6,8 +6,8 @@ module sra_div #(
 ) (
   input  logic                                   clk,
   input  logic [DIVISOR_WIDTH + 2*STEPS - 1 : 0] dividend,
-  input  logic [DIVISOR_WIDTH - 1 : 0]           divisor,
-  input  logic [DIVISOR_WIDTH + 1 : 0]           divisor3,
+  input  logic [DIVISOR_WIDTH - 1 : 0]           divisor  [STEPS],
+  input  logic [DIVISOR_WIDTH + 1 : 0]           divisor3 [STEPS],
   input  logic                                   kill,
   output logic [2*STEPS - 1 : 0]                 quotient
 );
@@ -16,6 +16,7 @@ module sra_div #(
 
   // The caller holds every operand for STEPS cycles after it changes, so only
   // the partial remainder and the quotient digits move down the pipeline.
+  // Each step reads its own copy of the divisor and its multiple.
 
   for (genvar step = 0; step < STEPS; step++) begin : g_step
     logic [W-1:0]      remainder_in;
@@ -34,9 +35,9 @@ module sra_div #(
 
     // Bring down two dividend bits and try one, two and three divisors
     assign shifted = {remainder_in, dividend[2*(STEPS - 1 - step) +: 2]};
-    assign minus1  = {1'b0, shifted} - {3'b0, divisor};
-    assign minus2  = {1'b0, shifted} - {2'b0, divisor, 1'b0};
-    assign minus3  = {1'b0, shifted} - {1'b0, divisor3};
+    assign minus1  = {1'b0, shifted} - {3'b0, divisor[step]};
+    assign minus2  = {1'b0, shifted} - {2'b0, divisor[step], 1'b0};
+    assign minus3  = {1'b0, shifted} - {1'b0, divisor3[step]};
 
     // Take the largest multiple that fits
     assign digit = ~minus3[W+2] ? 2'd3 : (~minus2[W+2] ? 2'd2 : {1'b0, ~minus1[W+2]});

@@ -7,6 +7,9 @@ module sra_fit #(
   input  logic         rst_n_core,
   input  logic         test_mode,
 
+  // Strip start, after live beat 511
+  input  logic         strip_go,
+
   // Peak results
   input  logic         pk_valid,
   input  logic [1:0]   pk_window,
@@ -368,10 +371,11 @@ module sra_fit #(
   end
 
   // ------------------------------------------------------------------
-  // Active field, loaded when window 3 arrives
+  // Active field, loaded at the strip start and completed by window 3
   // ------------------------------------------------------------------
 
   logic               start;
+  logic               last_pulse;
   logic               active_gclk;
   logic               last_gclk;
   logic signed [17:0] active_anchor0 [4];
@@ -381,12 +385,14 @@ module sra_fit #(
   logic signed [18:0] active_step0 [4];
   logic signed [18:0] active_step1 [4];
   logic signed [18:0] active_step2 [4];
-  logic [31:0]        active_quality;
+  logic [23:0]        active_quality;
+  logic [7:0]         last_quality;
   logic [7:0]         active_offset;
   logic               active_sof;
   logic               active_bank;
 
-  assign start = pk_valid & (pk_window == 2'd3);
+  assign start = strip_go;
+  assign last_pulse = pk_valid & (pk_window == 2'd3);
 
   sra_clkgate u_active_gate (
     .clk       (clk),
@@ -413,7 +419,7 @@ module sra_fit #(
       active_offset <= pk_offset;
       active_sof <= pk_sof;
       active_bank <= pk_bank;
-      active_quality <= {pk_quality, pending_quality2, pending_quality1, pending_quality0};
+      active_quality <= {pending_quality2, pending_quality1, pending_quality0};
       for (int column = 0; column < 4; column++) begin
         active_anchor0[column] <= pending_anchor0[column];
         active_anchor1[column] <= pending_anchor1[column];
@@ -424,7 +430,16 @@ module sra_fit #(
     end
   end
 
-  // Window 3's anchors arrive seven cycles after the start, long before row 160 needs them
+  // Take window 3's quality with its peak, ahead of the commit record
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      last_quality <= '0;
+    end else if (last_pulse) begin
+      last_quality <= pk_quality;
+    end
+  end
+
+  // Window 3's anchors arrive some 25 cycles after live beat 511, long before row 160 needs them
   sra_clkgate u_last_gate (
     .clk       (clk),
     .enable    (s7_valid & (s7_window == 2'd3)),
@@ -448,12 +463,12 @@ module sra_fit #(
   end
 
   assign commit_shift = {fit_state[3], fit_state[2], fit_state[1], fit_state[0]};
-  assign commit_quality = active_quality;
+  assign commit_quality = {last_quality, active_quality};
   assign commit_offset = active_offset;
   assign commit_sof = active_sof;
 
   assign field_bank = active_bank;
-  assign field_quality = active_quality;
+  assign field_quality = {last_quality, active_quality};
 
   // ------------------------------------------------------------------
   // Depth interpolation, one row per column every TICK advancing cycles
@@ -496,7 +511,6 @@ module sra_fit #(
   end
 
   // Row 0 stays for two ticks with two lane groups, so that its four reads fit before row 1
-  // Step the row: restart each window segment, else add 2 * (A[w+1] - A[w])
   always_ff @(posedge clk) begin
     if (!rst_n_core) begin
       depth_run <= 1'b0;
@@ -505,11 +519,6 @@ module sra_fit #(
       depth_tick <= '0;
       depth_row <= '0;
       depth_low <= '0;
-      for (int column = 0; column < 4; column++) begin
-        depth_base[column] <= '0;
-        depth_acc[column] <= '0;
-        depth_step[column] <= '0;
-      end
     end else if (strip_start) begin
       depth_run <= 1'b1;
       depth_hold <= (TICK == 2);
@@ -517,11 +526,6 @@ module sra_fit #(
       depth_tick <= '0;
       depth_row <= '0;
       depth_low <= -11'sd1 - 11'(signed'(active_offset));
-      for (int column = 0; column < 4; column++) begin
-        depth_base[column] <= active_anchor0[column];
-        depth_acc[column] <= '0;
-        depth_step[column] <= '0;
-      end
     end else if (advance) begin
       depth_head <= 1'b0;
       if (depth_run) begin
@@ -536,32 +540,66 @@ module sra_fit #(
       if (depth_next & (depth_row != 8'd255)) begin
         depth_row <= depth_row + 1'b1;
         depth_low <= depth_low + 11'sd1;
-        for (int column = 0; column < 4; column++) begin
-          case (depth_row)
-            8'd31: begin
-              depth_acc[column] <= 26'(active_step0[column]);
-              depth_step[column] <= 20'(active_step0[column]) <<< 1;
-            end
-            8'd95: begin
-              depth_base[column] <= active_anchor1[column];
-              depth_acc[column] <= 26'(active_step1[column]);
-              depth_step[column] <= 20'(active_step1[column]) <<< 1;
-            end
-            8'd159: begin
-              depth_base[column] <= active_anchor2[column];
-              depth_acc[column] <= 26'(active_step2[column]);
-              depth_step[column] <= 20'(active_step2[column]) <<< 1;
-            end
-            8'd223: begin
-              depth_base[column] <= active_anchor3[column];
-              depth_acc[column] <= '0;
-              depth_step[column] <= '0;
-            end
-            default: begin
-              depth_acc[column] <= depth_acc[column] + 26'(depth_step[column]);
-            end
-          endcase
-        end
+      end
+    end
+  end
+
+  // Step the row: restart each window segment, else add 2 * (A[w+1] - A[w])
+  // These registers go without reset to keep the reset out of their wide selects. The strip start loads
+  // them before the first row is formed, and the resampler takes no row before row_first.
+  always_ff @(posedge clk) begin
+    if (strip_start) begin
+      for (int column = 0; column < 4; column++) begin
+        depth_base[column] <= active_anchor0[column];
+        depth_acc[column] <= '0;
+        depth_step[column] <= '0;
+      end
+    end else if (depth_next & (depth_row != 8'd255)) begin
+      for (int column = 0; column < 4; column++) begin
+        case (depth_row)
+          8'd31: begin
+            depth_acc[column] <= 26'(active_step0[column]);
+            depth_step[column] <= 20'(active_step0[column]) <<< 1;
+          end
+          8'd95: begin
+            depth_base[column] <= active_anchor1[column];
+            depth_acc[column] <= 26'(active_step1[column]);
+            depth_step[column] <= 20'(active_step1[column]) <<< 1;
+          end
+          8'd159: begin
+            depth_base[column] <= active_anchor2[column];
+            depth_acc[column] <= 26'(active_step2[column]);
+            depth_step[column] <= 20'(active_step2[column]) <<< 1;
+          end
+          8'd223: begin
+            depth_base[column] <= active_anchor3[column];
+            depth_acc[column] <= '0;
+            depth_step[column] <= '0;
+          end
+          default: begin
+            depth_acc[column] <= depth_acc[column] + 26'(depth_step[column]);
+          end
+        endcase
+      end
+    end
+  end
+
+  // Check that window 3 completes the field of its own strip before row 160 reads it
+  // Its peak must also come before the next strip's beat 0, which replaces the strip record and the gain
+  // copy (the bank flips with every strip).
+  always_ff @(posedge clk) begin
+    if (rst_n_core) begin
+      if (start) begin
+        assert (!(pk_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | s6_valid | s7_valid))
+          else $error("strip started while a window was still in the fit");
+      end
+      if (last_pulse) begin
+        assert (depth_run & (pk_bank == active_bank) & (depth_row < 8'd159))
+          else $error("window 3 peak outside its own strip");
+      end
+      if (s7_valid & (s7_window == 2'd3)) begin
+        assert (depth_run & (depth_row < 8'd159))
+          else $error("window 3 anchors written after row 159 was formed");
       end
     end
   end

@@ -17,11 +17,20 @@ module sra_peak (
   output logic [7:0]   pk_quality
 );
 
-  localparam int LAGS       = 17;
-  localparam int SCORE_W    = 25;
-  localparam int DIFF_W     = 26;
-  localparam int GROUPS     = 5;
-  localparam int SUM_W      = 36;
+  localparam int LAGS    = 17;
+  localparam int SCORE_W = 25;
+  localparam int GROUPS  = 5;
+  localparam int MEMBERS = 4;
+  localparam int SELECTS = 4;
+
+  localparam int FRAC_STEPS    = 3;
+  localparam int QUALITY_STEPS = 4;
+
+  // Copies of the comparison registers, one for each word they select
+  localparam int SELECT_HIGH  = 0;
+  localparam int SELECT_LOWER = 1;
+  localparam int SELECT_UPPER = 2;
+  localparam int SELECT_LEAST = 3;
 
   // Lag index at each place of the tie order 0, -1, +1, -2, +2, ... -8, +8
   function automatic int lag_at(input int place);
@@ -34,151 +43,162 @@ module sra_peak (
     end
   endfunction
 
-  // Add four operands and two unit carries through a 4:2 compressor
-  function automatic logic [SUM_W-1:0] sum4(input logic [SUM_W-1:0] a,
-                                            input logic [SUM_W-1:0] b,
-                                            input logic [SUM_W-1:0] c,
-                                            input logic [SUM_W-1:0] d,
-                                            input logic [1:0]       ones);
-    logic [SUM_W-1:0] sum1;
-    logic [SUM_W-1:0] carry1;
-    logic [SUM_W-1:0] sum2;
-    logic [SUM_W-1:0] carry2;
-    sum1      = a ^ b ^ c;
-    carry1    = ((a & b) | (a & c) | (b & c)) << 1;
-    carry1[0] = ones[0];
-    sum2      = sum1 ^ carry1 ^ d;
-    carry2    = ((sum1 & carry1) | (sum1 & d) | (carry1 & d)) << 1;
-    carry2[0] = ones[1];
-    return sum2 + carry2;
-  endfunction
+  // Split the scores and pad both ends for the neighbour reads
+  logic [SCORE_W-1:0] lag_score [-1:LAGS];
 
-  function automatic logic [SUM_W-1:0] widen(input logic [DIFF_W-1:0] value);
-    return {{(SUM_W - DIFF_W){value[DIFF_W-1]}}, value};
-  endfunction
+  assign lag_score[-1]   = '0;
+  assign lag_score[LAGS] = '0;
 
-  logic [SCORE_W-1:0] lag_score [LAGS];
-  logic [DIFF_W-1:0]  step_up   [LAGS + 1];
-
-  // Split the scores and take the rise from each lag to the next
   for (genvar lag = 0; lag < LAGS; lag++) begin : g_lag
     assign lag_score[lag] = score[SCORE_W*lag +: SCORE_W];
   end
 
-  assign step_up[0]    = '0;
-  assign step_up[LAGS] = '0;
+  // ------------------------------------------------------------------
+  // Argmax, first cycle: compare the members of each group of four
+  // ------------------------------------------------------------------
 
-  for (genvar lag = 1; lag < LAGS; lag++) begin : g_step
-    assign step_up[lag] = {lag_score[lag][SCORE_W-1], lag_score[lag]} -
-                          {lag_score[lag-1][SCORE_W-1], lag_score[lag-1]};
+  // Groups 0 to 3 hold four places of the tie order each. Group 4 holds
+  // lag +8 alone and needs no comparison.
+  logic [MEMBERS-1:0][MEMBERS-1:0] member_ahead [GROUPS-1];
+
+  for (genvar group = 0; group < GROUPS - 1; group++) begin : g_member
+    always_comb begin
+      member_ahead[group] = '0;
+      for (int i = 0; i < MEMBERS; i++) begin
+        for (int j = i + 1; j < MEMBERS; j++) begin
+          member_ahead[group][i][j] = $signed(lag_score[lag_at(MEMBERS*group + i)]) >=
+                                      $signed(lag_score[lag_at(MEMBERS*group + j)]);
+        end
+      end
+    end
+  end
+
+  logic compare_gclk;
+  logic compare_valid;
+  logic [1:0] compare_window;
+
+  sra_clkgate u_compare_gate (
+    .clk       (clk),
+    .enable    (score_valid),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (compare_gclk)
+  );
+
+  // Register the comparisons once for each word that they select: the
+  // maximum and lag, the lower and upper neighbour, and the minimum
+  (* keep *) logic [MEMBERS-1:0][MEMBERS-1:0] ahead_copy [SELECTS][GROUPS-1];
+
+  always_ff @(posedge compare_gclk) begin
+    for (int copy = 0; copy < SELECTS; copy++) begin
+      ahead_copy[copy] <= member_ahead;
+    end
+    compare_window <= score_window;
   end
 
   // ------------------------------------------------------------------
-  // Argmax, first cycle: groups of four in tie order
+  // Argmax, second cycle: select each group's maximum, its neighbours and
+  // its minimum
   // ------------------------------------------------------------------
 
-  logic [SCORE_W-1:0] group_max   [GROUPS];
-  logic [SCORE_W-1:0] group_min   [GROUPS];
-  logic [4:0]         group_lag   [GROUPS];
-  logic [DIFF_W-1:0]  group_below [GROUPS];
-  logic [DIFF_W-1:0]  group_above [GROUPS];
-  logic [SCORE_W-1:0] pick_max    [GROUPS];
-  logic [SCORE_W-1:0] pick_min    [GROUPS];
-  logic [4:0]         pick_lag    [GROUPS];
-  logic [DIFF_W-1:0]  pick_below  [GROUPS];
-  logic [DIFF_W-1:0]  pick_above  [GROUPS];
-
-  for (genvar group = 0; group < GROUPS - 1; group++) begin : g_group
-    logic [3:0][3:0] ahead;
-    logic [3:0]      best;
-    logic [3:0]      least;
-
-    // Compare every pair once, the earlier member on the left
-    always_comb begin
-      ahead = '0;
-      for (int i = 0; i < 4; i++) begin
-        for (int j = i + 1; j < 4; j++) begin
-          ahead[i][j] = $signed(lag_score[lag_at(4*group + i)]) >= $signed(lag_score[lag_at(4*group + j)]);
-        end
+  // Mark the maximum with ties to the earlier member, and one minimum
+  function automatic logic [MEMBERS-1:0] first_best(input logic [MEMBERS-1:0][MEMBERS-1:0] ahead);
+    for (int i = 0; i < MEMBERS; i++) begin
+      first_best[i] = 1'b1;
+      for (int j = 0; j < i; j++) begin
+        first_best[i] &= ~ahead[j][i];
+      end
+      for (int j = i + 1; j < MEMBERS; j++) begin
+        first_best[i] &= ahead[i][j];
       end
     end
+  endfunction
 
-    // Pick the maximum with ties to the earlier member, and any minimum
-    always_comb begin
-      for (int i = 0; i < 4; i++) begin
-        best[i]  = 1'b1;
-        least[i] = 1'b1;
-        for (int j = 0; j < i; j++) begin
-          best[i]  = best[i] & ~ahead[j][i];
-          least[i] = least[i] & ahead[j][i];
-        end
-        for (int j = i + 1; j < 4; j++) begin
-          best[i]  = best[i] & ahead[i][j];
-          least[i] = least[i] & ~ahead[i][j];
-        end
+  function automatic logic [MEMBERS-1:0] any_least(input logic [MEMBERS-1:0][MEMBERS-1:0] ahead);
+    for (int i = 0; i < MEMBERS; i++) begin
+      any_least[i] = 1'b1;
+      for (int j = 0; j < i; j++) begin
+        any_least[i] &= ahead[j][i];
+      end
+      for (int j = i + 1; j < MEMBERS; j++) begin
+        any_least[i] &= ~ahead[i][j];
       end
     end
+  endfunction
 
-    // Select the winner, its neighbours' steps and the group minimum
+  // The correlator holds the scores until the next window, so the select
+  // reads them again one cycle after the compare.
+  logic [SCORE_W-1:0] pick_max   [GROUPS];
+  logic [SCORE_W-1:0] pick_min   [GROUPS];
+  logic [SCORE_W-1:0] pick_lower [GROUPS];
+  logic [SCORE_W-1:0] pick_upper [GROUPS];
+  logic [4:0]         pick_lag   [GROUPS];
+
+  for (genvar group = 0; group < GROUPS - 1; group++) begin : g_pick
+    logic [MEMBERS-1:0] best_high;
+    logic [MEMBERS-1:0] best_lower;
+    logic [MEMBERS-1:0] best_upper;
+    logic [MEMBERS-1:0] least;
+
+    assign best_high  = first_best(ahead_copy[SELECT_HIGH][group]);
+    assign best_lower = first_best(ahead_copy[SELECT_LOWER][group]);
+    assign best_upper = first_best(ahead_copy[SELECT_UPPER][group]);
+    assign least      = any_least(ahead_copy[SELECT_LEAST][group]);
+
     always_comb begin
       pick_max[group]   = '0;
       pick_min[group]   = '0;
+      pick_lower[group] = '0;
+      pick_upper[group] = '0;
       pick_lag[group]   = '0;
-      pick_below[group] = '0;
-      pick_above[group] = '0;
-      for (int i = 0; i < 4; i++) begin
-        pick_max[group]   = pick_max[group] | (lag_score[lag_at(4*group + i)] & {SCORE_W{best[i]}});
-        pick_min[group]   = pick_min[group] | (lag_score[lag_at(4*group + i)] & {SCORE_W{least[i]}});
-        pick_lag[group]   = pick_lag[group] | (5'(lag_at(4*group + i)) & {5{best[i]}});
-        pick_below[group] = pick_below[group] | (step_up[lag_at(4*group + i)] & {DIFF_W{best[i]}});
-        pick_above[group] = pick_above[group] | (step_up[lag_at(4*group + i) + 1] & {DIFF_W{best[i]}});
+      for (int i = 0; i < MEMBERS; i++) begin
+        pick_max[group]   |= lag_score[lag_at(MEMBERS*group + i)] & {SCORE_W{best_high[i]}};
+        pick_lag[group]   |= 5'(lag_at(MEMBERS*group + i)) & {5{best_high[i]}};
+        pick_lower[group] |= lag_score[lag_at(MEMBERS*group + i) - 1] & {SCORE_W{best_lower[i]}};
+        pick_upper[group] |= lag_score[lag_at(MEMBERS*group + i) + 1] & {SCORE_W{best_upper[i]}};
+        pick_min[group]   |= lag_score[lag_at(MEMBERS*group + i)] & {SCORE_W{least[i]}};
       end
     end
   end
 
-  // Pass lag +8 on alone
   assign pick_max[GROUPS-1]   = lag_score[LAGS-1];
   assign pick_min[GROUPS-1]   = lag_score[LAGS-1];
+  assign pick_lower[GROUPS-1] = lag_score[LAGS-2];
+  assign pick_upper[GROUPS-1] = lag_score[LAGS];
   assign pick_lag[GROUPS-1]   = 5'(LAGS - 1);
-  assign pick_below[GROUPS-1] = step_up[LAGS-1];
-  assign pick_above[GROUPS-1] = step_up[LAGS];
 
   logic group_gclk;
   logic group_valid;
-  logic [1:0] group_window;
+  logic [SCORE_W-1:0] group_max   [GROUPS];
+  logic [SCORE_W-1:0] group_min   [GROUPS];
+  logic [SCORE_W-1:0] group_lower [GROUPS];
+  logic [SCORE_W-1:0] group_upper [GROUPS];
+  logic [4:0]         group_lag   [GROUPS];
+  logic [1:0]         group_window;
 
   sra_clkgate u_group_gate (
     .clk       (clk),
-    .enable    (score_valid),
+    .enable    (compare_valid),
     .rst_n     (rst_n_core),
     .test_mode (test_mode),
     .gclk      (group_gclk)
   );
 
   always_ff @(posedge group_gclk) begin
-    for (int group = 0; group < GROUPS; group++) begin
-      group_max[group]   <= pick_max[group];
-      group_min[group]   <= pick_min[group];
-      group_lag[group]   <= pick_lag[group];
-      group_below[group] <= pick_below[group];
-      group_above[group] <= pick_above[group];
-    end
-    group_window <= score_window;
+    group_max    <= pick_max;
+    group_min    <= pick_min;
+    group_lower  <= pick_lower;
+    group_upper  <= pick_upper;
+    group_lag    <= pick_lag;
+    group_window <= compare_window;
   end
 
   // ------------------------------------------------------------------
-  // Argmax, second cycle: the five groups in tie order
+  // Argmax, third cycle: compare the five groups in tie order
   // ------------------------------------------------------------------
 
   logic [GROUPS-1:0][GROUPS-1:0] higher;
   logic [GROUPS-1:0][GROUPS-1:0] lower;
-  logic [GROUPS-1:0]             top;
-  logic [GROUPS-1:0]             bottom;
-  logic [SCORE_W-1:0]            final_max;
-  logic [SCORE_W-1:0]            final_min;
-  logic [4:0]                    final_lag;
-  logic [DIFF_W-1:0]             final_below;
-  logic [DIFF_W-1:0]             final_above;
 
   always_comb begin
     higher = '0;
@@ -191,137 +211,235 @@ module sra_peak (
     end
   end
 
-  always_comb begin
+  logic rank_gclk;
+  logic rank_valid;
+  logic [1:0] rank_window;
+  (* keep *) logic [GROUPS-1:0][GROUPS-1:0] higher_copy [SELECTS-1];
+  logic [GROUPS-1:0][GROUPS-1:0]            lower_rank;
+
+  sra_clkgate u_rank_gate (
+    .clk       (clk),
+    .enable    (group_valid),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (rank_gclk)
+  );
+
+  always_ff @(posedge rank_gclk) begin
+    for (int copy = 0; copy < SELECTS - 1; copy++) begin
+      higher_copy[copy] <= higher;
+    end
+    lower_rank  <= lower;
+    rank_window <= group_window;
+  end
+
+  // ------------------------------------------------------------------
+  // Argmax, fourth cycle: select the peak, its neighbours and the minimum
+  // ------------------------------------------------------------------
+
+  // Mark the highest group with ties to the earlier one, and one lowest
+  function automatic logic [GROUPS-1:0] first_top(input logic [GROUPS-1:0][GROUPS-1:0] ahead);
     for (int i = 0; i < GROUPS; i++) begin
-      top[i]    = 1'b1;
-      bottom[i] = 1'b1;
+      first_top[i] = 1'b1;
       for (int j = 0; j < i; j++) begin
-        top[i]    = top[i] & ~higher[j][i];
-        bottom[i] = bottom[i] & ~lower[j][i];
+        first_top[i] &= ~ahead[j][i];
       end
       for (int j = i + 1; j < GROUPS; j++) begin
-        top[i]    = top[i] & higher[i][j];
-        bottom[i] = bottom[i] & lower[i][j];
+        first_top[i] &= ahead[i][j];
       end
+    end
+  endfunction
+
+  function automatic logic [GROUPS-1:0] any_bottom(input logic [GROUPS-1:0][GROUPS-1:0] below);
+    for (int i = 0; i < GROUPS; i++) begin
+      any_bottom[i] = 1'b1;
+      for (int j = 0; j < i; j++) begin
+        any_bottom[i] &= ~below[j][i];
+      end
+      for (int j = i + 1; j < GROUPS; j++) begin
+        any_bottom[i] &= below[i][j];
+      end
+    end
+  endfunction
+
+  logic [GROUPS-1:0]  top_high;
+  logic [GROUPS-1:0]  top_lower;
+  logic [GROUPS-1:0]  top_upper;
+  logic [GROUPS-1:0]  bottom;
+  logic [SCORE_W-1:0] final_score;
+  logic [SCORE_W-1:0] final_min;
+  logic [SCORE_W-1:0] final_lower;
+  logic [SCORE_W-1:0] final_upper;
+  logic [4:0]         final_lag;
+
+  assign top_high  = first_top(higher_copy[SELECT_HIGH]);
+  assign top_lower = first_top(higher_copy[SELECT_LOWER]);
+  assign top_upper = first_top(higher_copy[SELECT_UPPER]);
+  assign bottom    = any_bottom(lower_rank);
+
+  always_comb begin
+    final_score = '0;
+    final_min   = '0;
+    final_lower = '0;
+    final_upper = '0;
+    final_lag   = '0;
+    for (int i = 0; i < GROUPS; i++) begin
+      final_score |= group_max[i] & {SCORE_W{top_high[i]}};
+      final_lag   |= group_lag[i] & {5{top_high[i]}};
+      final_lower |= group_lower[i] & {SCORE_W{top_lower[i]}};
+      final_upper |= group_upper[i] & {SCORE_W{top_upper[i]}};
+      final_min   |= group_min[i] & {SCORE_W{bottom[i]}};
     end
   end
 
-  always_comb begin
-    final_max   = '0;
-    final_min   = '0;
-    final_lag   = '0;
-    final_below = '0;
-    final_above = '0;
-    for (int i = 0; i < GROUPS; i++) begin
-      final_max   = final_max | (group_max[i] & {SCORE_W{top[i]}});
-      final_min   = final_min | (group_min[i] & {SCORE_W{bottom[i]}});
-      final_lag   = final_lag | (group_lag[i] & {5{top[i]}});
-      final_below = final_below | (group_below[i] & {DIFF_W{top[i]}});
-      final_above = final_above | (group_above[i] & {DIFF_W{top[i]}});
-    end
-  end
+  // Start the curvature D = 2*s0 - sm - sp in carry-save form
+  // D lies in 0 to 2^26 - 1, so 26 bits carry it. Both neighbours enter
+  // inverted. One unit goes into the free bit of the carry vector and the
+  // other into the adder of the next cycle.
+  logic [25:0] twice_score;
+  logic [25:0] lower_inverted;
+  logic [25:0] upper_inverted;
+  logic [25:0] curvature_sum;
+  logic [24:0] curvature_majority;
+  logic [25:0] curvature_carry;
+
+  assign twice_score        = {final_score, 1'b0};
+  assign lower_inverted     = ~{final_lower[SCORE_W-1], final_lower};
+  assign upper_inverted     = ~{final_upper[SCORE_W-1], final_upper};
+  assign curvature_sum      = twice_score ^ lower_inverted ^ upper_inverted;
+  assign curvature_majority = (twice_score[24:0] & lower_inverted[24:0]) | (twice_score[24:0] & upper_inverted[24:0]) |
+                              (lower_inverted[24:0] & upper_inverted[24:0]);
+  assign curvature_carry    = {curvature_majority, 1'b1};
 
   logic peak_gclk;
   logic peak_valid;
   logic [SCORE_W-1:0] peak_score;
   logic [SCORE_W-1:0] peak_min;
+  logic [SCORE_W-1:0] peak_lower;
+  logic [SCORE_W-1:0] peak_upper;
+  logic [25:0]        peak_curvature_sum;
+  logic [25:0]        peak_curvature_carry;
   logic [4:0]         peak_lag;
-  logic [DIFF_W-1:0]  peak_below;
-  logic [DIFF_W-1:0]  peak_above;
   logic [1:0]         peak_window;
 
   sra_clkgate u_peak_gate (
     .clk       (clk),
-    .enable    (group_valid),
+    .enable    (rank_valid),
     .rst_n     (rst_n_core),
     .test_mode (test_mode),
     .gclk      (peak_gclk)
   );
 
   always_ff @(posedge peak_gclk) begin
-    peak_score  <= final_max;
-    peak_min    <= final_min;
-    peak_lag    <= final_lag;
-    peak_below  <= final_below;
-    peak_above  <= final_above;
-    peak_window <= group_window;
+    peak_score           <= final_score;
+    peak_min             <= final_min;
+    peak_lower           <= final_lower;
+    peak_upper           <= final_upper;
+    peak_curvature_sum   <= curvature_sum;
+    peak_curvature_carry <= curvature_carry;
+    peak_lag             <= final_lag;
+    peak_window          <= rank_window;
   end
 
   // ------------------------------------------------------------------
-  // Fit operands
+  // Fit operands, first cycle: curvature, slope and spread
   // ------------------------------------------------------------------
 
-  // With s0 the peak, sm and sp its neighbours: below = s0 - sm, above = sp - s0
-  logic [SUM_W-1:0] below_wide;
-  logic [SUM_W-1:0] above_wide;
-  logic [SUM_W-1:0] score_wide;
-  logic [SUM_W-1:0] min_wide;
-  logic [25:0]      curvature;
-  logic [27:0]      curvature3;
-  logic [SUM_W-1:0] slope;
-  logic [25:0]      slope_negated;
-  logic [32:0]      quality_dividend;
-  logic [24:0]      spread;
-  logic [26:0]      spread3;
-  logic             peak_edge;
+  // With s0 the peak and sm, sp its neighbours: D = 2*s0 - sm - sp, never
+  // negative, and the slope sp - sm. Half the spread is s0 - Smin.
+  logic [25:0] curvature;
+  logic [25:0] slope;
+  logic [24:0] spread;
+  logic        peak_edge;
 
-  assign below_wide = widen(peak_below);
-  assign above_wide = widen(peak_above);
-  assign score_wide = widen({peak_score[SCORE_W-1], peak_score});
-  assign min_wide   = widen({peak_min[SCORE_W-1], peak_min});
-  assign peak_edge  = (peak_lag == 5'd0) | (peak_lag == 5'(LAGS - 1));
+  assign curvature = peak_curvature_sum + peak_curvature_carry + 26'd1;
+  assign slope     = {peak_upper[SCORE_W-1], peak_upper} - {peak_lower[SCORE_W-1], peak_lower};
+  assign spread    = peak_score - peak_min;
+  assign peak_edge = (peak_lag == 5'd0) | (peak_lag == 5'(LAGS - 1));
 
-  // Form the curvature D = 2*s0 - sm - sp and 3*D
-  assign curvature  = 26'(below_wide - above_wide);
-  assign curvature3 = 28'(sum4(below_wide << 1, below_wide, ~(above_wide << 1), ~above_wide, 2'b11));
+  logic shape_gclk;
+  logic shape_valid;
+  logic [25:0] shape_curvature;
+  logic [25:0] shape_slope;
+  logic [24:0] shape_spread;
+  logic        shape_frac_kill;
+  logic        shape_quality_kill;
+  logic [4:0]  shape_lag;
+  logic [1:0]  shape_window;
 
-  // Form the slope sp - sm with both signs
-  assign slope         = below_wide + above_wide;
-  assign slope_negated = 26'(~below_wide + ~above_wide + SUM_W'(2));
+  sra_clkgate u_shape_gate (
+    .clk       (clk),
+    .enable    (peak_valid),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (shape_gclk)
+  );
 
-  // Halve 255*D for the quality
-  assign quality_dividend = 33'(sum4(below_wide << 8, ~below_wide, ~(above_wide << 8), above_wide, 2'b11) >> 1);
+  // An edge lag, a flat peak or a flat window gives zero
+  always_ff @(posedge shape_gclk) begin
+    shape_curvature    <= curvature;
+    shape_slope        <= slope;
+    shape_spread       <= spread;
+    shape_frac_kill    <= peak_edge | ((peak_score == peak_lower) & (peak_score == peak_upper));
+    shape_quality_kill <= peak_edge | (peak_score == peak_min);
+    shape_lag          <= peak_lag - 5'd8;
+    shape_window       <= peak_window;
+  end
 
-  // Take half the spread R = 2*(s0 - Smin) and three times that
-  assign spread  = 25'(score_wide - min_wide);
-  assign spread3 = 27'(sum4(score_wide << 1, score_wide, ~(min_wide << 1), ~min_wide, 2'b11));
+  // ------------------------------------------------------------------
+  // Fit operands, second cycle: divisor multiples and dividends
+  // ------------------------------------------------------------------
 
-  logic fit_gclk;
-  logic fit_valid;
-  logic [25:0] fit_curvature;
-  logic [27:0] fit_curvature3;
+  logic [27:0] curvature3;
+  logic [32:0] quality_dividend;
+  logic [25:0] slope_magnitude;
+  logic [26:0] spread3;
+
+  assign curvature3       = 28'(shape_curvature) + {1'b0, shape_curvature, 1'b0};
+  assign quality_dividend = 33'(({shape_curvature, 8'd0} - 34'(shape_curvature)) >> 1);
+  assign slope_magnitude  = shape_slope[25] ? 26'(-shape_slope) : shape_slope;
+  assign spread3          = 27'(shape_spread) + {1'b0, shape_spread, 1'b0};
+
+  logic        fit_gclk;
+  logic        fit_valid;
   logic [25:0] fit_slope;
   logic        fit_negative;
   logic [32:0] fit_quality_dividend;
-  logic [24:0] fit_spread;
-  logic [26:0] fit_spread3;
   logic        fit_frac_kill;
   logic        fit_quality_kill;
   logic [4:0]  fit_lag;
   logic [1:0]  fit_window;
 
+  // Each divider step reads its own copy of the divisor and its multiple
+  (* keep *) logic [25:0] fit_curvature  [FRAC_STEPS];
+  (* keep *) logic [27:0] fit_curvature3 [FRAC_STEPS];
+  (* keep *) logic [24:0] fit_spread     [QUALITY_STEPS];
+  (* keep *) logic [26:0] fit_spread3    [QUALITY_STEPS];
+
   sra_clkgate u_fit_gate (
     .clk       (clk),
-    .enable    (peak_valid),
+    .enable    (shape_valid),
     .rst_n     (rst_n_core),
     .test_mode (test_mode),
     .gclk      (fit_gclk)
   );
 
-  // Register the operands
-  // An edge lag, a flat peak or a flat window gives zero.
   always_ff @(posedge fit_gclk) begin
-    fit_curvature        <= curvature;
-    fit_curvature3       <= curvature3;
-    fit_slope            <= slope[SUM_W-1] ? slope_negated : slope[25:0];
-    fit_negative         <= slope[SUM_W-1];
+    fit_slope            <= slope_magnitude;
+    fit_negative         <= shape_slope[25];
     fit_quality_dividend <= quality_dividend;
-    fit_spread           <= spread;
-    fit_spread3          <= spread3;
-    fit_frac_kill        <= peak_edge | ((peak_below == '0) & (peak_above == '0));
-    fit_quality_kill     <= peak_edge | (peak_score == peak_min);
-    fit_lag              <= peak_lag - 5'd8;
-    fit_window           <= peak_window;
+    fit_frac_kill        <= shape_frac_kill;
+    fit_quality_kill     <= shape_quality_kill;
+    fit_lag              <= shape_lag;
+    fit_window           <= shape_window;
+    for (int step = 0; step < FRAC_STEPS; step++) begin
+      fit_curvature[step]  <= shape_curvature;
+      fit_curvature3[step] <= curvature3;
+    end
+    for (int step = 0; step < QUALITY_STEPS; step++) begin
+      fit_spread[step]  <= shape_spread;
+      fit_spread3[step] <= spread3;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -333,7 +451,7 @@ module sra_peak (
 
   sra_div #(
     .DIVISOR_WIDTH (26),
-    .STEPS         (3)
+    .STEPS         (FRAC_STEPS)
   ) u_div_frac (
     .clk      (clk),
     .dividend ({1'b0, fit_slope, 5'd0}),
@@ -346,7 +464,7 @@ module sra_peak (
   // Divide for the quality, floor(255*D / R) as floor(floor(255*D / 2) / (s0 - Smin))
   sra_div #(
     .DIVISOR_WIDTH (25),
-    .STEPS         (4)
+    .STEPS         (QUALITY_STEPS)
   ) u_div_quality (
     .clk      (clk),
     .dividend (fit_quality_dividend),
@@ -374,17 +492,23 @@ module sra_peak (
 
   always_ff @(posedge clk) begin
     if (!rst_n_core) begin
-      group_valid  <= 1'b0;
-      peak_valid   <= 1'b0;
-      fit_valid    <= 1'b0;
-      divide_valid <= 3'd0;
-      pk_valid     <= 1'b0;
+      compare_valid <= 1'b0;
+      group_valid   <= 1'b0;
+      rank_valid    <= 1'b0;
+      peak_valid    <= 1'b0;
+      shape_valid   <= 1'b0;
+      fit_valid     <= 1'b0;
+      divide_valid  <= 3'd0;
+      pk_valid      <= 1'b0;
     end else begin
-      group_valid  <= score_valid;
-      peak_valid   <= group_valid;
-      fit_valid    <= peak_valid;
-      divide_valid <= {divide_valid[1:0], fit_valid};
-      pk_valid     <= divide_valid[2];
+      compare_valid <= score_valid;
+      group_valid   <= compare_valid;
+      rank_valid    <= group_valid;
+      peak_valid    <= rank_valid;
+      shape_valid   <= peak_valid;
+      fit_valid     <= shape_valid;
+      divide_valid  <= {divide_valid[1:0], fit_valid};
+      pk_valid      <= divide_valid[2];
     end
   end
 

@@ -3,6 +3,7 @@
 module sra_psum_io (
   input  logic         clk,
   input  logic         rst_n_core,
+  input  logic         rst_n_port,
   input  logic         test_mode,
 
   // Partial sums in
@@ -51,7 +52,7 @@ module sra_psum_io (
   logic         in_take;
   logic [8:0]   in_beat;
 
-  assign s_psum_tready = in_ready & rst_n_core;
+  assign s_psum_tready = in_ready & rst_n_port;
   assign in_take = s_psum_tvalid & s_psum_tready;
   assign in_count_next = in_count + 4'(in_take) - 4'(psum_pop);
   assign psum_head = in_data[in_read];
@@ -81,7 +82,7 @@ module sra_psum_io (
       in_write <= '0;
       in_read <= '0;
       in_count <= '0;
-      in_ready <= 1'b1;
+      in_ready <= 1'b0;
       in_beat <= '0;
       psum_tlast_err <= 1'b0;
     end else begin
@@ -111,8 +112,12 @@ module sra_psum_io (
 
   assign m_psum_tdata = out_data[0];
   assign m_psum_tlast = out_last[0];
-  assign m_psum_tvalid = out_valid & rst_n_core;
-  assign out_take = m_psum_tvalid & m_psum_tready;
+  assign m_psum_tvalid = out_valid & rst_n_port;
+
+  // Take without the port's reset gate, which would otherwise reach every entry's enable. A take seen
+  // only here in the first cycle of a reset is cleared with the rest of the unit on the next edge.
+  assign out_take = out_valid & m_psum_tready;
+
   assign out_kept = out_fill - 2'(out_take);
 
   // Shift toward the port on a take, write the new beat behind the kept ones

@@ -23,7 +23,7 @@ module sra_rsmp #(
 
   // Resampled samples, group g lane j at [64g+16j+15:64g+16j]
   output logic         rsmp_valid,
-  output logic [127:0] rsmp_data
+  output logic [64*LANE_GROUPS-1:0] rsmp_data
 );
 
   localparam int TICK = 4 / LANE_GROUPS;
@@ -244,10 +244,6 @@ module sra_rsmp #(
         .sample          (rsmp_data[64 * group + 16 * lane +: 16])
       );
     end
-  end
-
-  if (LANE_GROUPS == 1) begin : g_one_group
-    assign rsmp_data[127:64] = '0;
   end
 
 endmodule

@@ -68,6 +68,22 @@ module sra_strip_buf (
     end
   end
 
+  // Check that no macro sees a write and a read in one cycle
+  // The back end starts a strip in the cycle after live beat 511, so its first reads of a bank trail the
+  // last writes into it by only a few cycles.
+  always_ff @(posedge clk) begin
+    if (rst_n_core) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int column = 0; column < 4; column++) begin
+          assert (!(live_we[bank][column] & live_rd_en[column] & (live_rd_bank == 1'(bank))))
+            else $error("live bank %0d column %0d written and read in one cycle", bank, column);
+          assert (!(ref_we[bank][column] & ref_rd_en & (ref_rd_bank == 1'(bank))))
+            else $error("reference bank %0d column %0d written and read in one cycle", bank, column);
+        end
+      end
+    end
+  end
+
   // Instantiate the macros
   sra_sram u_live_b0_m0 (
     .clk   (clk),
