@@ -58,7 +58,8 @@ Test
 
 Scan uses 16 chains, shifted at 250 MHz with ``test_mode`` and ``scan_en`` at 1. Chain 15 holds the
 ``lite_clk`` registers and the others the ``clk`` registers, so both clock pins must be pulsed together in
-shift. The block leaves test mode in reset, two ``clk`` cycles after ``test_mode`` falls.
+shift. The block leaves test mode in reset. Its logic comes out of reset three ``clk`` cycles after ``test_mode``
+falls, and its ready outputs rise a cycle later.
 
 Power
 -----

@@ -92,8 +92,8 @@ and the first four partial sums of this strip are buffered. So the live stream s
 or the partial sums are late, and the output of a strip never depends on partial sums of a later one.
 
 The fit turnaround, from the cycle in which live beat 511 is accepted to the cycle in which the strip's first
-``m_psum`` beat is valid, is constant and at most 37 cycles. With no backpressure a strip takes 513 cycles
-plus the turnaround.
+``m_psum`` beat is valid, is constant and at most 37 cycles. With no backpressure a strip takes 1024 cycles
+plus the turnaround with one lane group, as built, and 513 cycles plus the turnaround with two.
 
 ``tlast`` is checked, never obeyed. A ``tlast`` that is set on a beat other than 511, or clear on beat 511,
 sets the stream's error flag in ``STATUS``. The block still counts 512 beats to a strip.
@@ -108,20 +108,20 @@ order, and the response follows once both have been accepted.
 
 .. table:: Registers
 
-   ============= ====== ====== ============ ==========================================================
-   address       name   access reset        fields
-   ============= ====== ====== ============ ==========================================================
-   0x000         ID     RO     0x5352_0102  [31:16] 0x5352, [15:8] version 1, [7:0] ``LANE_GROUPS``
-   0x004         CTRL   WO     0            [0] RESTART, [1] CLEAR; write 1 to issue, reads 0
-   0x008         STATUS RO     0            [0] live ``tlast`` error, [1] reference ``tlast`` error,
-                                            [2] partial-sum ``tlast`` error
-   0x00C         STRIPS RO     0            strips whose last ``m_psum`` beat was accepted, modulo 2^32
-   0x010 + 4w    FIT0-3 RO     0            window w of the last committed strip: [15:0] shift C[w]
-                                            (1/1024 sample, two's complement), [23:16] quality q[w]
-   0x020         OFFSET RO     0            last committed strip: [7:0] offset, [8] started a frame
-   0x100 + 4i    GAIN0-15 RW   16*i         [8:0] gain of quality band i, 256 = 1; writes above 256
-                                            are stored as 256
-   ============= ====== ====== ============ ==========================================================
+   ============= ======== ====== ============ ==========================================================
+   address       name     access reset        fields
+   ============= ======== ====== ============ ==========================================================
+   0x000         ID       RO     0x5352_0101  [31:16] 0x5352, [15:8] version 1, [7:0] ``LANE_GROUPS``
+   0x004         CTRL     WO     0            [0] RESTART, [1] CLEAR; write 1 to issue, reads 0
+   0x008         STATUS   RO     0            [0] live ``tlast`` error, [1] reference ``tlast`` error,
+                                              [2] partial-sum ``tlast`` error
+   0x00C         STRIPS   RO     0            strips whose last ``m_psum`` beat was accepted, modulo 2^32
+   0x010 + 4w    FIT0-3   RO     0            window w of the last committed strip: [15:0] shift C[w]
+                                              (1/1024 sample, two's complement), [23:16] quality q[w]
+   0x020         OFFSET   RO     0            last committed strip: [7:0] offset, [8] started a frame
+   0x100 + 4i    GAIN0-15 RW     16*i         [8:0] gain of quality band i, 256 = 1; writes above 256
+                                              are stored as 256
+   ============= ======== ====== ============ ==========================================================
 
 The ID register reads 0x5352_0102 with two lane groups and 0x5352_0101 with one.
 
@@ -169,10 +169,11 @@ Resets
 
 Each reset is asserted asynchronously and must stay low for at least four rising edges of its own clock
 (``rst_n`` four ``clk`` edges, ``lite_rst_n`` four ``lite_clk`` edges). That covers the clock gate's latch
-cycle and the synchronous reset of every pipeline register. The block leaves reset two rising edges of the
-clock after the reset pin rises. Ready and valid outputs of a domain are low from the moment its reset is
-asserted until it leaves reset, so no transfer completes on a port while the logic behind it is in reset.
-The first transfer may be offered in the first cycle after the domain leaves reset.
+cycle and the synchronous reset of every pipeline register. The block leaves reset three rising edges of the
+clock after the reset pin rises, and its ready outputs rise on the fourth. Ready and valid outputs of a
+domain are low from the moment its reset is asserted until then, so no transfer completes on a port while
+the logic behind it is in reset. The first transfer may be offered in the first cycle after the domain
+leaves reset.
 
 The core reset alone drops every strip in flight, on all four streams, and empties the partial-sum buffer.
 After it, the block expects beat 0 of a new reference strip, a new live strip and a new strip of partial

@@ -179,7 +179,7 @@ stream's ``tlast`` is only checked (the interface document gives the error flags
 never shifts the data.
 
 Three rules set when beats are accepted. Together they keep the turnaround constant under any
-backpressure and make the strip period 513 cycles plus the turnaround.
+backpressure, and with it the strip period given under Throughput.
 
 1. Live beat 0 of strip n, and the priming of its reference window, wait until reference strip n is
    complete in its bank. A late reference strip therefore stalls the live stream and is never read while it
@@ -188,9 +188,9 @@ backpressure and make the strip period 513 cycles plus the turnaround.
    one row of all four reference macros a cycle. Beat 0 is accepted once priming is done. A header that is
    offered later than the previous strip's turnaround allows stalls beat 0 for the rest of the priming.
 3. Live beat 511 of strip n waits until every beat of strip n-1 has been accepted on ``m_psum`` and at least
-   four partial sums of strip n are buffered from ``s_psum``. The field of strip n is then committed into a
-   resampler that is idle, its first output beat meets an empty output path, and the live bank of strip n-1
-   is free for strip n+1.
+   four partial sums of strip n are buffered from ``s_psum``. Strip n then starts in a resampler that is
+   idle, its first output beat meets an empty output path, and the live bank of strip n-1 is free for strip
+   n+1.
 
 A reference strip is accepted into the bank that the correlator released last. The reference stream
 therefore stalls when it runs two strips ahead of the live stream. The ``s_psum`` buffer holds 8 beats and
@@ -201,10 +201,11 @@ of the next.
 Throughput
 ~~~~~~~~~~
 
-With two lane groups and no backpressure, a strip takes 513 + t cycles, where t is the turnaround (35 in
-the plan, at most 37). That is 548 cycles, or 43.8 million A-scans a second at 1.5 GHz, against the 20
-million that the scanner delivers. With one group the live port accepts a beat every second cycle and a
-strip takes 1025 + t cycles.
+The block is built with one lane group. Its live port then accepts a beat every second cycle, and with no
+backpressure a strip takes 1024 + t cycles, where t is the turnaround (23 cycles, at most 37). That is 1,047
+cycles, or 22.9 million A-scans a second at 1.5 GHz, against the 20 million that the scanner delivers. With
+two lane groups a strip takes 513 + t cycles, 535 cycles with a turnaround of 22, or 44.9 million A-scans a
+second.
 
 The fit turnaround runs from the cycle in which live beat 511 is accepted to the cycle in which the
 strip's first ``m_psum`` beat is valid. Rule 3 makes it independent of backpressure, so the testbench checks
@@ -229,14 +230,19 @@ strobe is seen on two ``clk`` edges.
 
 Each domain has an active-low reset (``rst_n``, ``lite_rst_n``), asserted asynchronously and released
 through a two-stage synchronizer. All other registers reset synchronously, so that every one can be a scan
-flop. Ready and valid outputs are their registers ANDed with the domain's synchronized reset, so they fall
-as soon as the reset is asserted. Registers behind a clock gate see edges during reset, because the gate's
-enable is ORed with the reset. Each synchronized reset is also sent to the other domain, so that a toggle
-crossing loads its receiver's copy without an event while either side is in reset and for one receiver
-cycle after it.
+flop. The synchronizer's output has two kinds of load. The AND gates of the domain's ready and valid outputs
+take it directly, so those outputs fall as soon as the reset is asserted. A registered copy for each unit
+carries the synchronous reset of all other registers, so every reset net of the bulk logic is a register
+output of bounded fanout that layout can buffer. The units therefore enter and leave reset one cycle after
+the port gates. The ready registers reset to 0 and rise on the first edge after their unit has left reset,
+so no port accepts a transfer while the logic behind it is in reset. Registers behind a clock gate see edges
+during reset, because the gate's enable is ORed with the unit's reset. Each domain's registered reset is
+also sent to the other domain, so that a toggle crossing loads its receiver's copy without an event while
+either side is in reset and for one receiver cycle after it.
 
 ``test_mode`` bypasses the synchronizers and holds their flops in reset, so the block leaves test mode in
-reset and comes out of it two cycles after ``test_mode`` falls.
+reset. Its units come out of reset three cycles after ``test_mode`` falls, and the ready outputs rise one
+cycle later.
 
 .. table:: Modes
 
@@ -276,7 +282,7 @@ Units
    ``sra_reset_sync``
    ======================================== ============================================== ======
 
-``LANE_GROUPS`` (1 or 2, 2 by default) sets the number of lane groups. Group g correlates and resamples
+``LANE_GROUPS`` (1 or 2, 1 by default) sets the number of lane groups. Group g correlates and resamples
 columns g and g+2 on alternate cycles. With one group, the group takes the four columns in turn.
 
 Memories
@@ -297,23 +303,46 @@ Turnaround chain
    ========================================================== ====== ==========
    stage                                                      cycles cumulative
    ========================================================== ====== ==========
+   start pulse after live beat 511                            1      1
+   active field loaded from windows 0 to 2                    1      2
+   shift interpolation and phase register (replicated)        3      5
+   live bank address, four SRAM reads, tap select             7      12
+   four-tap multiply, sum, round and clamp                    6      18
+   quality multiply, partial-sum add, ``m_psum`` register     4      22
+   ========================================================== ====== ==========
+
+With one lane group the last stage takes a cycle more, because the accumulator pairs columns 0 and 1 into
+one beat, so the turnaround is 23 cycles. The chain may not grow past 37 cycles, because every added cycle
+stalls the input.
+
+Windows 0 to 2 are fitted while the strip is still arriving, so the back end starts the strip in the cycle
+after live beat 511 is accepted (cycle T), with their part of the field in place. Window 3 goes through the
+correlator, the peak estimator and the fit meanwhile.
+
+.. table:: Window 3 after cycle T, two lane groups
+
+   ========================================================== ====== ==========
+   stage                                                      cycles cumulative
+   ========================================================== ====== ==========
    live port register, binning, broadcast to the lag cells    3      3
    lag multiply and window accumulate                         2      5
    group sum and mean correction                              2      7
-   argmax over 17 lags                                        2      9
-   fit operands, then both divides in parallel (radix 4)      5      14
-   gain lookup, recursion multiply and add, field commit      4      18
-   shift interpolation and phase register (replicated)        3      21
-   live bank address, four SRAM reads, tap select             6      27
-   four-tap multiply, sum, round and clamp                    4      31
-   quality multiply, partial-sum add, ``m_psum`` register     4      35
+   argmax over 17 lags, the peak and its neighbours           4      11
+   fit operands                                               2      13
+   both divides in parallel (radix 4), vertex rounding        4      17
+   gain lookup, recursion multiply and add, commit record     4      21
+   column anchors, written into the active field              4      25
    ========================================================== ====== ==========
 
-The chain may not grow past 37 cycles, because every added cycle stalls the input. Windows 0 to 2 are fitted
-while the strip is still arriving, and only window 3 sets the turnaround. Shift and phase registers feed 16
-multipliers each and binned samples feed 17 lag cells, so these broadcast registers are replicated in the
-RTL behind keep attributes. Placement-driven cloning splits any other datapath register that drives more
-than 24 loads.
+With one lane group window 3's peak comes a cycle later, at T+18. Its quality is written with the peak, and
+its shift is first used for output row 160, hundreds of cycles after the start. The peak must come by T+24,
+because it reads the strip record and the gain copy, and the next strip's beat 0 replaces both. That beat is
+accepted at T+24 at the earliest, since priming starts only when its header is offered. So the peak
+estimator's latency no longer sets the turnaround, and assertions in the RTL check both limits.
+
+Shift and phase registers feed 16 multipliers each and binned samples feed 17 lag cells, so these broadcast
+registers are replicated in the RTL behind keep attributes. Placement-driven cloning splits any other
+datapath register that drives more than 24 loads.
 
 Floorplan
 ---------

@@ -225,9 +225,11 @@ module reset_xsim_tb;
     if (lite) lite_rst_n = 1'b1;
     else rst_n = 1'b1;
     if (!test_mode) begin
-      domain_edge(lite);
-      #(SAMPLE_DELAY);
-      expect_in_reset({step, ", one ", domain, " edge after release"}, !lite, lite);
+      for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+        domain_edge(lite);
+        #(SAMPLE_DELAY);
+        expect_in_reset({step, $sformatf(", %0d ", edge_count), domain, " edges after release"}, !lite, lite);
+      end
       domain_edge(lite);
     end
   endtask
@@ -250,25 +252,29 @@ module reset_xsim_tb;
     expect_in_reset("test_mode falls", 1'b1, 1'b1);
     fork
       begin
-        @(posedge clk);
-        #(SAMPLE_DELAY);
-        expect_in_reset("one clk edge after test_mode falls", 1'b1, 1'b0);
+        for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+          @(posedge clk);
+          #(SAMPLE_DELAY);
+          expect_in_reset($sformatf("%0d clk edges after test_mode falls", edge_count), 1'b1, 1'b0);
+        end
         @(posedge clk);
         #(SAMPLE_DELAY);
         checks++;
         if ({s_live_tready, s_ref_tready, s_psum_tready} === 3'b000) begin
-          fail("two clk edges after test_mode falls", "no stream ready rose, the core is still in reset");
+          fail("four clk edges after test_mode falls", "no stream ready rose, the core is still in reset");
         end
       end
       begin
-        @(posedge lite_clk);
-        #(SAMPLE_DELAY);
-        expect_in_reset("one lite_clk edge after test_mode falls", 1'b0, 1'b1);
+        for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+          @(posedge lite_clk);
+          #(SAMPLE_DELAY);
+          expect_in_reset($sformatf("%0d lite_clk edges after test_mode falls", edge_count), 1'b0, 1'b1);
+        end
         @(posedge lite_clk);
         #(SAMPLE_DELAY);
         checks++;
         if ({s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b111) begin
-          fail("two lite_clk edges after test_mode falls", "AXI4-Lite slave not ready, still in reset");
+          fail("four lite_clk edges after test_mode falls", "AXI4-Lite slave not ready, still in reset");
         end
       end
     join

@@ -265,7 +265,7 @@ module scan_shift_tb;
   endfunction
 
   // Leave test mode with the clocks stopped: the core must stay in reset for
-  // two clk edges and the AXI4-Lite slave for two lite_clk edges
+  // three clk edges and the AXI4-Lite slave for three lite_clk edges
   task automatic leave_test_mode();
     $display("scan_shift: leave test mode");
     scan_en = 1'b0;
@@ -274,23 +274,27 @@ module scan_shift_tb;
     #(SAMPLE_DELAY);
     expect_in_reset("test_mode falls", 1'b1, 1'b1);
 
-    // First clk edge, also the first lite_clk edge
-    core_cycle();
-    expect_in_reset("one clk edge after test_mode falls", 1'b1, 1'b1);
-
-    // Second clk edge: the core leaves reset
-    core_cycle();
-    checks++;
-    if ({s_live_tready, s_ref_tready, s_psum_tready} === 3'b000) begin
-      fail("two clk edges after test_mode falls", "no stream ready rose, the core is still in reset");
+    // Clk edges 1 to 7; lite_clk edges fall on the odd ones
+    for (int edge_count = 1; edge_count <= 7; edge_count++) begin
+      core_cycle();
+      if (edge_count <= 3) begin
+        expect_in_reset($sformatf("%0d clk edges after test_mode falls", edge_count), 1'b1, 1'b0);
+      end
+      if (edge_count == 4) begin
+        checks++;
+        if ({s_live_tready, s_ref_tready, s_psum_tready} === 3'b000) begin
+          fail("four clk edges after test_mode falls", "no stream ready rose, the core is still in reset");
+        end
+      end
+      if (edge_count <= 5) begin
+        expect_in_reset($sformatf("%0d lite_clk edges after test_mode falls", (edge_count + 1) / 2), 1'b0, 1'b1);
+      end
     end
-    expect_in_reset("one lite_clk edge after test_mode falls", 1'b0, 1'b1);
 
-    // Third clk edge, the second lite_clk edge: the AXI4-Lite slave leaves reset
-    core_cycle();
+    // Fourth lite_clk edge: the AXI4-Lite slave leaves reset
     checks++;
     if ({s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b111) begin
-      fail("two lite_clk edges after test_mode falls", "AXI4-Lite slave not ready, still in reset");
+      fail("four lite_clk edges after test_mode falls", "AXI4-Lite slave not ready, still in reset");
     end
 
     repeat (SETTLE_CYCLES) begin
