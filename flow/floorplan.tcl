@@ -286,21 +286,52 @@ foreach key [lsort [array names macro_of]] {
 close $report
 puts "floorplan: report in $out/reports/floorplan.rpt"
 
+# Count the lane groups by the correlator's group registers
+set lane_groups 1
+foreach inst [$block getInsts] {
+  if {[string first {u_corr.g_group[1].} [string map {\\ {}} [$inst getName]]] == 0} {
+    set lane_groups 2
+    break
+  }
+}
+puts "floorplan: [expr {$lane_groups == 1 ? "one lane group" : "two lane groups"}] in the netlist"
+
 # Units of the floorplan regions
 # Registers are found by the start of their name, the first that fits counts.
-# The correlator's group sum and mean correction feed the peak estimator, so
-# they start beside it in the west leg.
-set region_units {
-  ports {u_axis_in. u_ctrl. u_bin.x_}
-  corr0 {u_corr.g_group[0]. u_bin. u_strip_buf.u_ref_b}
-  corr1 {u_corr.g_group[1].}
-  csr   {u_csr. u_core_reset. u_lite_reset.}
-  peak  {u_peak. u_corr.}
-  rsmp0 {u_rsmp.g_group[0]. u_strip_buf.u_live_b0_m0. u_strip_buf.u_live_b1_m0.
-         u_strip_buf.u_live_b0_m2. u_strip_buf.u_live_b1_m2.}
-  fit   {u_fit.}
-  rsmp1 {u_rsmp. u_strip_buf.u_live_b}
-  acc   {u_acc. u_psum_io.}
+# With two lane groups the correlator's group sum and mean correction feed the
+# peak estimator, so they start beside it in the west leg. With one group the
+# west leg would start over the density limit, so the correlator takes the
+# whole leg and the peak estimator moves to the middle of the lane band, where
+# the second group's correlator would stand, next to the field fit it feeds.
+if {$lane_groups == 2} {
+  set region_units {
+    ports {u_axis_in. u_ctrl. u_bin.x_}
+    corr0 {u_corr.g_group[0]. u_bin. u_strip_buf.u_ref_b}
+    corr1 {u_corr.g_group[1].}
+    csr   {u_csr. u_core_reset. u_lite_reset.}
+    peak  {u_peak. u_corr.}
+    rsmp0 {u_rsmp.g_group[0]. u_strip_buf.u_live_b0_m0. u_strip_buf.u_live_b1_m0.
+           u_strip_buf.u_live_b0_m2. u_strip_buf.u_live_b1_m2.}
+    fit   {u_fit.}
+    rsmp1 {u_rsmp. u_strip_buf.u_live_b}
+    acc   {u_acc. u_psum_io.}
+  }
+  set leg_units {corr0 peak}
+  set band_units {rsmp0 corr1 fit rsmp1}
+} else {
+  set region_units {
+    ports {u_axis_in. u_ctrl. u_bin.x_}
+    corr0 {u_corr. u_bin. u_strip_buf.u_ref_b}
+    csr   {u_csr. u_core_reset. u_lite_reset.}
+    peak  {u_peak.}
+    rsmp0 {u_rsmp.g_group[0]. u_strip_buf.u_live_b0_m0. u_strip_buf.u_live_b1_m0.
+           u_strip_buf.u_live_b0_m2. u_strip_buf.u_live_b1_m2.}
+    fit   {u_fit.}
+    rsmp1 {u_rsmp. u_strip_buf.u_live_b}
+    acc   {u_acc. u_psum_io.}
+  }
+  set leg_units {corr0}
+  set band_units {rsmp0 peak fit rsmp1}
 }
 
 # Label the registers by name and every other cell by its nearest register
@@ -424,11 +455,11 @@ proc balance_cut {box axis low_area high_area grid} {
 }
 
 # Size the regions from their units
-# The west edge strip runs the full height. The rest of the west leg holds
-# correlator group 0 in the south and the peak estimator in the north, with
-# the register slave in a strip along the notch. The north band holds the
-# lane band over the live row, with the accumulators and partial-sum buffers
-# along the north edge.
+# The west edge strip runs the full height. The rest of the west leg holds its
+# units from south to north, with the register slave in a strip along the
+# notch. The north band holds the lane band over the live row, its units from
+# west to east, with the accumulators and partial-sum buffers along the north
+# edge.
 proc area_of {args} {
   global unit_area
   set total 0.0
@@ -437,26 +468,36 @@ proc area_of {args} {
   }
   return $total
 }
+
+# Cut a box into one region per unit along an axis, each cut balanced
+proc stack_units {box axis units grid} {
+  lassign $box x0 y0 x1 y1
+  set stacked {}
+  while {[llength $units] > 1} {
+    set units [lassign $units unit]
+    set cut [balance_cut [list $x0 $y0 $x1 $y1] $axis [area_of $unit] [area_of {*}$units] $grid]
+    if {$axis eq "x"} {
+      lappend stacked [list $unit $x0 $y0 $cut $y1]
+      set x0 $cut
+    } else {
+      lappend stacked [list $unit $x0 $y0 $x1 $cut]
+      set y0 $cut
+    }
+  }
+  lappend stacked [list [lindex $units 0] $x0 $y0 $x1 $y1]
+  return $stacked
+}
+
 set west_x [balance_cut [list 0 0 $die_w $die_h] x [area_of ports] \
-  [area_of corr0 csr peak rsmp0 corr1 fit rsmp1 acc] $site_w]
-set csr_x [balance_cut [list $west_x 0 $notch_x $notch_y] x [area_of corr0 peak] [area_of csr] $site_w]
-set peak_y [balance_cut [list $west_x 0 $csr_x $notch_y] y [area_of corr0] [area_of peak] $row_h]
-set lane_y [balance_cut [list $west_x $notch_y $die_w $die_h] y [area_of rsmp0 corr1 fit rsmp1] \
-  [area_of acc] $row_h]
-set rsmp0_x [balance_cut [list $west_x $notch_y $die_w $lane_y] x [area_of rsmp0] \
-  [area_of corr1 fit rsmp1] $site_w]
-set corr1_x [balance_cut [list $rsmp0_x $notch_y $die_w $lane_y] x [area_of corr1] [area_of fit rsmp1] $site_w]
-set fit_x [balance_cut [list $corr1_x $notch_y $die_w $lane_y] x [area_of fit] [area_of rsmp1] $site_w]
-set regions [list \
-  [list ports 0 0 $west_x $die_h] \
-  [list corr0 $west_x 0 $csr_x $peak_y] \
-  [list peak $west_x $peak_y $csr_x $notch_y] \
-  [list csr $csr_x 0 $notch_x $notch_y] \
-  [list rsmp0 $west_x $notch_y $rsmp0_x $lane_y] \
-  [list corr1 $rsmp0_x $notch_y $corr1_x $lane_y] \
-  [list fit $corr1_x $notch_y $fit_x $lane_y] \
-  [list rsmp1 $fit_x $notch_y $die_w $lane_y] \
-  [list acc $west_x $lane_y $die_w $die_h]]
+  [area_of {*}$leg_units csr {*}$band_units acc] $site_w]
+set csr_x [balance_cut [list $west_x 0 $notch_x $notch_y] x [area_of {*}$leg_units] [area_of csr] $site_w]
+set lane_y [balance_cut [list $west_x $notch_y $die_w $die_h] y [area_of {*}$band_units] [area_of acc] $row_h]
+set regions [concat \
+  [list [list ports 0 0 $west_x $die_h]] \
+  [stack_units [list $west_x 0 $csr_x $notch_y] y $leg_units $row_h] \
+  [list [list csr $csr_x 0 $notch_x $notch_y]] \
+  [stack_units [list $west_x $notch_y $die_w $lane_y] x $band_units $site_w] \
+  [list [list acc $west_x $lane_y $die_w $die_h]]]
 
 # Report each region's start density, unlabelled cells spread by room
 set total_room [room 0 0 $die_w $die_h]

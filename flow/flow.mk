@@ -47,9 +47,10 @@ export CLONE_MAX_LOADS := 24
 export CLONE_BROADCAST_LOADS := 96
 export CLONE_INVERTER := INVx3_ASAP7_75t_R
 export SCAN_CHAINS := 16
+export SETUP_SLACK_MARGIN := 20
 
 PLACE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
-              CLONE_MAX_LOADS CLONE_BROADCAST_LOADS CLONE_INVERTER SCAN_CHAINS \
+              CLONE_MAX_LOADS CLONE_BROADCAST_LOADS CLONE_INVERTER SCAN_CHAINS SETUP_SLACK_MARGIN \
               FLOW_THREADS DONT_USE_CELLS
 PLACE_SCRIPTS := flow/place.tcl flow/clone.tcl flow/scan_stitch.tcl
 
@@ -86,7 +87,7 @@ $(PLACED_DEF): $(STAMP_DIR)/place.sha
 	    || { tail -30 $(FLOW_DIR)/logs/2_place.log; exit 1; }
 	@grep -E "^(place|clone|scan stitch):" $(FLOW_DIR)/logs/2_place.log || true
 	@echo "place: $$(grep -c WARNING $(FLOW_DIR)/logs/2_place.log || true) warnings in the log"
-	@head -7 $(FLOW_DIR)/reports/place_timing.rpt
+	@sed '/^max_delay/,$$d' $(FLOW_DIR)/reports/place_timing.rpt
 
 # Pictures
 $(FLOW_DIR)/floorplan.png: $(FLOW_DIR)/1_floorplan.def flow/picture.tcl

@@ -103,6 +103,16 @@ proc region_density {regions} {
   return $lines
 }
 
+# Note the setup figures at the end of a stage
+set timings {}
+proc note_timing {name} {
+  global timings
+  estimate_parasitics -placement
+  lappend timings [list $name [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::endpoint_violation_count max]]
+  puts [format "place: %-18s setup WNS %.1f ps, TNS %.1f ps, %d failing endpoints" {*}[lindex $timings end]]
+}
+
 note_stage floorplan
 
 # Place globally, timing driven
@@ -121,6 +131,16 @@ note_stage scan_stitch
 estimate_parasitics -placement
 repair_design
 note_stage repair_design
+note_timing repair_design
+
+# Repair setup with the clones and chains in place
+# The repair sizes, buffers and rebuilds logic between registers only, so the
+# clone map and the chain order stay valid. The margin keeps slack in hand for
+# the clock tree's skew and the routed wires, which ideal clocks and placement
+# parasitics do not see.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+note_stage repair_timing
+note_timing repair_timing
 
 # Drop the channel blockages, then legalize
 # The legalizer treats every blockage as hard and would empty the pin
@@ -134,9 +154,19 @@ foreach blockage [$block getBlockages] {
 }
 puts "place: $channel_count channel blockages dropped before legalizing"
 detailed_placement
+note_stage legalize
+note_timing legalize
+
+# Repair again what legalizing took, then legalize the new cells
+# Legalizing moves cells up to 25 um where the repair's buffers crowd the rows,
+# which can cost a path tens of picoseconds. This pass keeps every cell's
+# threshold voltage: with swaps it doubled the SLVT cells for no better slack.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_vt_swap
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 note_stage detailed_placement
+note_timing detailed_placement
 set final_density [region_density $regions]
 
 # Report timing at the slow corner
@@ -149,6 +179,17 @@ puts $report [format "%-24s %12.1f ps" "setup WNS" [sta::time_sta_ui [sta::worst
 puts $report [format "%-24s %12.1f ps" "setup TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $report [format "%-24s %12d" "failing setup endpoints" [sta::endpoint_violation_count max]]
 puts $report [format "%-24s %12.1f ps" "hold WNS (ideal clocks)" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $report ""
+puts $report "Setup by stage, repair aiming at $::env(SETUP_SLACK_MARGIN) ps of slack"
+puts $report [format "%-20s %10s %12s %9s %10s %12s %9s" stage "WNS ps" "TNS ps" failing instances \
+  "cells um2" "elapsed s"]
+set start [lindex $stages 0 6]
+foreach timing $timings {
+  set stage [lsearch -inline -index 0 $stages [lindex $timing 0]]
+  puts $report [format "%-20s %10.1f %12.1f %9d %10d %12.1f %9d" {*}$timing [lindex $stage 1] \
+    [lindex $stage 2] [expr {[lindex $stage 6] - $start}]]
+}
+puts $report ""
 close $report
 report_checks -path_delay max -group_path_count 10 -format end >> $out/reports/place_timing.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
@@ -162,7 +203,6 @@ puts $report "Placement of sra"
 puts $report ""
 puts $report [format "%-20s %10s %12s %10s %12s %12s %8s" stage instances "cells um2" "taps um2" \
   "util %" "util+taps %" "elapsed s"]
-set start [lindex $stages 0 6]
 foreach stage $stages {
   lassign $stage name count cells taps util util_taps time
   puts $report [format "%-20s %10d %12.1f %10.1f %12.2f %12.2f %8d" $name $count $cells $taps \
