@@ -11,13 +11,16 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases
 from coefficients import coefficient_rom
-from sra_model import (ASCANS, DEPTHS, GAIN_ONE, LAGS, RESET_GAINS, WINDOWS, SraModel, encode_header,
-                       estimate_peak, fit_window, store_gain)
+from sra_model import (ASCANS, BEATS, DEPTHS, GAIN_ENTRIES, GAIN_ONE, LAGS, RESET_GAINS, WINDOWS, SraModel,
+                       encode_header, estimate_peak, fit_register, fit_window, store_gain, to_signed,
+                       unpack_beats)
 
 REPO = Path(__file__).resolve().parent.parent
 SPEC = REPO / "doc" / "spec.rst"
 CASES = REPO / "tests" / "cases"
 FULL_GAIN = [GAIN_ONE] * 16
+SCORE_BITS = 25
+LOW_BITS = 8
 
 
 def zero_sums():
@@ -306,6 +309,85 @@ def test_flat_case_peaks():
                               and len(set(window.scores.values())) > 1)
     assert {-8, 8} <= lags, sorted(lags)
     assert exact_ties >= 2, exact_ties
+
+
+# Faint peaks
+
+def replay(name):
+    data = read_case(name)
+    model = SraModel()
+    results = []
+    for n in range(data["count"][0]):
+        beats = slice(BEATS * n, BEATS * (n + 1))
+        results.append(model.run_strip(unpack_beats(data["live"][beats], 16), unpack_beats(data["ref"][beats], 16),
+                                       data["hdr"][n], data["gain"][GAIN_ENTRIES * n:GAIN_ENTRIES * (n + 1)],
+                                       data["ctl"][n] & 1, unpack_beats(data["psum_in"][beats], 32)))
+    return results
+
+
+def score_faults(results):
+    """Return every (window, lag, bit, forced value) of a score S that changes some output of the case.
+
+    A strip's output beats and all later strips follow from its FIT values, and the strips before the first
+    one that a fault changes are unaffected, so a fault shows exactly when it changes some strip's FIT values.
+    """
+    shown = set()
+    for result in results:
+        registers = result.fit_registers()
+        for w, window in enumerate(result.windows):
+            for lag in LAGS:
+                word = window.scores[lag] & ((1 << SCORE_BITS) - 1)
+                for bit in range(SCORE_BITS):
+                    scores = dict(window.scores)
+                    scores[lag] = to_signed(word ^ (1 << bit), SCORE_BITS)
+                    peak = estimate_peak(scores)
+                    field = fit_window(result.fold[w], peak.shift, result.gains[peak.quality >> 4])
+                    if fit_register(field, peak.quality) != registers[w]:
+                        shown.add((w, lag, bit, 1 - ((word >> bit) & 1)))
+    return shown
+
+
+def fault_shares(name, bits):
+    shown = score_faults(replay(name))
+    total = WINDOWS * len(LAGS) * len(bits)
+    flips = {fault[:3] for fault in shown if fault[2] in bits}
+    stuck = [sum(1 for fault in shown if fault[2] in bits and fault[3] == value) / total for value in (0, 1)]
+    return len(flips) / total, stuck[0], stuck[1]
+
+
+def test_weak_case_shows_score_bits():
+    low = range(LOW_BITS)
+    flip, stuck0, stuck1 = fault_shares("weak", low)
+    print(f"  weak, score bits 0 to {LOW_BITS - 1}: a flip shows for {flip:.1%}, stuck at 0 for {stuck0:.1%}, "
+          f"stuck at 1 for {stuck1:.1%} of the windows, lags and bits")
+    every = fault_shares("weak", range(SCORE_BITS))
+    print(f"  weak, all {SCORE_BITS} score bits: a flip shows for {every[0]:.1%}, stuck at 0 for {every[1]:.1%}, "
+          f"stuck at 1 for {every[2]:.1%}")
+    assert flip >= 0.97 and min(stuck0, stuck1) >= 0.85, (flip, stuck0, stuck1)
+    assert every[0] >= 0.97, every
+
+    # Sharp peaks hide the low bits, which this check must tell apart
+    sharp = fault_shares("short", low)
+    print(f"  short, score bits 0 to {LOW_BITS - 1}: a flip shows for {sharp[0]:.1%}")
+    assert sharp[0] < 0.5, sharp
+
+
+def test_weak_case_peaks():
+    results = replay("weak")
+    windows = [(window, peak) for result in results for window, peak in zip(result.windows, result.peaks)]
+    lags = {peak.lag for _, peak in windows}
+    bands = {peak.quality >> 4 for _, peak in windows}
+    negative = sum(1 for window, _ in windows if min(window.scores.values()) < 0)
+    near_ties = sum(1 for window, peak in windows
+                    if min(window.scores[peak.lag] - window.scores[lag] for lag in LAGS if lag != peak.lag) <= 2)
+    spreads = [max(window.scores.values()) - min(window.scores.values()) for window, _ in windows]
+    assert 6 <= len(results) <= 8, len(results)
+    assert lags == set(LAGS), sorted(lags)
+    assert len(bands) >= 12, sorted(bands)
+    assert negative >= 12, negative
+    assert near_ties >= 12, near_ties
+    assert max(spreads) < 256, spreads
+    assert any(gain != RESET_GAINS[band] for band, gain in enumerate(results[0].gains))
 
 
 # Plain runner

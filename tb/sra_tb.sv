@@ -4,7 +4,7 @@
 module sra_tb;
 
   localparam int BEATS = 512;
-  localparam int MAX_STRIPS = 16;
+  localparam int MAX_STRIPS = 20;
   localparam int MAX_POS = 64;
   localparam int MAX_TURNAROUND = 37;
 
@@ -161,8 +161,9 @@ module sra_tb;
   bit armed;
 
   // Case data
-  string case_name;
   int case_strips;
+  string strip_case [MAX_STRIPS];
+  int strip_number [MAX_STRIPS];
   logic [7:0] count_mem [1];
   logic [15:0] hdr_mem [MAX_STRIPS];
   logic [3:0] ctl_mem [MAX_STRIPS];
@@ -397,15 +398,18 @@ module sra_tb;
     if (found != expected) stop_run($sformatf("%s holds %0d values, expected %0d", path, found, expected));
   endtask
 
-  task automatic load_case(string name);
+  // Load a case, or append it to the loaded one when first is the number of strips already loaded
+  task automatic load_case(string name, int first = 0);
     string dir;
     int strips;
+    int last;
     dir = {"tests/cases/", name, "/"};
     expect_lines({dir, "count.hex"}, 1);
     count_mem[0] = 0;
     $readmemh({dir, "count.hex"}, count_mem);
     strips = int'(count_mem[0]);
-    if (strips < 1 || strips > MAX_STRIPS) stop_run($sformatf("case %s has %0d strips", name, strips));
+    if (strips < 1 || first + strips > MAX_STRIPS) stop_run($sformatf("case %s has %0d strips, %0d fit after the loaded ones", name, strips, MAX_STRIPS - first));
+    last = first + strips - 1;
     expect_lines({dir, "hdr.hex"}, strips);
     expect_lines({dir, "ctl.hex"}, strips);
     expect_lines({dir, "gain.hex"}, 16 * strips);
@@ -415,18 +419,21 @@ module sra_tb;
     expect_lines({dir, "ref.hex"}, BEATS * strips);
     expect_lines({dir, "psum_in.hex"}, BEATS * strips);
     expect_lines({dir, "psum_out.hex"}, BEATS * strips);
-    $readmemh({dir, "hdr.hex"}, hdr_mem, 0, strips - 1);
-    $readmemh({dir, "ctl.hex"}, ctl_mem, 0, strips - 1);
-    $readmemh({dir, "gain.hex"}, gain_mem, 0, 16 * strips - 1);
-    $readmemh({dir, "fit.hex"}, fit_mem, 0, 4 * strips - 1);
-    $readmemh({dir, "offset.hex"}, offset_mem, 0, strips - 1);
-    $readmemh({dir, "live.hex"}, live_mem, 0, BEATS * strips - 1);
-    $readmemh({dir, "ref.hex"}, ref_mem, 0, BEATS * strips - 1);
-    $readmemh({dir, "psum_in.hex"}, psum_in_mem, 0, BEATS * strips - 1);
-    $readmemh({dir, "psum_out.hex"}, psum_out_mem, 0, BEATS * strips - 1);
-    case_name = name;
-    case_strips = strips;
-    $display("[%0d] case %s loaded: %0d strips", cyc, name, strips);
+    $readmemh({dir, "hdr.hex"}, hdr_mem, first, last);
+    $readmemh({dir, "ctl.hex"}, ctl_mem, first, last);
+    $readmemh({dir, "gain.hex"}, gain_mem, 16 * first, 16 * last + 15);
+    $readmemh({dir, "fit.hex"}, fit_mem, 4 * first, 4 * last + 3);
+    $readmemh({dir, "offset.hex"}, offset_mem, first, last);
+    $readmemh({dir, "live.hex"}, live_mem, BEATS * first, BEATS * last + BEATS - 1);
+    $readmemh({dir, "ref.hex"}, ref_mem, BEATS * first, BEATS * last + BEATS - 1);
+    $readmemh({dir, "psum_in.hex"}, psum_in_mem, BEATS * first, BEATS * last + BEATS - 1);
+    $readmemh({dir, "psum_out.hex"}, psum_out_mem, BEATS * first, BEATS * last + BEATS - 1);
+    for (int s = first; s <= last; s++) begin
+      strip_case[s] = name;
+      strip_number[s] = s - first;
+    end
+    case_strips = last + 1;
+    $display("[%0d] case %s loaded: %0d strips%s", cyc, name, strips, first == 0 ? "" : $sformatf(" after %0d", first));
   endtask
 
   // Play the case's strips in order and repeat them, which works because every case starts a frame on strip 0
@@ -695,7 +702,7 @@ module sra_tb;
         mismatches++;
         if (mismatches <= MAX_MISMATCHES_SHOWN)
           $display("[%0d] mismatch: strip %0d (%s %0d) beat %0d pixel %0d (A-scan %0d, depth %0d): expected %08h, got %08h",
-                   cyc + 1, pos, case_name, strip, beat, pixel, 8 * (beat & 1) + pixel, beat >> 1, want, got);
+                   cyc + 1, pos, strip_case[strip], strip_number[strip], beat, pixel, 8 * (beat & 1) + pixel, beat >> 1, want, got);
       end
     end
     if (m_psum_tlast !== (beat == BEATS - 1))
@@ -725,7 +732,7 @@ module sra_tb;
     strips_checked++;
     if (verbose != 0 || pos < 2 || pos % 4 == 0 || pos == plan_len - 1)
       $display("[%0d] strip %0d (%s %0d) done: turnaround %0d, first beat %0d cycles after the previous strip's",
-               label, pos, case_name, plan[pos], out_valid[pos] - live_b511[pos],
+               label, pos, strip_case[plan[pos]], strip_number[plan[pos]], out_valid[pos] - live_b511[pos],
                pos > 0 ? out_valid[pos] - out_valid[pos - 1] : 0);
   endfunction
 
@@ -1168,10 +1175,10 @@ module sra_tb;
       error($sformatf("registers of strip %0d were read after the next strip's beat 511", pos));
     for (int w = 0; w < 4; w++) begin
       if (fit[w] !== fit_mem[4 * strip + w])
-        error($sformatf("FIT%0d after strip %0d (%s %0d) reads %08h, expected %08h", w, pos, case_name, strip, fit[w], fit_mem[4 * strip + w]));
+        error($sformatf("FIT%0d after strip %0d (%s %0d) reads %08h, expected %08h", w, pos, strip_case[strip], strip_number[strip], fit[w], fit_mem[4 * strip + w]));
     end
     if (offset !== offset_mem[strip])
-      error($sformatf("OFFSET after strip %0d (%s %0d) reads %08h, expected %08h", pos, case_name, strip, offset, offset_mem[strip]));
+      error($sformatf("OFFSET after strip %0d (%s %0d) reads %08h, expected %08h", pos, strip_case[strip], strip_number[strip], offset, offset_mem[strip]));
     if (strips_valid && strips !== 32'(strips_before))
       error($sformatf("STRIPS during strip %0d reads %0d, expected %0d", pos, strips, strips_before));
     if (status_checked && status !== 32'(status_expect))
@@ -1335,8 +1342,9 @@ module sra_tb;
     status_expect = 0;
   endtask
 
-  task automatic start_flow(string name, int repeats);
+  task automatic start_flow(string name, int repeats, string appended = "");
     load_case(name);
+    if (appended != "") load_case(appended, case_strips);
     set_plan(repeats);
     final_positions = plan_len;
     open_gates(MAX_POS);
@@ -1361,9 +1369,9 @@ module sra_tb;
     return longest;
   endfunction
 
-  task automatic flow_test(string name);
+  task automatic flow_test(string name, string appended = "");
     int period;
-    start_flow(name, 1);
+    start_flow(name, 1, appended);
     wait_done(plan_len);
     period = steady_period();
     $display("[%0d] steady strip period %0d cycles", cyc, period);
@@ -1822,7 +1830,6 @@ module sra_tb;
     lite_epoch = 0;
     lite_reset_lite_cyc = 0;
     armed = 0;
-    case_name = "";
     case_strips = 0;
     plan_len = 0;
     open_gates(0);
@@ -1942,7 +1949,8 @@ module sra_tb;
     init_bench();
     read_options();
     case (test_name)
-      "workload", "offsets", "flat", "gains": max_cycles = 20000;
+      "workload", "offsets", "gains", "weak": max_cycles = 20000;
+      "flat": max_cycles = 30000;
       "stalls": max_cycles = 60000;
       "late": max_cycles = 30000;
       "tlast": max_cycles = 30000;
@@ -1987,6 +1995,8 @@ module sra_tb;
       "tlast": test_tlast();
       "resets": test_resets();
       "commands": test_commands();
+      // Flat and saturated strips, then the faint peaks of the weak case in the same run
+      "flat": flow_test(case_override != "" ? case_override : "flat", case_override != "" ? "" : "weak");
       default: flow_test(case_override != "" ? case_override : test_name);
     endcase
     finish_run();
