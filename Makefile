@@ -101,7 +101,7 @@ lists:
 	@echo "design.json lists the bench runs of $(BENCH_RUNS)"
 
 # Sign-off of the sources and the bench
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,mutants
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(SIGNOFF_THREADS) --out build/signoff-bench

@@ -21,10 +21,10 @@ name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement; functional comparisons hold the test controls at their func values"
 
 # Resets
 [[crossing]]
