@@ -5,8 +5,11 @@ Gafftopsail-SRA is the strip registration and averaging engine of the eye-tracki
 It takes repeated B-scans as strips of 16 A-scans by 256 depths, measures how far each strip has moved
 axially against a reference strip, shifts the strip back by that amount with sub-sample accuracy, and adds
 it, weighted by the quality of the measurement, into running partial sums that live in external memory.
-The block is ``sra``, one flat ASAP7 block clocked at 1.5 GHz, with about 86,000 placed cells and sixteen
-``fakeram_256x64`` macros on an L-shaped outline.
+The block is ``sra``, one flat ASAP7 block clocked at 1.5 GHz, with sixteen ``fakeram_256x64`` macros on
+an L-shaped outline. The requirements planned about 86,000 placed cells. The first full synthesis gave
+75,824 cells with one lane group and 98,834 with two, and placement 78,463 and 104,889 cells, so the block is
+built with one lane group, the nearer of the two, and its planned size is corrected to about 78,500 placed
+cells (the runs record gives the runs).
 
 This document is the plan of the block. It fixes the arithmetic bit for bit, the sequencing of strips, the
 clocks, resets and modes, the implementation and the floorplan. What you see at the ports and registers is
@@ -357,13 +360,17 @@ every pin face.
 
 - The live banks form a row of four pairs along the bottom of the north band, crossing the notch corner,
   with the resampler lanes directly above them and the accumulator lanes and partial-sum buffers above those,
-  under their pins on the north edge. Group 0 takes the west half and group 1 the east half.
+  under their pins on the north edge. Columns 0 and 2 take the west half of the row and columns 1 and 3 the
+  east half.
 - The reference banks form two stacks of two pairs along the south edge of the west leg, with their binning
   in the channels.
-- The stream port registers and the live binning sit at the west edge. Correlator group 0 fills the south
-  part of the west leg, and group 1 the middle of the north band.
-- The peak estimator sits in the north-east of the west leg, the field fit above the live row at the notch
-  corner, and the AXI4-Lite registers along the notch's west edge.
+- The stream port registers and the live binning sit at the west edge. The correlator fills the south part
+  of the west leg around the reference stacks.
+- The peak estimator and the field fit sit in the middle of the north band, between the two halves of the
+  resampler lanes, with the fit at the notch corner where the shifts turn into the lanes. The AXI4-Lite
+  registers sit along the notch's west edge.
+- With two lane groups, correlator group 1 takes the middle of the north band and the peak estimator the
+  north-east of the west leg instead.
 - Every region starts at or below 60% density, and the floorplan script reports it.
 
 The power grid has M1 rails, M5 and M6 straps and an M8 and M9 mesh. The block draws about 70 mW, of which

@@ -1,0 +1,26 @@
+Gafftopsail-SRA runs
+====================
+
+Each row is a run of the flow that decided something. Timing is setup at the slow corner (SS, 0.63 V,
+100 C) under the functional SDC, with 5% derates and 20 ps of uncertainty. Synthesis slack is the
+synthesizer's own report (ideal clocks, wires by fan-out, before any repair). Placed slack has placement
+parasitics and ideal clocks, and hold is judged with ideal clocks too. No run has reached clock tree
+synthesis or routing yet, so overflow and router DRC counts do not exist. Cells count standard cells and
+macros without tap cells. Utilization is of the L.
+
+.. table:: Runs
+
+   === ================================= ===== ============= ======= ====== ======= ======= ======== === ===========
+   run source                            lanes stage reached cells   WNS ps TNS ps  hold ps overflow DRC utilization
+   === ================================= ===== ============= ======= ====== ======= ======= ======== === ===========
+   R1  RTL of 07:36, before 8a17e86      2     synthesis     98,834  -118.1 -28,666 n/a     n/a      n/a n/a
+   R2  RTL of 07:36, before 8a17e86      1     synthesis     75,824  -74.4  -18,290 n/a     n/a      n/a n/a
+   R3  netlist of 07:29, flow of a1016ea 2     placement     104,889 -114.3 -18,702 -6.5    n/a      n/a 64.05%
+   R4  commit 03087b7, clean clone       1     placement     78,463  +32.8  0       -6.8    n/a      n/a 64.07%
+   === ================================= ===== ============= ======= ====== ======= ======= ======== === ===========
+
+The records:
+
+- `Lane groups from the first synthesis <r1_r2_lane_groups.rst>`_ (R1, R2)
+- `First placement, two lane groups <r3_place_two_groups.rst>`_ (R3)
+- `Placement with one lane group and timing repair <r4_place_one_group.rst>`_ (R4)
