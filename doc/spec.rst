@@ -195,6 +195,11 @@ backpressure, and with it the strip period given under Throughput.
    idle, its first output beat meets an empty output path, and the live bank of strip n-1 is free for strip
    n+1.
 
+No ready output reaches the datapath combinationally. The live and reference ports have a registered
+ready and no skid buffer, because the ready register is computed one beat ahead from these rules and
+nothing behind the port register ever refuses a beat that it has accepted. The partial-sum ports have a
+registered ready and buffers, since the output lanes can stall.
+
 A reference strip is accepted into the bank that the correlator released last. The reference stream
 therefore stalls when it runs two strips ahead of the live stream. The ``s_psum`` buffer holds 8 beats and
 accepts beats of later strips as soon as it has room. The output lanes stall while fewer beats are buffered
