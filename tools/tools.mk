@@ -76,3 +76,39 @@ sim: FORCE
 	    +test=$(TEST) +seed=$(SEED) +period_ns=$(CLK_PERIOD_NS)
 
 .PHONY: sim
+
+# Four-state reset simulation of the RTL, from a functional start and from test mode
+XSIM_DIR := build/xsim
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+
+xsim: FORCE
+	@mkdir -p $(XSIM_DIR)
+	@for start in func test_mode; do \
+	    echo "four-state reset simulation, $$start start"; \
+	    timeout 600 $(SIM) -f $(RTL_LIST) $(BENCH_MODEL) -v $(KIT_SEQ_MODEL) tests/reset_xsim_tb.sv \
+	        --top reset_xsim_tb -nospecify --timescale 1ns/1ps --threads 2 --build-threads 2 \
+	        $$([ $$start = test_mode ] && echo +test_mode) > $(XSIM_DIR)/$$start.log 2>&1 \
+	        && tail -1 $(XSIM_DIR)/$$start.log | grep -qx PASS \
+	        || { grep -v '^ *Time:' $(XSIM_DIR)/$$start.log | tail -20; exit 1; }; \
+	    grep -v '^ *Time:' $(XSIM_DIR)/$$start.log | tail -2; \
+	done
+
+# Scan shift simulation of the stitched netlist through every chain, ending with the leave-test-mode step
+SCAN_NETLIST ?= $(FLOW_DIR)/2_place.v
+SCAN_DIR := build/scan
+SCAN_MODELS := $(foreach lib,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,\
+    -v $(KIT_MODELS)/asap7sc7p5t_$(lib).v) -v $(KIT_MODELS)/empty.v
+
+scan-sim: $(PLACED_DEF)
+	@mkdir -p $(SCAN_DIR)
+	@echo "scan shift simulation of $(SCAN_NETLIST)"
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --report $(FLOW_DIR)/scan_chains.csv \
+	    --table $(SCAN_DIR)/chains.txt --flavours $(SCAN_DIR)/flavours.v
+	@timeout 1800 $(SIM) -nospecify --timescale 1ns/1ps --threads 2 --build-threads 2 --top scan_shift_tb \
+	    $(SCAN_MODELS) -v $(BENCH_MODEL) $(SCAN_DIR)/flavours.v $(SCAN_NETLIST) tests/scan_shift_tb.sv \
+	    +chains=$(SCAN_DIR)/chains.txt > $(SCAN_DIR)/sim.log 2>&1 \
+	    && tail -1 $(SCAN_DIR)/sim.log | grep -qx PASS \
+	    || { grep -v '^ *Time:' $(SCAN_DIR)/sim.log | tail -20; exit 1; }
+	@grep -v '^ *Time:' $(SCAN_DIR)/sim.log | tail -4
+
+.PHONY: xsim scan-sim
