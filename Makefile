@@ -80,7 +80,7 @@ include tools/tools.mk
 -include flow/flow.mk
 
 help:
-	@echo "targets: model model-test lists bench synth equiv sim floorplan place early check signoff ci"
+	@echo "targets: model model-test lists bench xsim synth equiv sim floorplan place scan-sim early check signoff ci"
 
 # Reference model
 model:
@@ -131,7 +131,7 @@ signoff:
 
 # Continuous integration
 # Every step runs and reports. A step whose inputs failed is counted as failed without running.
-CI_STEPS := lists bench model-test synth equiv floorplan place early check
+CI_STEPS := lists bench model-test xsim synth equiv floorplan place scan-sim early check
 CI_RESULTS := build/ci/results.txt
 
 ci:
@@ -141,7 +141,7 @@ ci:
 	    case "$$step" in \
 	        equiv|floorplan) needs="synth" ;; \
 	        place) needs="synth floorplan" ;; \
-	        early|check) needs="synth floorplan place" ;; \
+	        early|check|scan-sim) needs="synth floorplan place" ;; \
 	        *) needs="" ;; \
 	    esac; \
 	    skip=""; for need in $$needs; do [[ " $$broken " == *" $$need "* ]] && skip="$$need"; done; \
