@@ -50,7 +50,7 @@ their plusargs (``test=NAME``).
      - Registers behind a clock gate miss their synchronous reset, because the gate's enable resets to 0 first.
      - serious
      - ``sra_clkgate`` ORs the reset into the enable, and the minimum reset length counts the latch's cycle.
-     - ``test=resets``; four-state reset simulation
+     - ``test=resets``; four-state reset simulation (``make xsim``)
    * - DR-8
      - A registered ready accepts a beat in the first cycle of an asynchronous reset.
      - serious
@@ -75,7 +75,7 @@ their plusargs (``test=NAME``).
      - Leaving test mode runs on from the last scan pattern.
      - minor
      - The synchronizers are held in reset while ``test_mode`` is 1.
-     - Scan shift simulation with a leave-test-mode step (written; not yet run on the project's stitched netlist)
+     - Scan shift simulation with a leave-test-mode step (``make scan-sim``)
    * - DR-13
      - One-cycle events across the 2:1 clocks are lost or doubled.
      - minor

@@ -25,6 +25,8 @@ whole sign-off run exists yet, and the figures below are from the placed design 
 | static IR drop per rail | <= 3% | not run | |
 | bench, mutants | pass, 26 of 30 and 14 of 20 | bench 12 of 12; mutants 26 of 30 and 18 of 20 | 54c36c7 |
 | equivalence of the synthesized netlist with the RTL | proved | proved | R4 |
+| scan shift through every chain, then leave test mode | pass | 16 of 16 chains (19,335 flops), in reset after test mode | R4 netlist |
+| four-state reset simulation | no control output unknown | pass, from a functional start and from test mode | 9e3a803 |
 
 Open items stand in [signoff/pending](signoff/pending); the runs and their records are in [runs/](runs/README.rst).
 
@@ -40,7 +42,8 @@ Open items stand in [signoff/pending](signoff/pending); the runs and their recor
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench
 and mutant checks, the model's self-test, synthesis, the equivalence proof, the floorplan and placement at
-full size, the early sign-off run on the placed design and the layout check, and prints
+full size, the four-state reset and scan shift simulations, the early sign-off run on the placed design
+and the layout check, and prints
 `N passed, N failed`.
 
 | command | result |
