@@ -1,5 +1,5 @@
 # Gafftopsail-SRA sign-off
-include = "signoff/sra.limits.toml"
+include = ["signoff/sra.limits.toml", "signoff/sra_power.toml"]
 design = "design.json"
 
 [files]
