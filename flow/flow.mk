@@ -54,14 +54,41 @@ PLACE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DE
               FLOW_THREADS DONT_USE_CELLS
 PLACE_SCRIPTS := flow/place.tcl flow/clone.tcl flow/scan_stitch.tcl
 
+# Clock trees
+# Slews are aimed at the slow corner, so the typical corner stays well inside its limit.
+export CTS_WIRE_LAYER := M5
+export CTS_MAX_SLEW := 50
+export CTS_SETUP_MARGIN := 10
+export HOLD_SLACK_MARGIN := 5
+export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_R
+export CTS_MATCH_TOLERANCE := 10
+export CTS_MACRO_BUFFER := BUFx4_ASAP7_75t_R
+
+CTS_VARS := CTS_WIRE_LAYER CTS_MAX_SLEW CTS_SETUP_MARGIN HOLD_SLACK_MARGIN CTS_DELAY_BUFFER \
+            CTS_MATCH_TOLERANCE CTS_MACRO_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+            FLOW_THREADS DONT_USE_CELLS
+
+# Routing
+export ROUTE_LAYER_ADJUSTMENT := 0.2
+export ROUTE_SETUP_LIMIT := 50
+export NOTCH_PIN_PULL := 0.096
+export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+ROUTE_VARS := ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_LIMIT NOTCH_PIN_PULL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+              MIN_CLK_ROUTING_LAYER FLOW_THREADS DONT_USE_CELLS
+FINAL_VARS := FILL_CELLS
+
 settings = $(foreach var,$(1),$(var)=$($(var)))
 
-.PHONY: floorplan place pictures check_layout
+.PHONY: floorplan place cts route final pictures check_layout
 
 # Stages
 floorplan: $(FLOW_DIR)/1_floorplan.def
 place: $(PLACED_DEF)
-pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/place.png
+cts: $(FLOW_DIR)/3_cts.def
+route: $(FLOW_DIR)/4_route.def
+final: $(FLOW_DIR)/final.gds
+pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/place.png $(FLOW_DIR)/final.png
 
 $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,floorplan,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
@@ -89,6 +116,52 @@ $(PLACED_DEF): $(STAMP_DIR)/place.sha
 	@echo "place: $$(grep -c WARNING $(FLOW_DIR)/logs/2_place.log || true) warnings in the log"
 	@sed '/^max_delay/,$$d' $(FLOW_DIR)/reports/place_timing.rpt
 
+$(STAMP_DIR)/cts.sha: $(PLACED_DEF) FORCE
+	$(call stamp,cts,$(PLACED_DEF) flow/cts.tcl $(SDC_FILES) $(LIB_SS) $(LIB_FF) $(PLATFORM_DIR)/setRC.tcl,\
+	    $(PNR_VERSION) $(call settings,$(CTS_VARS)))
+
+$(FLOW_DIR)/3_cts.def: $(STAMP_DIR)/cts.sha
+	@echo "cts: log in $(FLOW_DIR)/logs/3_cts.log"
+	@$(TIME_LOG) $(PNR) flow/cts.tcl > $(FLOW_DIR)/logs/3_cts.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/logs/3_cts.log; exit 1; }
+	@grep -E "^cts:" $(FLOW_DIR)/logs/3_cts.log || true
+	@echo "cts: $$(grep -c WARNING $(FLOW_DIR)/logs/3_cts.log || true) warnings in the log"
+
+$(STAMP_DIR)/route.sha: $(FLOW_DIR)/3_cts.def FORCE
+	$(call stamp,route,$(FLOW_DIR)/3_cts.def flow/route.tcl flow/eco.tcl $(SDC_FILES) $(LIB_SS) $(LIB_FF) \
+	    $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(PNR_VERSION) $(call settings,$(ROUTE_VARS)))
+
+$(FLOW_DIR)/4_route.def: $(STAMP_DIR)/route.sha
+	@echo "route: log in $(FLOW_DIR)/logs/4_route.log"
+	@$(TIME_LOG) $(PNR) flow/route.tcl > $(FLOW_DIR)/logs/4_route.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/logs/4_route.log; exit 1; }
+	@grep -E "^route:" $(FLOW_DIR)/logs/4_route.log || true
+	@echo "route: $$(grep -c WARNING $(FLOW_DIR)/logs/4_route.log || true) warnings in the log"
+
+# Fill, final views and the merged GDS
+# The kit has no layout of the memory macro, so the merge may leave its cell empty.
+KLAYOUT ?= klayout
+GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram_.*
+
+$(STAMP_DIR)/final.sha: $(FLOW_DIR)/4_route.def FORCE
+	$(call stamp,final,$(FLOW_DIR)/4_route.def flow/finish.tcl flow/gds.py $(SDC_FILES) $(LIB_SS) $(LIB_FF) $(LIB_TT) \
+	    $(GDS_FILES) $(PLATFORM_DIR)/KLayout/asap7.lyt,$(PNR_VERSION) $(call settings,$(FINAL_VARS)))
+
+$(FLOW_DIR)/final.def: $(STAMP_DIR)/final.sha
+	@echo "final: log in $(FLOW_DIR)/logs/5_final.log"
+	@$(TIME_LOG) $(PNR) flow/finish.tcl > $(FLOW_DIR)/logs/5_final.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/logs/5_final.log; exit 1; }
+	@grep -E "^final:" $(FLOW_DIR)/logs/5_final.log || true
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	@echo "gds: merging $(words $(GDS_FILES)) cell libraries, log in $(FLOW_DIR)/logs/gds.log"
+	@cd $(FLOW_DIR) && $(KLAYOUT) -zz -rd design=final.def -rd out=final.gds \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd cells="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" -r $(CURDIR)/flow/gds.py > logs/gds.log 2>&1 \
+	    || { tail -20 logs/gds.log; exit 1; }
+	@grep -E "^gds:" $(FLOW_DIR)/logs/gds.log || true
+
 # Pictures
 $(FLOW_DIR)/floorplan.png: $(FLOW_DIR)/1_floorplan.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
@@ -97,6 +170,10 @@ $(FLOW_DIR)/floorplan.png: $(FLOW_DIR)/1_floorplan.def flow/picture.tcl
 $(FLOW_DIR)/place.png: $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/place_picture.log 2>&1
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/final_picture.log 2>&1
 
 # Layout check
 check_layout: $(PLACED_DEF)

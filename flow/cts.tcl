@@ -1,0 +1,211 @@
+# Clock tree synthesis
+
+set out $::env(FLOW_DIR)
+file mkdir $out/reports
+set_thread_count $::env(FLOW_THREADS)
+
+read_db $out/2_place.odb
+define_corners slow fast
+foreach lib $::env(LIB_SS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LIB_FF) {
+  read_liberty -corner fast $lib
+}
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Estimate clock wires on M5, where the tree is routed
+# The platform's clock value (51 ohm/mm) is that of the lowest layers, and overstates the tree's delay.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# Note the setup and hold figures at both corners
+set timings {}
+proc note_timing {name} {
+  global timings
+  set row [list $name]
+  foreach corner {slow fast} {
+    foreach kind {max min} {
+      lappend row [worst_slack -corner $corner -$kind] [total_negative_slack -corner $corner -$kind]
+    }
+  }
+  lappend timings $row
+  puts [format "cts: %-16s SS setup %.1f/%.1f hold %.1f/%.1f, FF setup %.1f/%.1f hold %.1f/%.1f ps" {*}$row]
+}
+
+# Take the macros' clock pins off the clock net
+# The tree builder would give the memories a tree of their own and balance it apart
+# from the registers, so they are hung on the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend macro_clocks [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# Build the trees for the slow corner
+estimate_parasitics -placement
+clock_tree_synthesis -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
+
+# Collect the nets that a clock port reaches through buffers and inverters alone
+proc ungated_clock_nets {port} {
+  set block [ord::get_db_block]
+  set nets {}
+  set front [list [[$block findBTerm $port] getNet]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Hang each macro on the leaf net of the nearest ungated register
+# Each gets a buffer of its own, because the macro's clock pin on a full leaf
+# took that leaf's registers past the clock slew limit.
+set leaves {}
+foreach net [ungated_clock_nets clk] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves $iterm
+    }
+  }
+}
+if {![llength $leaves]} {
+  error "cts: no ungated register found on the clk tree"
+}
+foreach pair $macro_clocks {
+  lassign $pair iterm old_net
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign [$leaf getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect [$best getNet]
+  set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) \
+    -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+    -buffer_name macro_clock -net_name macro_clock]
+  set_dont_touch $buffer
+  puts [format "cts: %s hung on %s, %.1f um away" [[$iterm getInst] getName] [[$best getNet] getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Time against the built tree
+# Port budgets count from the mean clock arrival, so the SDC is read again now that the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# Delay lite_clk's tree to clk's mean insertion delay
+# The smaller tree comes out about half as deep, and the difference would
+# otherwise be paid in hold buffers on every crossing between the clocks.
+set delay_count 0
+while {1} {
+  set core_mean [mean_clock_arrival clk slow]
+  set lite_mean [mean_clock_arrival lite_clk slow]
+  puts [format "cts: mean insertion delay at SS, clk %.1f ps, lite_clk %.1f ps" $core_mean $lite_mean]
+  if {$lite_mean >= $core_mean - $::env(CTS_MATCH_TOLERANCE) || $delay_count >= 20} {
+    break
+  }
+  set buffer [insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net lite_clk \
+    -buffer_name lite_clk_delay -net_name lite_clk_delay]
+  set_dont_touch $buffer
+  incr delay_count
+  estimate_parasitics -placement
+}
+puts "cts: $delay_count delay buffers ahead of the lite_clk tree"
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+note_timing clock_tree
+
+# Report insertion delay and skew per clock
+proc clock_summary {path title} {
+  set file [open $path a]
+  puts $file $title
+  puts $file ""
+  foreach clock {clk lite_clk} {
+    foreach corner {slow fast} {
+      puts $file [format "%-10s %-6s mean insertion delay %7.1f ps" $clock $corner \
+        [mean_clock_arrival $clock $corner]]
+    }
+  }
+  puts $file ""
+  close $file
+  report_clock_skew -setup -digits 1 >> $path
+  report_clock_skew -hold -digits 1 >> $path
+  report_clock_latency >> $path
+}
+set clock_report $out/reports/cts_clocks.rpt
+close [open $clock_report w]
+clock_summary $clock_report "Clock trees of sra as built, placement parasitics"
+
+# Repair setup and hold at both corners
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_pin_swap
+note_timing repair_setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+note_timing repair_hold
+
+# Legalize the tree and the repair cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+note_timing legalize
+
+# Report the stage
+set report [open $out/reports/cts_timing.rpt w]
+puts $report "Timing of sra after clock tree synthesis and repair, propagated clocks, placement parasitics"
+puts $report ""
+puts $report [format "%-16s %9s %11s %9s %11s %9s %11s %9s %11s" stage "SS WNS" "SS TNS" "SS hold" \
+  "SS hTNS" "FF WNS" "FF TNS" "FF hold" "FF hTNS"]
+foreach row $timings {
+  puts $report [format "%-16s %9.1f %11.1f %9.1f %11.1f %9.1f %11.1f %9.1f %11.1f" {*}$row]
+}
+puts $report ""
+puts $report "elapsed [expr {[clock seconds] - $start}] s, [llength [$block getInsts]] instances"
+close $report
+report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $out/reports/cts_timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $out/reports/cts_timing.rpt
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $out/reports/cts_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/reports/cts_timing.rpt
+
+clock_summary $clock_report "After repair and legalization"
+puts "cts: reports in $out/reports"
+
+write_db $out/3_cts.odb
+write_def $out/3_cts.def
+write_sdc $out/3_cts.sdc
