@@ -24,3 +24,10 @@ The records:
 - `Lane groups from the first synthesis <r1_r2_lane_groups.rst>`_ (R1, R2)
 - `First placement, two lane groups <r3_place_two_groups.rst>`_ (R3)
 - `Placement with one lane group and timing repair <r4_place_one_group.rst>`_ (R4)
+
+R5, a first pass through clock trees, routing and GDS on R4's placement with the stages of the clock tree
+and routing scripts run by hand, reached 0 global-route overflow, 0 router DRC markers and extracted slack
+of +4.1 ps setup and +24.5 ps hold at SS and +12.0 ps hold at FF in the func mode. A partial sign-off run on
+it failed electrical (76 ports without a buffer) and slack in shift mode (scan_in hold, up to -82 ps at SS),
+and was stopped by its own time-out before the clock checks. DRC, LVS, power and IR drop were not run. R5
+has no record of its own yet.
