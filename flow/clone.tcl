@@ -1,42 +1,18 @@
 # Register cloning
 
-set clone_limit $::env(CLONE_MAX_LOADS)
-set broadcast_limit $::env(CLONE_BROADCAST_LOADS)
+set group_limit $::env(CLONE_GROUP_LOADS)
+if {$group_limit > $::env(CLONE_MAX_LOADS)} {
+  error "clone: groups of $group_limit loads exceed the limit of $::env(CLONE_MAX_LOADS)"
+}
 set block [ord::get_db_block]
 set inverter_master [[ord::get_db] findMaster $::env(CLONE_INVERTER)]
 
-# Collect the registers that the RTL keeps
-# The RTL replicates its broadcast registers behind keep attributes, so those
-# copies stay as they are and only other registers are cloned.
-set kept_names {}
-set list_file [open $::env(RTL_LIST)]
-foreach line [split [read $list_file] "\n"] {
-  set path [string trim [regsub {(//|#).*} $line {}]]
-  if {$path eq "" || [string index $path 0] in {+ -}} {
-    continue
-  }
-  set source [open $path]
-  set text [read $source]
-  close $source
-  foreach {match name} [regexp -all -inline \
-      {\(\*\s*keep\s*\*\)\s*logic\s*(?:signed\s*)?(?:\[[^\]]*\]\s*)*(\w+)} $text] {
-    dict set kept_names $name 1
-  }
-}
-close $list_file
-
-proc is_kept {inst} {
-  global kept_names
-  set leaf [lindex [split [string map {\\ {}} [$inst getName]] .] end]
-  return [expr {[regexp {^([A-Za-z_]\w*)} $leaf -> base] && [dict exists $kept_names $base]}]
-}
-
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 proc is_inverter {inst} {
-  return [regexp {^INV} [[$inst getMaster] getName]]
+  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # Collect the loads behind a net through buffers and inverters
@@ -117,38 +93,58 @@ proc attach {load net} {
   $object connect $net
 }
 
-# Find the registers over the limit
-# Registers with more loads than the broadcast limit are stalls, valids and
-# bank selects. A buffer tree serves those better than dozens of copies, so
-# they are left to repair_design.
-set candidates {}
-set broadcasts 0
-foreach inst [$block getInsts] {
-  if {![regexp {^SDF} [[$inst getMaster] getName]] || [$inst isDoNotTouch] || [is_kept $inst]} {
-    continue
+# Return base, or base_2, base_3 and so on where that name is taken
+proc fresh_name {base} {
+  set block [ord::get_db_block]
+  set name $base
+  set count 1
+  while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    incr count
+    set name "${base}_$count"
   }
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  lassign [fanout_of $net] loads repeaters
-  if {[llength $loads] > $clone_limit && [llength $loads] <= $broadcast_limit} {
-    lappend candidates [list $inst $net $loads $repeaters]
-  } elseif {[llength $loads] > $broadcast_limit} {
-    incr broadcasts
-  }
+  return $name
 }
 
-# Clone each register and give every copy the loads of one group
-set map [open $out/clone_map.csv w]
-puts $map "original,clone,loads"
-set clone_count 0
-foreach candidate $candidates {
-  lassign $candidate inst net loads repeaters
-  set name [$inst getName]
-  set groups [split_loads $loads $clone_limit]
+# Find the registers with more loads than a group takes
+proc find_candidates {group_limit} {
+  global untouched
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [fanout_of $net] loads repeaters
+    if {[llength $loads] <= $group_limit} {
+      continue
+    }
+    if {[$inst isDoNotTouch]} {
+      dict set untouched [$inst getName] 1
+      continue
+    }
+    set data [$inst findITerm D]
+    if {[lsearch -exact [lmap load $loads {lindex $load 0}] $data] >= 0} {
+      error "clone: [$inst getName] feeds its own D input through repeaters"
+    }
+    lappend candidates [list $inst $net $loads $repeaters]
+  }
+  return $candidates
+}
 
-  # Keep the group nearest the register on the register itself
+# Split one register's loads into groups and give each group a copy
+# The group nearest the register stays on the register itself. Each copy has
+# the original's master, clock and D net, and is placed at its group's
+# centroid. SE and SI are left to the scan stitching.
+proc clone_register {inst net loads repeaters group_limit map} {
+  global inverter_master
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set groups [split_loads $loads $group_limit]
+
+  # Put the group nearest the register first
   lassign [center $inst] x0 y0
   set nearest 0
   set best ""
@@ -188,31 +184,37 @@ foreach candidate $candidates {
     }
   }
 
-  set index 0
+  set added 0
+  set number 1
+  set first 1
   foreach group $groups {
     lassign [centroid $group] x y
-    if {$index == 0} {
+    if {$first} {
       set driver $inst
       set group_net $net
+      set first 0
     } else {
-      set driver [odb::dbInst_create $block [$inst getMaster] "${name}_clone$index"]
+      while {[$block findInst "${name}_clone$number"] ne "NULL"} {
+        incr number
+      }
+      set driver [odb::dbInst_create $block [$inst getMaster] "${name}_clone$number"]
       foreach pin {CLK D} {
         [$driver findITerm $pin] connect [[$inst findITerm $pin] getNet]
       }
-      set group_net [odb::dbNet_create $block "${name}_clone${index}_q"]
+      set group_net [odb::dbNet_create $block [fresh_name "${name}_clone${number}_q"]]
       [$driver findITerm QN] connect $group_net
       $driver setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
       $driver setPlacementStatus PLACED
       puts $map "[string map {\\ {}} $name],[string map {\\ {}} [$driver getName]],[llength $group]"
-      incr clone_count
+      incr added
     }
 
     # Feed loads behind an odd number of inverters from one new inverter
     set inverted [lsearch -all -inline -index 2 $group 1]
     if {[llength $inverted] > 0} {
-      set inverter [odb::dbInst_create $block $inverter_master "${name}_clone${index}_inv"]
+      set inverter [odb::dbInst_create $block $inverter_master [fresh_name "[$driver getName]_inv"]]
       [$inverter findITerm A] connect $group_net
-      set inverted_net [odb::dbNet_create $block "${name}_clone${index}_qn"]
+      set inverted_net [odb::dbNet_create $block [fresh_name "[$driver getName]_qn"]]
       [$inverter findITerm Y] connect $inverted_net
       lassign [centroid $inverted] ix iy
       $inverter setLocation $ix $iy
@@ -224,9 +226,35 @@ foreach candidate $candidates {
     foreach load [lsearch -all -inline -index 2 $group 0] {
       attach $load $group_net
     }
-    incr index
   }
+  return $added
+}
+
+# Clone until no register has more loads than a group takes
+# Copies share their original's D net, so the register that drives it gains
+# loads and may need copies of its own in the next pass.
+set map [open $out/clone_map.csv w]
+puts $map "original,clone,loads"
+set untouched {}
+set clone_count 0
+set register_count 0
+set pass 0
+while {[llength [set candidates [find_candidates $group_limit]]] > 0} {
+  if {[incr pass] > 8} {
+    error "clone: [llength $candidates] registers still over $group_limit loads after 8 passes"
+  }
+  set largest 0
+  set added 0
+  foreach candidate $candidates {
+    lassign $candidate inst net loads repeaters
+    set largest [expr {max($largest, [llength $loads])}]
+    incr added [clone_register $inst $net $loads $repeaters $group_limit $map]
+  }
+  puts "clone: pass $pass, [llength $candidates] registers over $group_limit loads (at most $largest),\
+    $added clones added"
+  incr clone_count $added
+  incr register_count [llength $candidates]
 }
 close $map
-puts "clone: [llength $candidates] registers of $clone_limit to $broadcast_limit loads, $clone_count clones added,\
-  $broadcasts broadcast registers left to buffering"
+puts "clone: $register_count registers split into groups of at most $group_limit loads, $clone_count clones,\
+  [dict size $untouched] left as do-not-touch"

@@ -5,14 +5,8 @@ file mkdir $out/reports
 set_thread_count $::env(FLOW_THREADS)
 
 read_db $out/2_place.odb
-define_corners slow fast
-foreach lib $::env(LIB_SS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(LIB_FF) {
-  read_liberty -corner fast $lib
-}
-read_sdc $::env(FUNC_SDC)
+set stage cts
+source [file join [file dirname [info script]] scenes.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -24,20 +18,6 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 set block [ord::get_db_block]
 set start [clock seconds]
-
-# Note the setup and hold figures at both corners
-set timings {}
-proc note_timing {name} {
-  global timings
-  set row [list $name]
-  foreach corner {slow fast} {
-    foreach kind {max min} {
-      lappend row [worst_slack -corner $corner -$kind] [total_negative_slack -corner $corner -$kind]
-    }
-  }
-  lappend timings $row
-  puts [format "cts: %-16s SS setup %.1f/%.1f hold %.1f/%.1f, FF setup %.1f/%.1f hold %.1f/%.1f ps" {*}$row]
-}
 
 # Take the macros' clock pins off the clock net
 # The tree builder would give the memories a tree of their own and balance it apart
@@ -127,16 +107,16 @@ foreach pair $macro_clocks {
 # Time against the built tree
 # Port budgets count from the mean clock arrival, so the SDC is read again now that the tree exists.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
+read_modes
 
 # Delay lite_clk's tree to clk's mean insertion delay
 # The smaller tree comes out about half as deep, and the difference would
 # otherwise be paid in hold buffers on every crossing between the clocks.
 set delay_count 0
 while {1} {
-  set core_mean [mean_clock_arrival clk slow]
-  set lite_mean [mean_clock_arrival lite_clk slow]
+  set core_mean [mean_clock_arrival clk func_slow]
+  set lite_mean [mean_clock_arrival lite_clk func_slow]
   puts [format "cts: mean insertion delay at SS, clk %.1f ps, lite_clk %.1f ps" $core_mean $lite_mean]
   if {$lite_mean >= $core_mean - $::env(CTS_MATCH_TOLERANCE) || $delay_count >= 20} {
     break
@@ -148,8 +128,8 @@ while {1} {
   estimate_parasitics -placement
 }
 puts "cts: $delay_count delay buffers ahead of the lite_clk tree"
-read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
+read_modes
 note_timing clock_tree
 
 # Report insertion delay and skew per clock
@@ -160,20 +140,20 @@ proc clock_summary {path title} {
   foreach clock {clk lite_clk} {
     foreach corner {slow fast} {
       puts $file [format "%-10s %-6s mean insertion delay %7.1f ps" $clock $corner \
-        [mean_clock_arrival $clock $corner]]
+        [mean_clock_arrival $clock func_$corner]]
     }
   }
   puts $file ""
   close $file
-  report_clock_skew -setup -digits 1 >> $path
-  report_clock_skew -hold -digits 1 >> $path
+  report_clock_skew -setup -scenes func_slow -digits 1 >> $path
+  report_clock_skew -hold -scenes func_fast -digits 1 >> $path
   report_clock_latency >> $path
 }
 set clock_report $out/reports/cts_clocks.rpt
 close [open $clock_report w]
 clock_summary $clock_report "Clock trees of sra as built, placement parasitics"
 
-# Repair setup and hold at both corners
+# Repair setup and hold in both modes at both corners
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_pin_swap
 note_timing repair_setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -190,17 +170,13 @@ note_timing legalize
 set report [open $out/reports/cts_timing.rpt w]
 puts $report "Timing of sra after clock tree synthesis and repair, propagated clocks, placement parasitics"
 puts $report ""
-puts $report [format "%-16s %9s %11s %9s %11s %9s %11s %9s %11s" stage "SS WNS" "SS TNS" "SS hold" \
-  "SS hTNS" "FF WNS" "FF TNS" "FF hold" "FF hTNS"]
-foreach row $timings {
-  puts $report [format "%-16s %9.1f %11.1f %9.1f %11.1f %9.1f %11.1f %9.1f %11.1f" {*}$row]
-}
+write_timings $report
 puts $report ""
 puts $report "elapsed [expr {[clock seconds] - $start}] s, [llength [$block getInsts]] instances"
 close $report
-report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $out/reports/cts_timing.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $out/reports/cts_timing.rpt
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $out/reports/cts_timing.rpt
+report_checks -path_delay max -scenes func_slow -group_path_count 5 -format end >> $out/reports/cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $out/reports/cts_timing.rpt
+report_checks -path_delay max -scenes func_slow -fields {slew cap fanout} -digits 1 >> $out/reports/cts_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/reports/cts_timing.rpt
 
 clock_summary $clock_report "After repair and legalization"

@@ -4,19 +4,11 @@ set out $::env(FLOW_DIR)
 file mkdir $out/reports
 set_thread_count $::env(FLOW_THREADS)
 
-read_db $out/4_route.odb
-define_corners slow fast typical
-foreach lib $::env(LIB_SS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(LIB_FF) {
-  read_liberty -corner fast $lib
-}
-foreach lib $::env(LIB_TT) {
-  read_liberty -corner typical $lib
-}
+read_db $out/5_eco.odb
+set stage final
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+set with_typical 1
+source [file join [file dirname [info script]] scenes.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
@@ -37,20 +29,17 @@ puts "final: wrote $out/final.def and $out/final.v"
 # Time the extracted layout at each corner
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/final.spef
-foreach corner {slow fast typical} {
-  read_spef -corner $corner $out/final.spef
-}
-read_sdc $::env(FUNC_SDC)
+read_routed_parasitics $out/final.spef
 
 set report [open $out/reports/final_timing.rpt w]
 puts $report "Timing of sra on the routed and extracted layout, propagated clocks"
 puts $report ""
-puts $report [format "%-8s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
-foreach corner {slow fast typical} {
-  set row [list $corner [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-    [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-  puts $report [format "%-8s %10.1f %12.1f %10.1f %12.1f" {*}$row]
-  puts [format "final: %-8s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" {*}$row]
+puts $report [format "%-16s %10s %12s %10s %12s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+foreach scene $scenes {
+  set row [list $scene [worst_slack -scene $scene -max] [total_negative_slack -scene $scene -max] \
+    [worst_slack -scene $scene -min] [total_negative_slack -scene $scene -min]]
+  puts $report [format "%-16s %10.1f %12.1f %10.1f %12.1f" {*}$row]
+  puts [format "final: %-16s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" {*}$row]
 }
 puts $report ""
 
@@ -78,13 +67,13 @@ foreach clock {clk lite_clk} {
     set early [expr {min($early, $arrival)}]
     set late [expr {max($late, $arrival)}]
     set slow_slew [expr {max($slow_slew, [get_property $pin slew_max])}]
-    with_output_to_variable text [list report_slews -corner typical -digits 2 $pin]
+    with_output_to_variable text [list report_slews -scenes func_typical -digits 2 $pin]
     foreach {all value} [regexp -all -inline {:([0-9.]+)} $text] {
       set typical_slew [expr {max($typical_slew, $value)}]
     }
   }
-  set row [list $clock [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast] \
-    [mean_clock_arrival $clock typical] $early $late $slow_slew $typical_slew]
+  set row [list $clock [mean_clock_arrival $clock func_slow] [mean_clock_arrival $clock func_fast] \
+    [mean_clock_arrival $clock func_typical] $early $late $slow_slew $typical_slew]
   puts $report [format "%-10s %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f" {*}$row]
   puts [format "final: %-8s mean insertion SS %.1f FF %.1f TT %.1f ps, SS arrivals %.1f to %.1f ps,\
  clock slew up to %.1f ps at SS and %.1f ps at TT" {*}$row]
@@ -98,8 +87,8 @@ foreach line $macro_rows {
 }
 puts $report ""
 close $report
-report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $out/reports/final_timing.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $out/reports/final_timing.rpt
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $out/reports/final_timing.rpt
+report_checks -path_delay max -scenes func_slow -group_path_count 5 -format end >> $out/reports/final_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $out/reports/final_timing.rpt
+report_checks -path_delay max -scenes func_slow -fields {slew cap fanout} -digits 1 >> $out/reports/final_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/reports/final_timing.rpt
 puts "final: reports in $out/reports"

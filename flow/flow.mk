@@ -2,8 +2,6 @@
 
 FLOW_DIR ?= build/flow
 SYNTH_NETLIST ?= build/synth/sra.v
-RTL_LIST ?= rtl/files.f
-RTL_FILES ?= $(shell sed -e 's://.*::' -e 's:\#.*::' $(RTL_LIST))
 FUNC_SDC ?= constraints/sra_func.sdc
 SDC_FILES ?= $(FUNC_SDC)
 PLACED_DEF ?= $(FLOW_DIR)/2_place.def
@@ -15,7 +13,9 @@ OPENROAD ?= openroad
 TIME_LOG = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "$$(basename $@): %e s wall and %M kB peak" \
            -a -o $(FLOW_DIR)/logs/resources.txt)
 
-export FLOW_DIR SYNTH_NETLIST RTL_LIST FUNC_SDC FLOW_THREADS
+SHIFT_SDC ?= constraints/sra_shift.sdc
+
+export FLOW_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC FLOW_THREADS
 
 # Floorplan
 export CORE_UTILIZATION := 63
@@ -31,10 +31,11 @@ export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE := 25
 export TAP_REACH := 30
 export REGION_DENSITY_LIMIT := 60
+export NOTCH_PIN_SETBACK := 0.096
 
 FLOORPLAN_VARS := CORE_UTILIZATION DIE_ASPECT NOTCH_WIDTH NOTCH_HEIGHT CORE_MARGIN PLACE_SITE \
                   MACRO_CHANNEL MACRO_HALO CHANNEL_DENSITY TAP_CELL_NAME TAP_DISTANCE REGION_DENSITY_LIMIT \
-                  FLOW_THREADS
+                  NOTCH_PIN_SETBACK FLOW_THREADS
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 
 # Placement
@@ -44,13 +45,15 @@ export MIN_CLK_ROUTING_LAYER := M4
 export PLACE_DENSITY := 0.60
 export PLACE_SEED := 1
 export CLONE_MAX_LOADS := 24
-export CLONE_BROADCAST_LOADS := 96
+# Cloning splits loads into groups of 20, because the setup repair's rebuilt logic adds a few loads to some registers.
+export CLONE_GROUP_LOADS := 20
 export CLONE_INVERTER := INVx3_ASAP7_75t_R
 export SCAN_CHAINS := 16
 export SETUP_SLACK_MARGIN := 20
+export PORT_BUFFER := BUFx4_ASAP7_75t_R
 
 PLACE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
-              CLONE_MAX_LOADS CLONE_BROADCAST_LOADS CLONE_INVERTER SCAN_CHAINS SETUP_SLACK_MARGIN \
+              CLONE_MAX_LOADS CLONE_GROUP_LOADS CLONE_INVERTER SCAN_CHAINS SETUP_SLACK_MARGIN PORT_BUFFER \
               FLOW_THREADS DONT_USE_CELLS
 PLACE_SCRIPTS := flow/place.tcl flow/clone.tcl flow/scan_stitch.tcl
 
@@ -71,24 +74,24 @@ CTS_VARS := CTS_WIRE_LAYER CTS_MAX_SLEW CTS_SETUP_MARGIN HOLD_SLACK_MARGIN CTS_D
 # Routing
 export ROUTE_LAYER_ADJUSTMENT := 0.2
 export ROUTE_SETUP_LIMIT := 50
-export NOTCH_PIN_PULL := 0.096
 export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-ROUTE_VARS := ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_LIMIT NOTCH_PIN_PULL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+ROUTE_VARS := ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
               MIN_CLK_ROUTING_LAYER FLOW_THREADS DONT_USE_CELLS
 FINAL_VARS := FILL_CELLS
 
 settings = $(foreach var,$(1),$(var)=$($(var)))
 
-.PHONY: floorplan place cts route final pictures check_layout
+.PHONY: floorplan place cts route eco final pictures check_layout
 
 # Stages
 floorplan: $(FLOW_DIR)/1_floorplan.def
 place: $(PLACED_DEF)
 cts: $(FLOW_DIR)/3_cts.def
 route: $(FLOW_DIR)/4_route.def
+eco: $(FLOW_DIR)/5_eco.def
 final: $(FLOW_DIR)/final.gds
-pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/place.png $(FLOW_DIR)/final.png
+pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/place.png $(FLOW_DIR)/final.png $(FLOW_DIR)/congestion.png
 
 $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,floorplan,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
@@ -104,7 +107,7 @@ $(FLOW_DIR)/1_floorplan.def: $(STAMP_DIR)/floorplan.sha
 
 $(STAMP_DIR)/place.sha: $(FLOW_DIR)/1_floorplan.def FORCE
 	$(call stamp,place,$(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/regions.tsv $(PLACE_SCRIPTS) \
-	    $(SDC_FILES) $(LIB_SS) $(PLATFORM_DIR)/setRC.tcl $(RTL_LIST) $(RTL_FILES),\
+	    $(SDC_FILES) $(LIB_SS) $(PLATFORM_DIR)/setRC.tcl,\
 	    $(PNR_VERSION) $(call settings,$(PLACE_VARS)))
 
 $(PLACED_DEF): $(STAMP_DIR)/place.sha
@@ -117,7 +120,7 @@ $(PLACED_DEF): $(STAMP_DIR)/place.sha
 	@sed '/^max_delay/,$$d' $(FLOW_DIR)/reports/place_timing.rpt
 
 $(STAMP_DIR)/cts.sha: $(PLACED_DEF) FORCE
-	$(call stamp,cts,$(PLACED_DEF) flow/cts.tcl $(SDC_FILES) $(LIB_SS) $(LIB_FF) $(PLATFORM_DIR)/setRC.tcl,\
+	$(call stamp,cts,$(PLACED_DEF) flow/cts.tcl flow/scenes.tcl $(SDC_FILES) $(LIB_SS) $(LIB_FF) $(PLATFORM_DIR)/setRC.tcl,\
 	    $(PNR_VERSION) $(call settings,$(CTS_VARS)))
 
 $(FLOW_DIR)/3_cts.def: $(STAMP_DIR)/cts.sha
@@ -128,7 +131,7 @@ $(FLOW_DIR)/3_cts.def: $(STAMP_DIR)/cts.sha
 	@echo "cts: $$(grep -c WARNING $(FLOW_DIR)/logs/3_cts.log || true) warnings in the log"
 
 $(STAMP_DIR)/route.sha: $(FLOW_DIR)/3_cts.def FORCE
-	$(call stamp,route,$(FLOW_DIR)/3_cts.def flow/route.tcl flow/eco.tcl $(SDC_FILES) $(LIB_SS) $(LIB_FF) \
+	$(call stamp,route,$(FLOW_DIR)/3_cts.def flow/route.tcl flow/scenes.tcl $(SDC_FILES) $(LIB_SS) $(LIB_FF) \
 	    $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(PNR_VERSION) $(call settings,$(ROUTE_VARS)))
 
 $(FLOW_DIR)/4_route.def: $(STAMP_DIR)/route.sha
@@ -138,21 +141,34 @@ $(FLOW_DIR)/4_route.def: $(STAMP_DIR)/route.sha
 	@grep -E "^route:" $(FLOW_DIR)/logs/4_route.log || true
 	@echo "route: $$(grep -c WARNING $(FLOW_DIR)/logs/4_route.log || true) warnings in the log"
 
+# Repair on the routed layout
+$(STAMP_DIR)/eco.sha: $(FLOW_DIR)/4_route.def FORCE
+	$(call stamp,eco,$(FLOW_DIR)/4_route.def $(FLOW_DIR)/4_route.spef flow/eco.tcl flow/scenes.tcl $(SDC_FILES) \
+	    $(LIB_SS) $(LIB_FF) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,\
+	    $(PNR_VERSION) $(call settings,$(ROUTE_VARS) HOLD_SLACK_MARGIN))
+
+$(FLOW_DIR)/5_eco.def: $(STAMP_DIR)/eco.sha
+	@echo "eco: log in $(FLOW_DIR)/logs/5_eco.log"
+	@$(TIME_LOG) $(PNR) flow/eco.tcl > $(FLOW_DIR)/logs/5_eco.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/logs/5_eco.log; exit 1; }
+	@grep -E "^eco:" $(FLOW_DIR)/logs/5_eco.log || true
+	@echo "eco: $$(grep -c WARNING $(FLOW_DIR)/logs/5_eco.log || true) warnings in the log"
+
 # Fill, final views and the merged GDS
 # The kit has no layout of the memory macro, so the merge may leave its cell empty.
 KLAYOUT ?= klayout
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := fakeram_.*
 
-$(STAMP_DIR)/final.sha: $(FLOW_DIR)/4_route.def FORCE
-	$(call stamp,final,$(FLOW_DIR)/4_route.def flow/finish.tcl flow/gds.py $(SDC_FILES) $(LIB_SS) $(LIB_FF) $(LIB_TT) \
+$(STAMP_DIR)/final.sha: $(FLOW_DIR)/5_eco.def FORCE
+	$(call stamp,final,$(FLOW_DIR)/5_eco.def flow/finish.tcl flow/scenes.tcl flow/gds.py $(SDC_FILES) $(LIB_SS) $(LIB_FF) $(LIB_TT) \
 	    $(GDS_FILES) $(PLATFORM_DIR)/KLayout/asap7.lyt,$(PNR_VERSION) $(call settings,$(FINAL_VARS)))
 
 $(FLOW_DIR)/final.def: $(STAMP_DIR)/final.sha
-	@echo "final: log in $(FLOW_DIR)/logs/5_final.log"
-	@$(TIME_LOG) $(PNR) flow/finish.tcl > $(FLOW_DIR)/logs/5_final.log 2>&1 \
-	    || { tail -30 $(FLOW_DIR)/logs/5_final.log; exit 1; }
-	@grep -E "^final:" $(FLOW_DIR)/logs/5_final.log || true
+	@echo "final: log in $(FLOW_DIR)/logs/6_final.log"
+	@$(TIME_LOG) $(PNR) flow/finish.tcl > $(FLOW_DIR)/logs/6_final.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/logs/6_final.log; exit 1; }
+	@grep -E "^final:" $(FLOW_DIR)/logs/6_final.log || true
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	@echo "gds: merging $(words $(GDS_FILES)) cell libraries, log in $(FLOW_DIR)/logs/gds.log"
@@ -175,7 +191,12 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/final_picture.log 2>&1
 
+# The heat maps exist only with the GUI running, so this picture starts it offscreen
+$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/3_cts.def flow/congestion.tcl
+	QT_QPA_PLATFORM=offscreen CONGESTION_PNG=$@ \
+	    $(OPENROAD) -gui -no_init -exit flow/congestion.tcl > $(FLOW_DIR)/logs/congestion_picture.log 2>&1
+
 # Layout check
 check_layout: $(PLACED_DEF)
 	python3 scripts/check_layout.py --flow-dir $(FLOW_DIR) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
-	    --settings flow/flow.mk --rtl-list $(RTL_LIST)
+	    --settings flow/flow.mk

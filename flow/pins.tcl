@@ -100,8 +100,11 @@ set north_ports [concat [lrange $psum_data 0 [expr {$psum_half - 1}]] \
 place_edge $north_ports north M5 $die_h [list [list $pin_end [expr {$die_w - $pin_end}]]]
 
 # Place the clocks and resets at the notch corner, the register slave below them
+# The router takes the notch for an obstruction, and a pin that abuts it breaks
+# M4's line-end and spacing rules, so these pins stand two tracks inside the edge.
 set corner_ports [port_names {s_axil_* lite_rst_n lite_clk clk rst_n}]
-place_edge $corner_ports east M4 $notch_x [list [list $pin_end [expr {$notch_y - [um 1]}]]]
+set notch_setback [um $::env(NOTCH_PIN_SETBACK)]
+place_edge $corner_ports east M4 [expr {$notch_x - $notch_setback}] [list [list $pin_end [expr {$notch_y - [um 1]}]]]
 
 # Place the test ports on the south edge of the west leg, clear of the macros
 # Each chain's input and output stand side by side, chain 0 at the west.

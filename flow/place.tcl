@@ -127,6 +127,16 @@ note_stage cloning
 source $flow_dir/scan_stitch.tcl
 note_stage scan_stitch
 
+# Buffer every port but the clocks
+# buffer_ports passes over inputs that the SDC holds constant, so the test
+# controls get their buffer by hand, and repair builds their trees below it.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+foreach port {test_mode scan_en} {
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [[[$block findBTerm $port] getNet] getName] \
+    -buffer_name ${port}_port -net_name ${port}_port
+}
+note_stage port_buffers
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -11,7 +11,7 @@ from pathlib import Path
 
 LIVE_OR_REF = re.compile(r"u_(live|ref)_b([01])_m([0-3])")
 CLONE = re.compile(r"^(.*)_clone(\d+)$")
-REPEATER = re.compile(r"^(BUF|INV|HB)")
+REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 CORNER_PORTS = ("clk", "lite_clk", "rst_n", "lite_rst_n")
 SIGNAL_TOP = "M7"
 
@@ -186,7 +186,7 @@ def polygon_area(polygon):
 class Outline:
     """The L: die box, notch corner and the core inset by the margin."""
 
-    def __init__(self, die, margin):
+    def __init__(self, die, margin, setback=0):
         xs = sorted({x for x, _ in die})
         ys = sorted({y for _, y in die})
         if len(die) != 6 or len(xs) != 3 or len(ys) != 3:
@@ -199,6 +199,7 @@ class Outline:
             raise ValueError("die outline is not an L with its notch at the south-east")
         self.die = die
         self.margin = margin
+        self.setback = setback
         m = margin
         self.core = [(m, m), (self.notch_x - m, m), (self.notch_x - m, self.notch_y + m),
                      (self.width - m, self.notch_y + m), (self.width - m, self.height - m), (m, self.height - m)]
@@ -221,9 +222,9 @@ class Outline:
             return "east"
         if y0 == 0 and x1 <= self.notch_x:
             return "south"
-        if x1 == self.notch_x and y1 <= self.notch_y:
+        if x1 == self.notch_x - self.setback and y1 <= self.notch_y:
             return "notch west"
-        if y0 == self.notch_y and x0 >= self.notch_x:
+        if y0 == self.notch_y + self.setback and x0 >= self.notch_x:
             return "notch north"
         return "inside"
 
@@ -278,7 +279,7 @@ class Netlist:
         return None
 
     def leaf_loads(self, net):
-        """Count the functional loads behind a net through repeaters, scan inputs aside."""
+        """Count the functional loads behind a net through repeaters, scan inputs and outputs aside."""
         count = 0
         pending = [net] if net else []
         while pending:
@@ -288,7 +289,7 @@ class Netlist:
                     output = self.pin_net.get((inst, "Y"))
                     if output:
                         pending.append(output)
-                elif pin != "SI":
+                elif pin != "SI" and not (inst == "PIN" and pin.startswith("scan_out[")):
                     count += 1
         return count
 
@@ -574,19 +575,7 @@ def check_routing_layers(checks, design, settings, layers):
                   if not wires and not special else f"signal wiring on {wires} or special nets {special}")
 
 
-def kept_registers(rtl_list):
-    """Names of the registers that the RTL declares behind keep attributes."""
-    names = set()
-    for line in Path(rtl_list).read_text().splitlines():
-        path = re.sub(r"(//|#).*", "", line).strip()
-        if not path or path[0] in "+-":
-            continue
-        names.update(re.findall(r"\(\*\s*keep\s*\*\)\s*logic\s*(?:signed\s*)?(?:\[[^\]]*\]\s*)*(\w+)",
-                                Path(path).read_text()))
-    return names
-
-
-def check_chains(checks, design, masters, settings, flow_dir, kept):
+def check_chains(checks, design, masters, settings, flow_dir):
     netlist = Netlist(design, masters)
     count = int(settings["SCAN_CHAINS"])
     scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
@@ -665,18 +654,15 @@ def check_chains(checks, design, masters, settings, flow_dir, kept):
                   else f"{len(enables)} SE pins not on scan_en, first {sorted(enables)[0]}")
 
     limit = int(settings["CLONE_MAX_LOADS"])
-    broadcast = int(settings["CLONE_BROADCAST_LOADS"])
     heavy = []
     for name in scan_flops:
-        if re.match(r"\w+", name.split(".")[-1]).group(0) in kept:
-            continue
         loads = netlist.leaf_loads(netlist.pin_net.get((name, "QN")))
-        if limit < loads <= broadcast:
-            heavy.append(f"{name} ({loads})")
+        if loads > limit:
+            heavy.append((loads, name))
+    heavy.sort(key=lambda item: (-item[0], item[1]))
     checks.record("register fanout", not heavy,
-                  f"no register but the RTL's kept copies drives {limit + 1} to {broadcast} loads through buffers "
-                  "and inverters" if not heavy
-                  else f"{len(heavy)} registers over {limit} loads, first {sorted(heavy)[0]}")
+                  f"no scan flop drives more than {limit} loads through buffers and inverters" if not heavy
+                  else f"{len(heavy)} registers over {limit} loads, largest {heavy[0][1]} ({heavy[0][0]})")
 
     clones = {name: CLONE.match(name).group(1) for name in design["components"] if CLONE.match(name)
               and design["components"][name]["master"].startswith("SDF")}
@@ -763,7 +749,6 @@ def main():
     parser.add_argument("--placed-def", type=Path)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--rtl-list", required=True)
     args = parser.parse_args()
     floorplan_def = args.floorplan_def or args.flow_dir / "1_floorplan.def"
     placed_def = args.placed_def or args.flow_dir / "2_place.def"
@@ -779,7 +764,8 @@ def main():
         regions = check_floorplan(checks, floorplan, masters, settings, outline, args.flow_dir)
         print(f"reading {placed_def}", flush=True)
         placed = read_def(placed_def)
-        placed_outline = Outline(placed["die"], outline.margin)
+        placed_outline = Outline(placed["die"], outline.margin,
+                                 round(float(settings["NOTCH_PIN_SETBACK"]) * placed["dbu"]))
         checks.record("outline kept", placed_outline.die == outline.die, "placement kept the floorplan's L")
         found = check_macros(checks, placed, masters, settings, placed_outline, grid)
         if found:
@@ -787,7 +773,7 @@ def main():
         check_pins(checks, placed, placed_outline, layers, SIGNAL_TOP)
         check_routing_layers(checks, placed, settings, layers)
         check_taps(checks, placed, masters, float(settings["TAP_REACH"]))
-        check_chains(checks, placed, masters, settings, args.flow_dir, kept_registers(args.rtl_list))
+        check_chains(checks, placed, masters, settings, args.flow_dir)
         report_placed(checks, placed, masters, placed_outline, regions)
     except (OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         checks.record("check ran", False, f"{type(error).__name__}: {error}")
