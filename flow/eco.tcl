@@ -51,8 +51,10 @@ if {[llength $delay_buffers]} {
 }
 
 # Repair hold and setup in both modes, then legalize the new cells
+# Sign-off extracts and times the layout on its own, and on run R6 its worst
+# setup slack differed from the flow's by about 5 ps, so setup keeps a margin.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt

@@ -74,6 +74,7 @@ CTS_VARS := CTS_WIRE_LAYER CTS_MAX_SLEW CTS_SETUP_MARGIN HOLD_SLACK_MARGIN CTS_D
 # Routing
 export ROUTE_LAYER_ADJUSTMENT := 0.2
 export ROUTE_SETUP_LIMIT := 50
+export ECO_SETUP_MARGIN := 10
 export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 ROUTE_VARS := ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
@@ -145,7 +146,7 @@ $(FLOW_DIR)/4_route.def: $(STAMP_DIR)/route.sha
 $(STAMP_DIR)/eco.sha: $(FLOW_DIR)/4_route.def FORCE
 	$(call stamp,eco,$(FLOW_DIR)/4_route.def $(FLOW_DIR)/4_route.spef flow/eco.tcl flow/scenes.tcl $(SDC_FILES) \
 	    $(LIB_SS) $(LIB_FF) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,\
-	    $(PNR_VERSION) $(call settings,$(ROUTE_VARS) HOLD_SLACK_MARGIN))
+	    $(PNR_VERSION) $(call settings,$(ROUTE_VARS) HOLD_SLACK_MARGIN ECO_SETUP_MARGIN))
 
 $(FLOW_DIR)/5_eco.def: $(STAMP_DIR)/eco.sha
 	@echo "eco: log in $(FLOW_DIR)/logs/5_eco.log"
