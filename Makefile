@@ -74,13 +74,15 @@ endef
 
 .DEFAULT_GOAL := help
 FORCE:
-.PHONY: FORCE help model model-test lists bench synth equiv early check signoff ci
+.PHONY: FORCE help model model-test lists bench synth equiv early check layout-signoff signoff ci
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/checks.mk
 
 help:
-	@echo "targets: model model-test lists bench xsim synth equiv sim floorplan place scan-sim early check signoff ci"
+	@echo "targets: model model-test lists bench xsim synth equiv sim floorplan place cts route eco final check"
+	@echo "         scan-sim final-checks equiv-final early layout-signoff signoff ci"
 
 # Reference model
 model:
@@ -101,7 +103,7 @@ lists:
 	@echo "design.json lists the bench runs of $(BENCH_RUNS)"
 
 # Sign-off of the sources and the bench
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,mutants,coverage
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j $(SIGNOFF_THREADS) --out build/signoff-bench
@@ -120,18 +122,31 @@ equiv: $(SYNTH_DIR)/equiv.pass
 
 # Constraints and taps on the placed design
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_THREADS) --out build/signoff-early
 
 # Layout check
 check: check_layout
 
-# Full sign-off
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+# Layout checks of the sign-off on the routed layout, for CI
+LAYOUT_CHECKS := placement,macros,grid,routing,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+
+layout-signoff: final
+	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) -j $(SIGNOFF_THREADS) --out build/signoff-layout
+
+# Full sign-off, from the sources to GDS, with the design's own checks beside it
+# Every check runs, and the target fails if any of them failed.
+OWN_CHECKS := check final-checks scan-sim xsim equiv-final
+
+signoff: final
+	@failed=""; \
+	for step in $(OWN_CHECKS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Continuous integration
 # Every step runs and reports. A step whose inputs failed is counted as failed without running.
-CI_STEPS := lists bench model-test xsim synth equiv floorplan place scan-sim early check
+CI_STEPS := lists bench model-test xsim synth equiv floorplan place early check final scan-sim final-checks \
+            equiv-final layout-signoff
 CI_RESULTS := build/ci/results.txt
 
 ci:
@@ -141,7 +156,8 @@ ci:
 	    case "$$step" in \
 	        equiv|floorplan) needs="synth" ;; \
 	        place) needs="synth floorplan" ;; \
-	        early|check|scan-sim) needs="synth floorplan place" ;; \
+	        early|check|final) needs="synth floorplan place" ;; \
+	        scan-sim|final-checks|equiv-final|layout-signoff) needs="synth floorplan place final" ;; \
 	        *) needs="" ;; \
 	    esac; \
 	    skip=""; for need in $$needs; do [[ " $$broken " == *" $$need "* ]] && skip="$$need"; done; \
