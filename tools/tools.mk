@@ -94,12 +94,12 @@ xsim: FORCE
 	done
 
 # Scan shift simulation of the stitched netlist through every chain, ending with the leave-test-mode step
-SCAN_NETLIST ?= $(FLOW_DIR)/2_place.v
+SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 SCAN_DIR := build/scan
 SCAN_MODELS := $(foreach lib,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,\
     -v $(KIT_MODELS)/asap7sc7p5t_$(lib).v) -v $(KIT_MODELS)/empty.v
 
-scan-sim: $(PLACED_DEF)
+scan-sim: $(FLOW_DIR)/final.def
 	@mkdir -p $(SCAN_DIR)
 	@echo "scan shift simulation of $(SCAN_NETLIST)"
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --report $(FLOW_DIR)/scan_chains.csv \
