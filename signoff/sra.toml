@@ -2,10 +2,17 @@
 include = ["signoff/sra.limits.toml", "signoff/sra_power.toml"]
 design = "design.json"
 
+# lite_clk is divided from clk outside the block and keeps a fixed phase to it, so paths between them are timed
+related_clocks = [["clk", "lite_clk"]]
+
+# A copy of a finished layout is judged with -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/sra.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes, the first is the main one
 [[mode]]
@@ -20,6 +27,27 @@ sdc = ["constraints/sra_shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
 
+# Registers that the RTL comparison cannot pair by name
+[[retimed]]
+registers = ["u_corr.window_carry*"]
+reason = "the comparison with the RTL finds no partner for ten bits of the unpacked array window_carry, which the RTL side names by flat bit index and the netlist by element and bit (run R6); the synthesized netlist is proved equal to the RTL, and the final netlist to the synthesized one"
+
+# Ports that the design does not use
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset within a word is ignored (Interface, Register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_live_tuser[9]", "s_live_tuser[10]", "s_live_tuser[11]", "s_live_tuser[12]", "s_live_tuser[13]", "s_live_tuser[14]", "s_live_tuser[15]"]
+reason = "header bits 15 to 9 are reserved and ignored (Interface, Header)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access is answered OKAY (Interface, Ports)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -30,11 +58,13 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "lite_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_lite_reset.stage1", "u_lite_reset.stage2"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and is released through its two-stage synchronizer"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "lite_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the synchronizers, so the reset pins drive every register directly and the tester holds them steady through shift"
+to = ["u_core_reset.unit_rst_n*", "u_lite_reset.unit_rst_n*", "u_axis_in.*", "u_csr.*", "u_psum_io.*"]
+modes = ["func"]
+reason = "when a reset asserts, the synchronizer output falls through its asynchronous clear, so the registered unit copies and the registers behind the gated readies and valids (Interface, Resets) see it at their data inputs; every one of them is reset synchronously by its unit copy by the second edge, the reset lasts at least four edges, and a transfer in flight at that moment may be dropped"
