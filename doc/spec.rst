@@ -349,8 +349,10 @@ accepted at T+24 at the earliest, since priming starts only when its header is o
 estimator's latency no longer sets the turnaround, and assertions in the RTL check both limits.
 
 Shift and phase registers feed 16 multipliers each and binned samples feed 17 lag cells, so these broadcast
-registers are replicated in the RTL behind keep attributes. Placement-driven cloning splits any other
-datapath register that drives more than 24 loads.
+registers are replicated in the RTL behind keep attributes. Placement-driven cloning then splits every
+register that still drives more than 24 loads, counted through buffers and inverters, the kept copies and
+the stall, valid and bank-select broadcasts included. Loads are grouped by location in groups of at most 20,
+because the setup repair after cloning can add a few loads to a register.
 
 Floorplan
 ---------
@@ -358,7 +360,8 @@ Floorplan
 The outline is an L in a bounding box of 1.2 to 1 (width to height), with a notch of 40% of the width and
 half the height at the south-east corner, where the tracking unit sits. Utilization is 63% of the L, counted
 at the floorplan on the netlist as placed with scan flops. The first synthesis fixes the box, and the flow
-reports it. Signals route on M1 to M7, and M8 and M9 carry power.
+reports it. Signals route on M1 to M7, and M8 and M9 carry power. The router reaches M1 only for pin access,
+and clock nets route on M4 to M7.
 
 The macros stand as back-to-back pairs (R0 and MY, 33.4 by 42 um), with a channel of at least 10 um before
 every pin face.
@@ -378,6 +381,7 @@ every pin face.
   north-east of the west leg instead.
 - Every region starts at or below 60% density, and the floorplan script reports it.
 
-The power grid has M1 rails, M5 and M6 straps and an M8 and M9 mesh. The block draws about 70 mW, of which
-25.6 mW is the macros' 1.6 mW each. The static drop is analysed with each rail fed at points on the M9 straps
+The power grid has M1 and M2 rails, M5, M6 and M7 straps and an M8 and M9 mesh, each layer joined to the
+next. The plan estimated 70 mW for the block. The sign-off's power analysis with the workload's activity at
+TT gives 143 mW (run R6), of which 25.6 mW is the macros' 1.6 mW each, and the drop analysis carries that. The static drop is analysed with each rail fed at points on the M9 straps
 under the pads of a 50 um bump array, against the specification's limit of 3% per rail.
