@@ -4,9 +4,9 @@ Gafftopsail-SRA runs
 Each row is a run of the flow that decided something. Timing is setup at the slow corner (SS, 0.63 V,
 100 C) under the functional SDC, with 5% derates and 20 ps of uncertainty. Synthesis slack is the
 synthesizer's own report (ideal clocks, wires by fan-out, before any repair). Placed slack has placement
-parasitics and ideal clocks, and hold is judged with ideal clocks too. No run has reached clock tree
-synthesis or routing yet, so overflow and router DRC counts do not exist. Cells count standard cells and
-macros without tap cells. Utilization is of the L.
+parasitics and ideal clocks. Routed slack is the flow's final report on the extracted layout with propagated
+clocks, and hold is the worst over func and shift at SS and FF. Cells count standard cells and macros
+without tap cells and fill. Utilization is of the L.
 
 .. table:: Runs
 
@@ -17,17 +17,26 @@ macros without tap cells. Utilization is of the L.
    R2  RTL of 07:36, before 8a17e86      1     synthesis     75,824  -74.4  -18,290 n/a     n/a      n/a n/a
    R3  netlist of 07:29, flow of a1016ea 2     placement     104,889 -114.3 -18,702 -6.5    n/a      n/a 64.05%
    R4  commit 03087b7, clean clone       1     placement     78,463  +32.8  0       -6.8    n/a      n/a 64.07%
+   R5  R4's placement, stages by hand    1     GDS           78,943  +4.1   0       +12.0   0        0   67.1%
+   R6  flow of 080479c, see its record   1     GDS, sign-off 95,644  -3.4   -6.5    +9.2    0        0   68.13%
+   R7  flow of 080479c                   1     GDS           95,365  +6.7   0       +9.3    0        0   68.30%
+   R8  commit 42a7ef6                    1     GDS, sign-off 96,216  +6.6   0       +9.0    0        0   68.49%
    === ================================= ===== ============= ======= ====== ======= ======= ======== === ===========
+
+R6's slack is the flow's report with the constraints read before the extracted parasitics; sign-off's own
+timing of R6 gave +1.5 ps setup and +7.6 ps hold. R5's shift mode missed hold by up to 82 ps, which its
+figures leave out. From R6 on, cells include the port buffers, the clones and the hold buffers of both
+modes.
 
 The records:
 
 - `Lane groups from the first synthesis <r1_r2_lane_groups.rst>`_ (R1, R2)
 - `First placement, two lane groups <r3_place_two_groups.rst>`_ (R3)
 - `Placement with one lane group and timing repair <r4_place_one_group.rst>`_ (R4)
+- `First whole sign-off run <r6_first_signoff.rst>`_ (R6)
+- `Cloning of every register and the rebuilt power grid <r7_r8_cloning_and_grid.rst>`_ (R7, R8)
 
-R5, a first pass through clock trees, routing and GDS on R4's placement with the stages of the clock tree
-and routing scripts run by hand, reached 0 global-route overflow, 0 router DRC markers and extracted slack
-of +4.1 ps setup and +24.5 ps hold at SS and +12.0 ps hold at FF in the func mode. A partial sign-off run on
-it failed electrical (76 ports without a buffer) and slack in shift mode (scan_in hold, up to -82 ps at SS),
-and was stopped by its own time-out before the clock checks. DRC, LVS, power and IR drop were not run. R5
-has no record of its own yet.
+R5, a first pass through clock trees, routing and GDS on R4's placement with the stages run by hand, reached
+0 global-route overflow, 0 router DRC markers and extracted slack of +4.1 ps setup and +24.5 ps hold at SS
+and +12.0 ps hold at FF in the func mode. A partial sign-off run on it failed electrical (76 ports without a
+buffer) and slack in shift mode (scan_in hold, up to -82 ps at SS). R5 has no record of its own.

@@ -6,29 +6,48 @@ strip back with four-tap cubic convolution to 1/32 sample, and adds it, weighted
 measurement, into 32-bit partial sums. It is one flat ASAP7 block at 1.5 GHz with sixteen
 `fakeram_256x64` macros on an L-shaped outline, built with one lane group.
 
-<img src="runs/img/r4_floorplan.png" width="420" alt="Floorplan of sra: the L outline, the live bank row across the notch corner and the two reference stacks">
+<img src="runs/img/r8_final_small.png" width="420" alt="Routed layout of sra: the L outline, the live bank row across the notch corner and the two reference stacks">
 
-**Status:** placed at full size (run R4 of commit 03087b7). Not signed off: no clock tree, routing, GDS or
-whole sign-off run exists yet, and the figures below are from the placed design with ideal clocks.
+**Status:** routed to GDS at full size (run R8), with the design's own checks passing. RTL freeze is
+declared below. Not signed off: see the sign-off row of the table and [signoff/pending](signoff/pending).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.5 GHz (0.666667 ns) | setup WNS +32.8 ps, TNS 0 at SS, placed, ideal clocks | R4 |
-| setup and hold at SS and FF with OCV, routed | slack >= 0 | not run (no clock tree or routing yet) | |
-| fit turnaround, constant | <= 37 cycles | 23 cycles on every strip of every bench run | R4, bench |
-| strip period | <= 1,062 cycles (one group) | 1,047 cycles | R4, bench |
-| throughput | >= 20 M A-scans/s | 22.9 M A-scans/s | R4, bench |
+| clock | 1.5 GHz (0.666667 ns) | setup WNS +6.6 ps at SS, extracted, routed (flow's report) | R8 |
+| setup and hold in func and shift at SS and FF with OCV, routed | slack >= 0 | met: setup +6.6 ps, hold +9.0 ps (func FF), +9.9 ps (shift FF); sign-off +1.5 ps setup, +7.6 ps hold on R6 | R8, R6 |
+| fit turnaround, constant | <= 37 cycles | 23 cycles on every strip of every bench run | bench |
+| strip period | <= 1,062 cycles (one group) | 1,047 cycles | bench |
+| throughput | >= 20 M A-scans/s | 22.9 M A-scans/s | bench |
 | lane groups | 1 or 2, nearest 86,000 placed cells | 1 (78,463 placed; 104,889 with two) | R3, R4 |
-| utilization of the L at the floorplan | 63% | 63.00% | R4 |
-| SLVT share of cells | <= 32% | about 6% placed | R4 |
-| datapath register fanout after cloning | <= 24 loads | not met: 21 broadcast registers buffered, not cloned | R4 |
-| static IR drop per rail | <= 3% | not run | |
-| bench, mutants | pass, 26 of 30 and 14 of 20 | bench 12 of 12; mutants 26 of 30 and 18 of 20 | 54c36c7 |
-| equivalence of the synthesized netlist with the RTL | proved | proved | R4 |
-| scan shift through every chain, then leave test mode | pass | 16 of 16 chains (19,335 flops), in reset after test mode | R4 netlist |
-| four-state reset simulation | no control output unknown | pass, from a functional start and from test mode | 9e3a803 |
+| utilization of the L at the floorplan | 63% | 63.00% (68.49% of the L after routing) | R8 |
+| SLVT share of cells | <= 32% | 7.62% | R8 |
+| datapath register fanout after cloning | <= 24 loads | 0 registers over, 719 clones in the clone map | R8 |
+| clock skew, clk and lite_clk, every corner | 5% of the clk period (33.3 ps) | clk 32.8 ps at SS, lite_clk 13.5 ps; crossing skew at most 15.7 ps | R8 |
+| static IR drop per rail | <= 3% | R6: VDD 4.51%, VSS 5.28% (failed); R8: see the run table | R6 |
+| router DRC, global-route overflow | 0 | 0 and 0 | R8 |
+| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | bench 16 of 16 items, coverage 3 of 3, mutants 2 of 2 (5 survivors listed) | R6 |
+| equivalence | proved | synthesized netlist with the RTL (equivalence checker); final with synthesized (sign-off) | R6 |
+| scan shift through every chain, then leave test mode | pass | 16 of 16 chains (19,976 flops with the clones), in reset after test mode | R8 netlist |
+| four-state reset simulation | no control output unknown | pass, from a functional start and from test mode | CI |
+| whole sign-off | SIGNOFF PASS | R6: FAIL (structure, crossings, ir, drc, rtl, record); R8: see the run table | R6, R8 |
 
 Open items stand in [signoff/pending](signoff/pending); the runs and their records are in [runs/](runs/README.rst).
+
+## RTL freeze
+
+The RTL is frozen at commit 0508784, the RTL of every run from R4 on. From here an RTL change needs a reason
+from a report, a review or a failing test. The freeze fixes the outline that the specification's 63%
+utilization of the L gives on the netlist as placed with scan flops:
+
+| figure | value |
+|---|---|
+| bounding box width | 245.916 um |
+| bounding box height | 204.930 um |
+| bounding box area (die_area_um2) | 50,395.6 um2 |
+| core area of the L | 38,478.2 um2 |
+| cell area at the floorplan (scan flops) | 13,004.2 um2 |
+| macro area | 11,235.8 um2 (16 macros) |
+| notch corner | (147.528, 101.520) um |
 
 ## Documents
 
@@ -40,23 +59,28 @@ Open items stand in [signoff/pending](signoff/pending); the runs and their recor
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench
-and mutant checks, the model's self-test, synthesis, the equivalence proof, the floorplan and placement at
-full size, the four-state reset and scan shift simulations, the early sign-off run on the placed design
-and the layout check, and prints
-`N passed, N failed`.
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench,
+mutant and coverage checks, the model's self-test, the four-state reset simulation, synthesis, the
+equivalence proof, the floorplan and placement at full size, the early sign-off run on the placed design,
+the layout check, the flow through clock trees, routing, the routed repair, fill and GDS, the scan shift
+simulation of the final netlist, the design's final checks, and the sign-off's layout and timing checks on
+the routed layout (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted
+nets, DRC of the router and negative slack), and prints `N passed, N failed`.
 
 | command | result |
 |---|---|
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make equiv` | `build/synth/sra.v` and its proof against the RTL |
-| `make floorplan place pictures` | `build/flow/1_floorplan.def`, `2_place.def`, reports and pictures |
-| `make early`, `make check` | early sign-off on the placed DEF, layout and scan targets |
+| `make floorplan place cts route eco final` | `build/flow/`: one database, DEF and report set per stage, then `final.def`, `final.v`, `final.spef`, `final.gds` |
+| `make pictures` | floorplan, placement, final layout and congestion map pictures in `build/flow/` |
+| `make check`, `make final-checks` | layout and scan checks on the placed design; clock, SLVT, fanout and clone checks on the final one |
+| `make scan-sim`, `make xsim` | scan shift simulation of the final netlist, four-state reset simulation |
+| `make early`, `make layout-signoff` | early sign-off on the placed DEF; layout and timing sign-off checks on the routed design |
 | `make sim TEST=workload SEED=1` | one bench run in the simulator |
-| `make signoff` | the whole sign-off (needs a routed design, not yet built) |
+| `make signoff` | rebuilds everything to GDS, runs the design's own checks, then the whole sign-off |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and is not
-committed.
+committed. A whole sign-off run took 94 minutes with `-j 4` on R6, with about 17 GB of the machine's memory in use.
 
 The project needs the installed sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), Verilator, OpenROAD (pictures), KLayout,
@@ -72,7 +96,7 @@ only). The sign-off command is the project's sign-off; the project writes no cop
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | generated cases (`tests/cases/`), the four-state reset and scan shift benches |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, pins, power grid, scan, placement and picture scripts |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, fill, check and picture scripts |
 | `scripts/` | layout check, scan chain tracer, ROM generator |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `tools/` | everything that names a particular tool |
