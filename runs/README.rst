@@ -23,7 +23,8 @@ without tap cells and fill. Utilization is of the L.
    R8  commit 42a7ef6                    1     GDS, sign-off 96,216  +6.6   0       +9.0    0        0   68.49%
    === ================================= ===== ============= ======= ====== ======= ======= ======== === ===========
 
-R6's slack is the flow's report with the constraints read before the extracted parasitics; sign-off's own
+R8 is signed off: its whole sign-off run ended in SIGNOFF PASS, with +11.8 ps setup and +9.9 ps hold
+in sign-off's own timing and a static drop of 1.81% (VDD) and 2.26% (VSS). R6's slack is the flow's report with the constraints read before the extracted parasitics; sign-off's own
 timing of R6 gave +1.5 ps setup and +7.6 ps hold. R5's shift mode missed hold by up to 82 ps, which its
 figures leave out. From R6 on, cells include the port buffers, the clones and the hold buffers of both
 modes.
@@ -40,3 +41,6 @@ R5, a first pass through clock trees, routing and GDS on R4's placement with the
 0 global-route overflow, 0 router DRC markers and extracted slack of +4.1 ps setup and +24.5 ps hold at SS
 and +12.0 ps hold at FF in the func mode. A partial sign-off run on it failed electrical (76 ports without a
 buffer) and slack in shift mode (scan_in hold, up to -82 ps at SS). R5 has no record of its own.
+
+``signoff.csv`` holds the figures of R8's whole sign-off run. The sign-off command wrote it
+(``signoff run signoff/sra.toml --record``), and a later whole run compares its figures with it.

@@ -121,9 +121,54 @@ the specification gives none. Mean insertion delay at SS is 289.7 ps for clk and
 five delay buffers ahead of the lite_clk tree. The macros' clock pins arrive 399 to 421 ps at SS, about
 110 ps after the registers, behind the buffer that each macro gets on its leaf.
 
+Whole sign-off of R8
+--------------------
+
+``signoff run signoff/sra.toml -D layout=build/r8 -j 4 --record`` on a copy of R8's layout took 114
+minutes and ended in SIGNOFF PASS, in both modes at SS, FF and TT:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure (7 of 7), placement, grid, crossings (4 of 4), macros, lvs,
+         electrical (13 of 13), parasitics, slack (39 of 39), corners, bench (16 of 16), coverage, power,
+         equiv, routing, ir (2 of 2), exceptions, constrained (19 of 19), clocks (16 of 16), sdc (21 of 21),
+         gatesim (24 of 24), rtl (7 of 7), drc (3 of 3), mutants (2 of 2), goals
+   N/A   frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults, record (first record)
+   SIGNOFF PASS sra: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.011832 hold_slack_ns=0.009854 power_mw=144.24 die_area_um2=50396
+            cell_area_um2=15118 wire_length_um=6.0497e+05 timed_endpoints=61556
+
+.. table:: The checks that failed on R6, on R8
+
+   ========== ================================================ ================================================
+   check      R6                                               R8
+   ========== ================================================ ================================================
+   ir         VDD 4.51%, VSS 5.28%                             VDD 1.81%, VSS 2.26% (limit 3%)
+   drc        M6.W.2, V1.S.3, V7.M7.EN.1 (524 markers)         no marker outside the rules that stock blocks
+                                                               break too, on 105 of 525 windows
+   crossings  359 unlisted, reset and shift entries failed     4 of 4
+   structure  constant outputs and unread inputs unlisted      7 of 7
+   rtl        ten registers without a partner                  7 of 7, 38 of 62,455 points on random cycles
+   ========== ================================================ ================================================
+
+Sign-off's setup slack (+11.8 ps) is 5.2 ps better than the flow's final report (+6.6 ps), and its hold
+slack (+9.9 ps) matches the flow's worst (+9.0 ps func FF, +9.9 ps shift FF) within 1 ps. The run's
+figures are recorded in ``runs/signoff.csv``, which the sign-off command wrote with ``--record``.
+
+The mutant check passes its bars, and five mutants survive it: a reset value bit of ``u_fit.s3_carry``
+(``sra_fit.sv`` line 176), the reset of ``u_peak.divide_valid`` (``sra_peak.sv`` line 494), a slot compare of a
+resampler buffer's clock gate enable (``sra_rsmp.sv`` line 140), the stall term of ``u_rsmp.live_rd_en``
+(``sra_rsmp.sv`` line 94) and the reset condition of ``u_fit.pending_anchor0`` (``sra_fit.sv`` line 331).
+None has a better test yet.
+
 Not done or not checked
 -----------------------
 
-- The final netlist is not yet proved equal to the RTL by the project's own equivalence checker. The
-  sign-off's equiv check proves it equal to the synthesized netlist.
-- The whole sign-off run on R8 is recorded in the run table when it ends.
+- The five surviving mutants above have no test that kills them, and none has been shown to be
+  equivalent.
+- The final netlist is not proved equal to the RTL by the project's own equivalence checker. The
+  sign-off's equiv check proves it equal to the synthesized netlist, and its rtl check compares it with the
+  RTL.
+- The DRC deck ran on a sample of 105 of the 525 windows, as the sign-off draws them.
+- The clock tree skew of clk at SS is within 0.5 ps of the 33.3 ps limit that the design's own check
+  applies.

@@ -8,13 +8,14 @@ measurement, into 32-bit partial sums. It is one flat ASAP7 block at 1.5 GHz wit
 
 <img src="runs/img/r8_final_small.png" width="420" alt="Routed layout of sra: the L outline, the live bank row across the notch corner and the two reference stacks">
 
-**Status:** routed to GDS at full size (run R8), with the design's own checks passing. RTL freeze is
-declared below. Not signed off: see the sign-off row of the table and [signoff/pending](signoff/pending).
+**Status:** signed off. Run R8, routed to GDS at full size, ended its whole sign-off run in SIGNOFF PASS, and
+the design's own checks pass on it. RTL freeze is declared below. Open items stand in
+[signoff/pending](signoff/pending) and in the record of R8.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.5 GHz (0.666667 ns) | setup WNS +6.6 ps at SS, extracted, routed (flow's report) | R8 |
-| setup and hold in func and shift at SS and FF with OCV, routed | slack >= 0 | met: setup +6.6 ps, hold +9.0 ps (func FF), +9.9 ps (shift FF); sign-off +1.5 ps setup, +7.6 ps hold on R6 | R8, R6 |
+| clock | 1.5 GHz (0.666667 ns) | setup WNS +11.8 ps in sign-off (+6.6 ps in the flow's final report) | R8 |
+| setup and hold in func and shift at SS, FF and TT with OCV, extracted | slack >= 0 | met: sign-off slack 39 of 39 items, setup +11.8 ps, hold +9.9 ps | R8 |
 | fit turnaround, constant | <= 37 cycles | 23 cycles on every strip of every bench run | bench |
 | strip period | <= 1,062 cycles (one group) | 1,047 cycles | bench |
 | throughput | >= 20 M A-scans/s | 22.9 M A-scans/s | bench |
@@ -23,13 +24,14 @@ declared below. Not signed off: see the sign-off row of the table and [signoff/p
 | SLVT share of cells | <= 32% | 7.62% | R8 |
 | datapath register fanout after cloning | <= 24 loads | 0 registers over, 719 clones in the clone map | R8 |
 | clock skew, clk and lite_clk, every corner | 5% of the clk period (33.3 ps) | clk 32.8 ps at SS, lite_clk 13.5 ps; crossing skew at most 15.7 ps | R8 |
-| static IR drop per rail | <= 3% | R6: VDD 4.51%, VSS 5.28% (failed); R8: see the run table | R6 |
+| static IR drop per rail | <= 3% | VDD 1.81%, VSS 2.26% at 144 mW | R8 |
 | router DRC, global-route overflow | 0 | 0 and 0 | R8 |
-| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | bench 16 of 16 items, coverage 3 of 3, mutants 2 of 2 (5 survivors listed) | R6 |
-| equivalence | proved | synthesized netlist with the RTL (equivalence checker); final with synthesized (sign-off) | R6 |
+| DRC and LVS of the GDS | pass | pass (DRC on 105 of 525 windows, as sign-off samples them) | R8 |
+| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; 5 mutants survive without a better test yet | R8 |
+| equivalence | proved | synthesized netlist with the RTL (equivalence checker); final with synthesized and the RTL (sign-off) | R8 |
 | scan shift through every chain, then leave test mode | pass | 16 of 16 chains (19,976 flops with the clones), in reset after test mode | R8 netlist |
 | four-state reset simulation | no control output unknown | pass, from a functional start and from test mode | CI |
-| whole sign-off | SIGNOFF PASS | R6: FAIL (structure, crossings, ir, drc, rtl, record); R8: see the run table | R6, R8 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | R8 |
 
 Open items stand in [signoff/pending](signoff/pending); the runs and their records are in [runs/](runs/README.rst).
 
@@ -80,7 +82,7 @@ nets, DRC of the router and negative slack), and prints `N passed, N failed`.
 | `make signoff` | rebuilds everything to GDS, runs the design's own checks, then the whole sign-off |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and is not
-committed. A whole sign-off run took 94 minutes with `-j 4` on R6, with about 17 GB of the machine's memory in use.
+committed. A whole sign-off run took 94 minutes with `-j 4` on R6 and 114 on R8, with about 17 GB of the machine's memory in use.
 
 The project needs the installed sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), Verilator, OpenROAD (pictures), KLayout,
