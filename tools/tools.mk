@@ -62,6 +62,100 @@ $(SYNTH_DIR)/equiv.pass: $(STAMP_DIR)/equiv.sha
 	@grep -o "Verdict: .*" $(EQUIV_DIR)/run.log | cut -c1-200
 	@echo "proved $$(date -u +%FT%TZ)" > $@
 
+# Equivalence of the routed netlist with the RTL
+# Placement clones registers, and a clone may power up unlike its source, which no state of the RTL
+# matches. The proof therefore takes two jobs: the RTL against a copy of the netlist with each clone
+# folded back into its source, then the netlist against that copy with each clone mapped to its source.
+# Together they cover every power-up in which the clones agree with their sources, as they do once the
+# reset has clocked them. The scan outputs are taken off both sides because the RTL ties them low.
+FINAL_NETLIST ?= $(FLOW_DIR)/final.v
+CLONE_MAP = $(FLOW_DIR)/clone_map.csv
+EQUIV_VERSION = $(shell $(EQUIV) --version | head -1)
+EQUIV_FINAL_DIR = $(or $(realpath $(FLOW_DIR)),$(error $(FLOW_DIR) is missing))/equiv_final
+EQUIV_FINAL_WALL := 1200
+
+EQUIV_FINAL_KEYS = echo "verilog_design1_top: 'sra'"; \
+    echo "verilog_design2_top: 'sra'"; \
+    echo "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(LIB_SS)))]"; \
+    echo "mode: replace"; \
+    echo "clock: ['clk', 'lite_clk']"; \
+    echo "constants: {scan_en: 0, test_mode: 0}"; \
+    echo "control_rule: off"; \
+    echo "budget_wall_s: $(EQUIV_FINAL_WALL)"; \
+    echo "threads: $(EQUIV_THREADS)";
+
+$(STAMP_DIR)/equiv_final.sha: $(FINAL_NETLIST) FORCE
+	$(call stamp,equiv_final,$(FINAL_NETLIST) $(CLONE_MAP) $(RTL_LIST) $(RTL_FILES) $(LIB_SS),$(TOOL_VERSIONS); $(EQUIV_VERSION))
+
+$(FLOW_DIR)/equiv_final.pass: $(STAMP_DIR)/equiv_final.sha
+	@echo "equivalence: $(FINAL_NETLIST) against the RTL, $(EQUIV_THREADS) threads"
+	@rm -rf $@ $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in/clones
+	@$(SYNTH) ref --top sra $(EQUIV_LIBS) --remove-port scan_out -o $(EQUIV_FINAL_DIR)/in/ref.v \
+	    --findings $(EQUIV_FINAL_DIR)/in/ref.findings $(RTL_FILES) > $(EQUIV_FINAL_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(EQUIV_FINAL_DIR)/ref.log; exit 1; }
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/stages
+	@perl -0pe 's/,\s*scan_out\s*\);/);/ or die "scan_out is not in the port list\n"; \
+	    s/^\s*output(\s*\[\d+:\d+\])?\s+scan_out;/ wire$$1 scan_out;/m or die "scan_out is not an output\n"' \
+	    $(FINAL_NETLIST) > $(EQUIV_FINAL_DIR)/in/final.v
+	@awk -v map=$(CLONE_MAP) ' \
+	    BEGIN { \
+	        while ((getline line < map) > 0) \
+	            if (line !~ /^original,/) { split(line, field, ","); source[field[2]] = field[1]; \
+	                wanted[field[1]] = 1; wanted[field[2]] = 1; clones++ } \
+	    } \
+	    FNR == 1 { pass++ } \
+	    { header = ($$1 !~ /^(module|input|output|wire|assign)$$/ && $$3 ~ /^\(/); \
+	      if (header) { name = $$2; sub(/^\\/, "", name) } } \
+	    pass == 1 && header { current = (name in wanted) ? name : "" } \
+	    pass == 1 && current != "" && match($$0, /\.QN\([^()]*\)/) { \
+	        net = substr($$0, RSTART + 4, RLENGTH - 5); gsub(/ /, "", net); qn[current] = net } \
+	    pass == 1 && /\);$$/ { current = "" } \
+	    pass == 1 { next } \
+	    FNR == 1 { \
+	        for (clone in source) { \
+	            if (!(clone in qn) || !(source[clone] in qn)) { print "no QN net for " clone > "/dev/stderr"; failed = 1; exit 1 } \
+	            rename[qn[clone]] = qn[source[clone]] } } \
+	    header && (name in source) { folded++; skipping = ($$0 !~ /\);$$/); next } \
+	    skipping { if ($$0 ~ /\);$$/) skipping = 0; next } \
+	    { line = $$0; out = ""; \
+	      while (match(line, /\([^()]*\)/)) { \
+	          token = substr(line, RSTART + 1, RLENGTH - 2); key = token; gsub(/ /, "", key); \
+	          out = out substr(line, 1, RSTART) ((key in rename) ? rename[key] " " : token) ")"; \
+	          line = substr(line, RSTART + RLENGTH) } \
+	      print out line } \
+	    END { if (failed) exit 1; \
+	          printf "equivalence: %d of %d clones folded into their sources\n", folded, clones > "/dev/stderr"; \
+	          if (folded != clones) exit 1 }' \
+	    $(EQUIV_FINAL_DIR)/in/final.v $(EQUIV_FINAL_DIR)/in/final.v > $(EQUIV_FINAL_DIR)/in/single.v
+	@awk -F, 'NR > 1 { printf "word c%d = A:@q:%s\nword o%d = B:@q:%s\nmap c%d = o%d\n", NR, $$2, NR, $$1, NR, NR }' \
+	    $(CLONE_MAP) > $(EQUIV_FINAL_DIR)/in/clones/hints.lec
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/single.v', 'in/ref.v.boxes']"; \
+	   $(EQUIV_FINAL_KEYS) \
+	   echo "coarse_cells: true"; \
+	   echo "golden_x: free"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "report_json: 'single.json'"; \
+	   echo "log_file: 'single.log'"; } > $(EQUIV_FINAL_DIR)/single.yaml
+	@{ echo "input_paths: ['in/final.v', 'in/single.v']"; \
+	   $(EQUIV_FINAL_KEYS) \
+	   echo "hints: ['in/clones']"; \
+	   echo "report_json: 'clones.json'"; \
+	   echo "log_file: 'clones.log'"; } > $(EQUIV_FINAL_DIR)/clones.yaml
+	@for job in single clones; do \
+	    echo "equivalence: job $$job, at most $(EQUIV_FINAL_WALL) s"; start=$$SECONDS; \
+	    cd $(EQUIV_FINAL_DIR) && timeout $$(($(EQUIV_FINAL_WALL) + 60)) $(EQUIV) --config $$job.yaml > $$job.run 2>&1 \
+	        || { tail -20 $$job.run; exit 1; }; \
+	    grep -o "Verdict: .*" $$job.run | cut -c1-200; \
+	    echo "equivalence: job $$job passed in $$((SECONDS - start)) s"; \
+	done
+	@echo "proved $$(date -u +%FT%TZ)" > $@
+
+equiv-final: $(FLOW_DIR)/equiv_final.pass
+
+.PHONY: equiv-final
+
 # The testbench in the simulator, one run: make sim TEST=workload SEED=1
 TEST ?= workload
 SEED ?= 1
