@@ -10,7 +10,7 @@ export CHECK_RESET_UNITS := u_core_reset u_lite_reset
 .PHONY: final-checks
 
 # The final stage writes the parasitics along with the views
-$(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.def ;
+$(FLOW_DIR)/final.spef $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.def ;
 
 final-checks: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef
 	@mkdir -p $(FLOW_DIR)/logs
