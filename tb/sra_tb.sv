@@ -8,6 +8,10 @@ module sra_tb;
   localparam int MAX_POS = 64;
   localparam int MAX_TURNAROUND = 37;
 
+  // Test mode exits, in cycles after live beat 511
+  localparam int TEST_EXIT_FIRST = 8;
+  localparam int TEST_EXIT_LAST = 17;
+
   // Window 3 of a strip may commit after the strip's first output beat, so its registers are taken as
   // settled only once this many beats have left
   localparam int COMMITTED_BEAT = 16;
@@ -42,6 +46,7 @@ module sra_tb;
   localparam int STALL_NONE = 0;
   localparam int STALL_GAPS = 1;
   localparam int STALL_DROPS = 2;
+  localparam int STALL_DENSE = 3;
 
   // Random streams
   localparam int RNG_LITE = 4;
@@ -680,6 +685,7 @@ module sra_tb;
       out_dropped = 1;
       return 0;
     end
+    if (stall_mode[OUT][pos] == STALL_DENSE && rand32(OUT) % 5 != 0) return 0;
     return 1;
   endfunction
 
@@ -1389,9 +1395,18 @@ module sra_tb;
   endtask
 
   task automatic test_stalls();
-    string name;
-    name = case_override != "" ? case_override : (seed % 2 == 1 ? "workload" : "gains");
-    load_case(name);
+    bit dense;
+
+    // Every third seed plays the flat and weak cases, whose fields step the source row by two most often,
+    // with the output ready one cycle in five. The lanes then wait while row reads land in the buffer, which
+    // shows a buffer slot that is written before its last read.
+    dense = case_override == "" && seed % 3 == 0;
+    if (dense) begin
+      load_case("flat");
+      load_case("weak", case_strips);
+    end else begin
+      load_case(case_override != "" ? case_override : (seed % 2 == 1 ? "workload" : "gains"));
+    end
     set_plan(1);
     for (int p = 0; p < plan_len; p++) begin
       case (p % 4)
@@ -1406,6 +1421,7 @@ module sra_tb;
         2: for (int port = 0; port < 4; port++) stall_mode[port][p] = STALL_GAPS;
         default: for (int port = 0; port < 4; port++) stall_mode[port][p] = STALL_DROPS;
       endcase
+      if (dense) stall_mode[OUT][p] = STALL_DENSE;
     end
     axil_shuffle = 1;
     poll_enable = 1;
@@ -1724,6 +1740,25 @@ module sra_tb;
     check_core_registers_zero();
     set_plan(1);
     open_gates(MAX_POS);
+
+    // Leave test mode while window 3 of the first strip is still in the peak estimator
+    // The units see only two reset edges after test mode, fewer than the estimator's stages, so the exits
+    // step across them and each must leave the core registers at zero. Test mode lasts two cycles, so that the
+    // estimator's gated registers still hold window 3's number. Each seed takes every second exit point.
+    for (int exit_cycle = TEST_EXIT_FIRST + (seed % 2 == 0 ? 1 : 0); exit_cycle <= TEST_EXIT_LAST; exit_cycle += 2) begin
+      wait_live(1, 0);
+      hold_lite();
+      while (cyc < live_b511[0] + exit_cycle - 2) core_drive();
+      test_mode = 1;
+      core_wait(2);
+      test_mode = 0;
+      on_core_reset();
+      on_lite_reset();
+      $display("[%0d] test mode left %0d cycles after live beat 511", cyc, exit_cycle);
+      wait_lite_active();
+      release_lite();
+      check_core_registers_zero();
+    end
     wait_done(plan_len);
   endtask
 
