@@ -155,20 +155,41 @@ Sign-off's setup slack (+11.8 ps) is 5.2 ps better than the flow's final report 
 slack (+9.9 ps) matches the flow's worst (+9.0 ps func FF, +9.9 ps shift FF) within 1 ps. The run's
 figures are recorded in ``runs/signoff.csv``, which the sign-off command wrote with ``--record``.
 
-The mutant check passes its bars, and five mutants survive it: a reset value bit of ``u_fit.s3_carry``
-(``sra_fit.sv`` line 176), the reset of ``u_peak.divide_valid`` (``sra_peak.sv`` line 494), a slot compare of a
-resampler buffer's clock gate enable (``sra_rsmp.sv`` line 140), the stall term of ``u_rsmp.live_rd_en``
-(``sra_rsmp.sv`` line 94) and the reset condition of ``u_fit.pending_anchor0`` (``sra_fit.sv`` line 331).
-None has a better test yet.
+The mutant check passes its bars, and five mutants survived it in this run: a reset value bit of
+``u_fit.s3_carry`` (``sra_fit.sv`` line 176), the reset of ``u_peak.divide_valid`` (``sra_peak.sv`` line 494), a
+slot compare of a resampler buffer's clock gate enable (``sra_rsmp.sv`` line 140), the stall term of
+``u_rsmp.live_rd_en`` (``sra_rsmp.sv`` line 94) and the reset condition of ``u_fit.pending_anchor0``
+(``sra_fit.sv`` line 331). The bench of commit 690855a kills the second and third: the resets runs leave test
+mode shortly after a strip's last live beat and check that every result register reads 0, and the third
+stalls seed plays the flat and weak cases with ``m_psum_tready`` high one cycle in five. A run of
+``signoff run --only bench,mutants`` with that bench passed with 29 of 30 and 18 of 20 mutants caught. The
+other three were each reproduced by hand and pass all twelve bench runs, and they are taken as equivalent
+for these reasons:
+
+- ``s3_carry`` holds its reset value only while ``s3_valid`` is 0, and every user of it or of the stages
+  after it is either written only on a valid stage or reset before it is read.
+- ``pending_anchor0`` is written by the first strip after every reset before either of its readers
+  (``pending_step0`` on window 1, ``active_anchor0`` at the strip start) reads it, and an RTL assertion
+  guards that order.
+- A read of column 0 during a stall fetches the row that it would fetch in the first cycle after the stall
+  from a bank that is not being written. The row lands up to four lane cycles early and overwrites a slot
+  whose row is at least two rows older than any row still to be read, because the specification limits
+  the source to three rows over two output rows.
+
+These arguments are reasoned from the RTL and backed by simulation, not proved.
+
+The final netlist of R8 is also proved equal to the RTL by the project's own equivalence checker
+(``make equiv-final``): the RTL against the netlist with its 719 clones folded into their sources (52 s),
+then the netlist against that copy with each clone mapped to its source (40 s).
 
 Not done or not checked
 -----------------------
 
-- The five surviving mutants above have no test that kills them, and none has been shown to be
-  equivalent.
-- The final netlist is not proved equal to the RTL by the project's own equivalence checker. The
-  sign-off's equiv check proves it equal to the synthesized netlist, and its rtl check compares it with the
-  RTL.
+- The three remaining surviving mutants are argued equivalent, not proved so.
+- The whole sign-off run was made with the bench before commit 690855a. Only the bench and mutant checks
+  were run again with the new bench.
+- The equivalence proof of the final netlist holds for every power-up in which each clone agrees with its
+  source, as it does once the reset has clocked them. That starting condition is not proved.
 - The DRC deck ran on a sample of 105 of the 525 windows, as the sign-off draws them.
 - The clock tree skew of clk at SS is within 0.5 ps of the 33.3 ps limit that the design's own check
   applies.

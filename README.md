@@ -27,8 +27,8 @@ the design's own checks pass on it. RTL freeze is declared below. Open items sta
 | static IR drop per rail | <= 3% | VDD 1.81%, VSS 2.26% at 144 mW | R8 |
 | router DRC, global-route overflow | 0 | 0 and 0 | R8 |
 | DRC and LVS of the GDS | pass | pass (DRC on 105 of 525 windows, as sign-off samples them) | R8 |
-| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; 5 mutants survive without a better test yet | R8 |
-| equivalence | proved | synthesized netlist with the RTL (equivalence checker); final with synthesized and the RTL (sign-off) | R8 |
+| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; mutants 29 of 30 and 18 of 20 with the bench of 690855a, the three survivors argued equivalent in the record of R8 | R8, 690855a |
+| equivalence | proved | synthesized and final netlists with the RTL (equivalence checker, `make equiv`, `make equiv-final`); final with synthesized and the RTL (sign-off) | R8 |
 | scan shift through every chain, then leave test mode | pass | 16 of 16 chains (19,976 flops with the clones), in reset after test mode | R8 netlist |
 | four-state reset simulation | no control output unknown | pass, from a functional start and from test mode | CI |
 | whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | R8 |
@@ -65,14 +65,14 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 mutant and coverage checks, the model's self-test, the four-state reset simulation, synthesis, the
 equivalence proof, the floorplan and placement at full size, the early sign-off run on the placed design,
 the layout check, the flow through clock trees, routing, the routed repair, fill and GDS, the scan shift
-simulation of the final netlist, the design's final checks, and the sign-off's layout and timing checks on
+simulation of the final netlist, the design's final checks, the proof of the final netlist against the RTL, and the sign-off's layout and timing checks on
 the routed layout (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted
 nets, DRC of the router and negative slack), and prints `N passed, N failed`.
 
 | command | result |
 |---|---|
 | `make model` | regenerates `tests/cases/` from the reference model |
-| `make synth`, `make equiv` | `build/synth/sra.v` and its proof against the RTL |
+| `make synth`, `make equiv`, `make equiv-final` | `build/synth/sra.v` and its proof against the RTL; the proof of `build/flow/final.v` against the RTL |
 | `make floorplan place cts route eco final` | `build/flow/`: one database, DEF and report set per stage, then `final.def`, `final.v`, `final.spef`, `final.gds` |
 | `make pictures` | floorplan, placement, final layout and congestion map pictures in `build/flow/` |
 | `make check`, `make final-checks` | layout and scan checks on the placed design; clock, SLVT, fanout and clone checks on the final one |
