@@ -79,10 +79,11 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/views.mk
 
 help:
 	@echo "targets: model model-test lists bench xsim synth equiv sim floorplan place cts route eco final check"
-	@echo "         scan-sim final-checks equiv-final early layout-signoff signoff ci"
+	@echo "         scan-sim final-checks equiv-final views early layout-signoff signoff ci"
 
 # Reference model
 model:
@@ -135,7 +136,7 @@ layout-signoff: final
 
 # Full sign-off, from the sources to GDS, with the design's own checks beside it
 # Every check runs, and the target fails if any of them failed.
-OWN_CHECKS := check final-checks scan-sim xsim equiv-final
+OWN_CHECKS := check final-checks scan-sim xsim equiv-final views
 
 signoff: final
 	@failed=""; \
@@ -146,7 +147,7 @@ signoff: final
 # Continuous integration
 # Every step runs and reports. A step whose inputs failed is counted as failed without running.
 CI_STEPS := lists bench model-test xsim synth equiv floorplan place early check final scan-sim final-checks \
-            equiv-final layout-signoff
+            equiv-final views layout-signoff
 CI_RESULTS := build/ci/results.txt
 
 ci:
@@ -157,7 +158,7 @@ ci:
 	        equiv|floorplan) needs="synth" ;; \
 	        place) needs="synth floorplan" ;; \
 	        early|check|final) needs="synth floorplan place" ;; \
-	        scan-sim|final-checks|equiv-final|layout-signoff) needs="synth floorplan place final" ;; \
+	        scan-sim|final-checks|equiv-final|views|layout-signoff) needs="synth floorplan place final" ;; \
 	        *) needs="" ;; \
 	    esac; \
 	    skip=""; for need in $$needs; do [[ " $$broken " == *" $$need "* ]] && skip="$$need"; done; \

@@ -66,3 +66,49 @@ Power
 
 The block draws about 70 mW at 1.5 GHz on the sustained workload, of which 25.6 mW is in the macros. This
 is the plan's estimate; the power figure of a sign-off run replaces it once one exists.
+
+Views
+-----
+
+``make views`` writes the block's hand-off views from the routed layout into ``build/views``, reads every
+timing model back in OpenSTA and checks the set. It prints a summary and keeps it in ``views.txt``.
+
+.. table:: Hand-off views
+
+   ===================================== ==============================================================
+   file                                  contents
+   ===================================== ==============================================================
+   ``sra.lef``                           abstract of the routed block: size, every pin on its layer,
+                                         obstructions
+   ``sra_ss.lib``, ``sra_tt.lib``,       timing model of the ``func`` mode at SS, TT and FF, with the
+   ``sra_ff.lib``                        extracted parasitics and the built clock trees
+   ``sra.v``                             final netlist, without fill cells
+   ``sra.spef``                          parasitics extracted from the routed layout
+   ``sra.gds``                           layout, merged with the standard cells
+   ``sra_func.sdc``, ``sra_shift.sdc``   constraints of each mode as plain SDC
+   ===================================== ==============================================================
+
+Each corner's Liberty is written in a session of its own, with only that corner's standard-cell
+libraries and the macro's view loaded. With several corners in one session, the fast model took the
+slow corner's minimum period and another corner's supply voltage. The models are written from
+``sra_func.sdc`` without its ``set_driving_cell`` lines, so no arc counts the board's driver, and the
+drivers of your top set the slews at the pins. Each clock pin carries the insertion delay of its tree
+(``min_clock_tree_path`` and ``max_clock_tree_path``).
+
+The SDC files were written by the router from the constraints of each mode on the final layout. They hold
+no procedures and source no files. Each port budget is an input or output delay against a reference pin,
+the register nearest the mean clock arrival at all three corners. The ``set_disable_timing`` lines name the
+scan flops of all three corners' libraries, so a session with one corner loaded warns that the other
+libraries are not found.
+
+Note that a LEF macro is a rectangle, and the kit's technology LEF defines no overlap layer. ``sra.lef``
+therefore gives the bounding box of the L as its size and obstructs every layer over the L alone, from the
+implants to M9, so the notch is free of obstructions for the tracking unit and its wires. Your placer
+still sees the macro's box, so allow the tracking unit's cells in the notch explicitly. The kit has no layout
+of the memory macro, so its cells in ``sra.gds`` are empty and you merge the macro's layout at the top.
+
+``make views`` fails when a view is missing or empty, when the LEF's size differs from the DEF's die, when
+an obstruction reaches into the notch or a metal layer is not obstructed over the whole L,
+when the LEF, a Liberty cell and ``sra.v`` do not list the same ports, or when the fast model's latest or
+earliest clock-to-output is not below the slow model's. The summary reads the arcs at an ideal clock edge
+with 5 fF on each output.

@@ -171,7 +171,7 @@ $(FLOW_DIR)/final.def: $(STAMP_DIR)/final.sha
 	    || { tail -30 $(FLOW_DIR)/logs/6_final.log; exit 1; }
 	@grep -E "^final:" $(FLOW_DIR)/logs/6_final.log || true
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
 	@echo "gds: merging $(words $(GDS_FILES)) cell libraries, log in $(FLOW_DIR)/logs/gds.log"
 	@cd $(FLOW_DIR) && $(KLAYOUT) -zz -rd design=final.def -rd out=final.gds \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd cells="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \

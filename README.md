@@ -65,7 +65,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 mutant and coverage checks, the model's self-test, the four-state reset simulation, synthesis, the
 equivalence proof, the floorplan and placement at full size, the early sign-off run on the placed design,
 the layout check, the flow through clock trees, routing, the routed repair, fill and GDS, the scan shift
-simulation of the final netlist, the design's final checks, the proof of the final netlist against the RTL, and the sign-off's layout and timing checks on
+simulation of the final netlist, the design's final checks, the proof of the final netlist against the RTL, the
+hand-off views with their check, and the sign-off's layout and timing checks on
 the routed layout (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted
 nets, DRC of the router and negative slack), and prints `N passed, N failed`.
 
@@ -77,6 +78,7 @@ nets, DRC of the router and negative slack), and prints `N passed, N failed`.
 | `make pictures` | floorplan, placement, final layout and congestion map pictures in `build/flow/` |
 | `make check`, `make final-checks` | layout and scan checks on the placed design; clock, SLVT, fanout and clone checks on the final one |
 | `make scan-sim`, `make xsim` | scan shift simulation of the final netlist, four-state reset simulation |
+| `make views` | the hand-off views in `build/views/`: abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS and the SDC of each mode, read back and checked |
 | `make early`, `make layout-signoff` | early sign-off on the placed DEF; layout and timing sign-off checks on the routed design |
 | `make sim TEST=workload SEED=1` | one bench run in the simulator |
 | `make signoff` | rebuilds everything to GDS, runs the design's own checks, then the whole sign-off |
@@ -98,8 +100,8 @@ only). The sign-off command is the project's sign-off; the project writes no cop
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | generated cases (`tests/cases/`), the four-state reset and scan shift benches |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, fill, check and picture scripts |
-| `scripts/` | layout check, scan chain tracer, ROM generator |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, fill, view, check and picture scripts |
+| `scripts/` | layout check, scan chain tracer, ROM generator, view check |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `tools/` | everything that names a particular tool |
 | `runs/` | run table and records |
