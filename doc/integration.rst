@@ -64,8 +64,11 @@ falls, and its ready outputs rise a cycle later.
 Power
 -----
 
-The block draws about 70 mW at 1.5 GHz on the sustained workload, of which 25.6 mW is in the macros. This
-is the plan's estimate; the power figure of a sign-off run replaces it once one exists.
+The sign-off's power analysis of run R9 gives 144.2 mW at TT and 1.5 GHz on the sustained workload. The
+standard cells draw 51.6 mW and the sixteen macros 92.6 mW: 67.0 mW from the power tables of the memory's
+Liberty view and the specification's 1.6 mW a macro added to each instance. The plan estimated 70 mW with the
+macros at 1.6 mW each only. The static drop is at most 1.81% of VDD and 2.26% of VSS with each rail fed at
+points on the M9 straps under the pads of a 50 um bump array.
 
 Views
 -----

@@ -383,5 +383,7 @@ every pin face.
 
 The power grid has M1 and M2 rails, M5, M6 and M7 straps and an M8 and M9 mesh, each layer joined to the
 next. The plan estimated 70 mW for the block. The sign-off's power analysis with the workload's activity at
-TT gives 143 mW (run R6), of which 25.6 mW is the macros' 1.6 mW each, and the drop analysis carries that. The static drop is analysed with each rail fed at points on the M9 straps
+TT gives 144 mW (runs R8 and R9). The macros take 92.6 mW of it: the power tables of the memory's Liberty
+view give 67.0 mW, and the analysis adds the specification's 1.6 mW to each macro. The drop analysis carries
+the total. The static drop is analysed with each rail fed at points on the M9 straps
 under the pads of a 50 um bump array, against the specification's limit of 3% per rail.

@@ -21,10 +21,13 @@ without tap cells and fill. Utilization is of the L.
    R6  flow of 080479c, see its record   1     GDS, sign-off 95,644  -3.4   -6.5    +9.2    0        0   68.13%
    R7  flow of 080479c                   1     GDS           95,365  +6.7   0       +9.3    0        0   68.30%
    R8  commit 42a7ef6                    1     GDS, sign-off 96,216  +6.6   0       +9.0    0        0   68.49%
+   R9  make signoff, clean clone 9ddb562 1     GDS, sign-off 96,216  +6.6   0       +9.0    0        0   68.49%
    === ================================= ===== ============= ======= ====== ======= ======= ======== === ===========
 
 R8 is signed off: its whole sign-off run ended in SIGNOFF PASS, with +11.8 ps setup and +9.9 ps hold
-in sign-off's own timing and a static drop of 1.81% (VDD) and 2.26% (VSS). R6's slack is the flow's report with the constraints read before the extracted parasitics; sign-off's own
+in sign-off's own timing and a static drop of 1.81% (VDD) and 2.26% (VSS). R9 rebuilt R8's layout from a
+clean checkout with one ``make signoff`` command and ended in SIGNOFF PASS with the same figures and the
+current bench. R6's slack is the flow's report with the constraints read before the extracted parasitics; sign-off's own
 timing of R6 gave +1.5 ps setup and +7.6 ps hold. R5's shift mode missed hold by up to 82 ps, which its
 figures leave out. From R6 on, cells include the port buffers, the clones and the hold buffers of both
 modes.
@@ -36,6 +39,7 @@ The records:
 - `Placement with one lane group and timing repair <r4_place_one_group.rst>`_ (R4)
 - `First whole sign-off run <r6_first_signoff.rst>`_ (R6)
 - `Cloning of every register and the rebuilt power grid <r7_r8_cloning_and_grid.rst>`_ (R7, R8)
+- `Sign-off from a clean checkout <r9_clean_signoff.rst>`_ (R9)
 
 R5, a first pass through clock trees, routing and GDS on R4's placement with the stages run by hand, reached
 0 global-route overflow, 0 router DRC markers and extracted slack of +4.1 ps setup and +24.5 ps hold at SS
@@ -43,4 +47,5 @@ and +12.0 ps hold at FF in the func mode. A partial sign-off run on it failed el
 buffer) and slack in shift mode (scan_in hold, up to -82 ps at SS). R5 has no record of its own.
 
 ``signoff.csv`` holds the figures of R8's whole sign-off run. The sign-off command wrote it
-(``signoff run signoff/sra.toml --record``), and a later whole run compares its figures with it.
+(``signoff run signoff/sra.toml --record``), and a later whole run compares its figures with it, as R9's
+did.

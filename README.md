@@ -8,14 +8,15 @@ measurement, into 32-bit partial sums. It is one flat ASAP7 block at 1.5 GHz wit
 
 <img src="runs/img/r8_final_small.png" width="420" alt="Routed layout of sra: the L outline, the live bank row across the notch corner and the two reference stacks">
 
-**Status:** signed off. Run R8, routed to GDS at full size, ended its whole sign-off run in SIGNOFF PASS, and
-the design's own checks pass on it. RTL freeze is declared below. Open items stand in
-[signoff/pending](signoff/pending) and in the record of R8.
+**Status:** signed off. Run R9, `make signoff` as one command in a clean checkout, rebuilt the block from
+the RTL to GDS at full size, passed the design's own checks and ended its whole sign-off run in SIGNOFF
+PASS. Its figures equal those of R8, the first run signed off. RTL freeze is declared below. Open items stand
+in [signoff/pending](signoff/pending) and in the records of R8 and R9.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.5 GHz (0.666667 ns) | setup WNS +11.8 ps in sign-off (+6.6 ps in the flow's final report) | R8 |
-| setup and hold in func and shift at SS, FF and TT with OCV, extracted | slack >= 0 | met: sign-off slack 39 of 39 items, setup +11.8 ps, hold +9.9 ps | R8 |
+| clock | 1.5 GHz (0.666667 ns) | setup WNS +11.8 ps in sign-off (+6.6 ps in the flow's final report) | R8, R9 |
+| setup and hold in func and shift at SS, FF and TT with OCV, extracted | slack >= 0 | met: sign-off slack 39 of 39 items, setup +11.8 ps, hold +9.9 ps | R8, R9 |
 | fit turnaround, constant | <= 37 cycles | 23 cycles on every strip of every bench run | bench |
 | strip period | <= 1,062 cycles (one group) | 1,047 cycles | bench |
 | throughput | >= 20 M A-scans/s | 22.9 M A-scans/s | bench |
@@ -23,15 +24,15 @@ the design's own checks pass on it. RTL freeze is declared below. Open items sta
 | utilization of the L at the floorplan | 63% | 63.00% (68.49% of the L after routing) | R8 |
 | SLVT share of cells | <= 32% | 7.62% | R8 |
 | datapath register fanout after cloning | <= 24 loads | 0 registers over, 719 clones in the clone map | R8 |
-| clock skew, clk and lite_clk, every corner | 5% of the clk period (33.3 ps) | clk 32.8 ps at SS, lite_clk 13.5 ps; crossing skew at most 15.7 ps | R8 |
-| static IR drop per rail | <= 3% | VDD 1.81%, VSS 2.26% at 144 mW | R8 |
+| clock skew, clk and lite_clk, every corner | 5% of the clk period (33.3 ps) | clk 32.8 ps at SS, lite_clk 13.5 ps; crossing skew at most 15.7 ps | R8, R9 |
+| static IR drop per rail | <= 3% | VDD 1.81%, VSS 2.26% at 144 mW | R8, R9 |
 | router DRC, global-route overflow | 0 | 0 and 0 | R8 |
 | DRC and LVS of the GDS | pass | pass (DRC on 105 of 525 windows, as sign-off samples them) | R8 |
-| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; mutants 29 of 30 and 18 of 20 with the bench of 690855a, the three survivors argued equivalent in the record of R8 | R8, 690855a |
+| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; lines 99.8%, branches 99.7%; mutants 29 of 30 and 18 of 20, the three survivors argued equivalent in the record of R8 | R9 |
 | equivalence | proved | synthesized and final netlists with the RTL (equivalence checker, `make equiv`, `make equiv-final`); final with synthesized and the RTL (sign-off) | R8 |
 | scan shift through every chain, then leave test mode | pass | 16 of 16 chains (19,976 flops with the clones), in reset after test mode | R8 netlist |
 | four-state reset simulation | no control output unknown | pass, from a functional start and from test mode | CI |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | R8 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed; 29 with the record check in R9) | R8, R9 |
 
 Open items stand in [signoff/pending](signoff/pending); the runs and their records are in [runs/](runs/README.rst).
 
