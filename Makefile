@@ -77,13 +77,14 @@ FORCE:
 .PHONY: FORCE help model model-test lists bench synth equiv early check layout-signoff signoff ci
 
 include tools/tools.mk
+include formal/formal.mk
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/views.mk
 
 help:
 	@echo "targets: model model-test lists bench xsim synth equiv sim floorplan place cts route eco final check"
-	@echo "         scan-sim final-checks equiv-final views early layout-signoff signoff ci"
+	@echo "         scan-sim final-checks equiv-final views early layout-signoff signoff ci mutant-proof"
 
 # Reference model
 model:
@@ -146,7 +147,7 @@ signoff: final
 
 # Continuous integration
 # Every step runs and reports. A step whose inputs failed is counted as failed without running.
-CI_STEPS := lists bench model-test xsim synth equiv floorplan place early check final scan-sim final-checks \
+CI_STEPS := lists bench mutant-proof model-test xsim synth equiv floorplan place early check final scan-sim final-checks \
             equiv-final views layout-signoff
 CI_RESULTS := build/ci/results.txt
 

@@ -53,6 +53,25 @@ congestion map.
 .. image:: img/r9_final.png
    :width: 600
 
+Surviving mutants
+-----------------
+
+``make mutant-proof`` proves the first survivor equivalent at the level of the field fit unit
+(``sra_fit``). Yosys pairs every register of the unit with the mutant's by name, leaves ``s3_carry`` unpaired
+and proves each pair from its neighbours one clock back (2,699 of 2,699 pairs, 7 seconds). The reason
+differs from the one that the record of R8 gives: the edge that loads the mutated reset value into
+``s3_carry`` also clears ``s3_sum``, and ``s3_result`` takes bits 23 to 8 of their sum, which bit 7 alone
+never reaches. The same target checks that the pairing rejects a mutant that inverts bit 8 of the load of
+``s3_carry`` (16 bits of ``s3_result`` unproven) and finds that mutant at an output in a bounded search from
+reset (SymbiYosys, step 15). The proof assumes that both copies power up in the same state, and it treats
+the gated clocks of the unit as paired clocks, which holds because every clock gate's enable is itself a
+proven pair.
+
+The bounded search also shows the third survivor (column 0 of ``pending_anchor0`` kept through reset) at the
+unit's outputs when a strip starts after reset before the first window 0 reaches the fit, or when
+``test_mode`` rises for a cycle. The block never gives the unit that order in functional mode, so the mutant
+is equivalent only together with the upstream units, as the record of R8 argues, and this is not proved.
+
 Power
 -----
 
@@ -83,7 +102,8 @@ The check was seen to fail with the slow model given as the fast one, with the r
 Not done or not checked
 -----------------------
 
-- The three surviving mutants are still argued equivalent, not proved.
+- Of the three surviving mutants, only the first is proved equivalent, and only at the unit level. The
+  stall term of ``u_rsmp.live_rd_en`` and the reset of ``pending_anchor0`` stay argued, not proved.
 - The DRC deck ran on 105 of the 525 windows, as the sign-off samples them by default.
 - The clk tree's skew at SS is 0.5 ps inside the 33.3 ps limit of the design's own check.
 - The hand-off views are not read at a top level, the Liberty models are not compared with flat timing, and

@@ -28,7 +28,7 @@ in [signoff/pending](signoff/pending) and in the records of R8 and R9.
 | static IR drop per rail | <= 3% | VDD 1.81%, VSS 2.26% at 144 mW | R8, R9 |
 | router DRC, global-route overflow | 0 | 0 and 0 | R8 |
 | DRC and LVS of the GDS | pass | pass (DRC on 105 of 525 windows, as sign-off samples them) | R8 |
-| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; lines 99.8%, branches 99.7%; mutants 29 of 30 and 18 of 20, the three survivors argued equivalent in the record of R8 | R9 |
+| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; lines 99.8%, branches 99.7%; mutants 29 of 30 and 18 of 20; of the three survivors one is proved equivalent at the unit level (`make mutant-proof`) and two are argued equivalent in the records of R8 and R9 | R9 |
 | equivalence | proved | synthesized and final netlists with the RTL (equivalence checker, `make equiv`, `make equiv-final`); final with synthesized and the RTL (sign-off) | R8 |
 | scan shift through every chain, then leave test mode | pass | 16 of 16 chains (19,976 flops with the clones), in reset after test mode | R8 netlist |
 | four-state reset simulation | no control output unknown | pass, from a functional start and from test mode | CI |
@@ -63,7 +63,7 @@ utilization of the L gives on the netlist as placed with scan flops:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench,
-mutant and coverage checks, the model's self-test, the four-state reset simulation, synthesis, the
+mutant and coverage checks, the proof of a surviving mutant, the model's self-test, the four-state reset simulation, synthesis, the
 equivalence proof, the floorplan and placement at full size, the early sign-off run on the placed design,
 the layout check, the flow through clock trees, routing, the routed repair, fill and GDS, the scan shift
 simulation of the final netlist, the design's final checks, the proof of the final netlist against the RTL, the
@@ -82,6 +82,7 @@ nets, DRC of the router and negative slack), and prints `N passed, N failed`.
 | `make views` | the hand-off views in `build/views/`: abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS and the SDC of each mode, read back and checked |
 | `make early`, `make layout-signoff` | early sign-off on the placed DEF; layout and timing sign-off checks on the routed design |
 | `make sim TEST=workload SEED=1` | one bench run in the simulator |
+| `make mutant-proof` | proof that the surviving mutant of `s3_carry` equals the field fit unit, with a mutant that the proof must reject |
 | `make signoff` | rebuilds everything to GDS, runs the design's own checks, then the whole sign-off |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and is not
@@ -102,6 +103,7 @@ only). The sign-off command is the project's sign-off; the project writes no cop
 | `tests/` | generated cases (`tests/cases/`), the four-state reset and scan shift benches |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, fill, view, check and picture scripts |
+| `formal/` | the unit-level proof of a surviving mutant, with its miter and clock gate model |
 | `scripts/` | layout check, scan chain tracer, ROM generator, view check |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `tools/` | everything that names a particular tool |
