@@ -9,7 +9,8 @@ The block is ``sra``, one flat ASAP7 block clocked at 1.5 GHz, with sixteen ``fa
 an L-shaped outline. The requirements planned about 86,000 placed cells. The first full synthesis gave
 75,824 cells with one lane group and 98,834 with two, and placement 78,463 and 104,889 cells, so the block is
 built with one lane group, the nearer of the two, and its planned size is corrected to about 78,500 placed
-cells (the runs record gives the runs).
+cells (run R4 of the runs record). The sign-off's ``cells`` setting of 172,000 is a ceiling for the size
+check, twice the requirements' planned size, and not a plan of its own.
 
 This document is the plan of the block. It fixes the arithmetic bit for bit, the sequencing of strips, the
 clocks, resets and modes, the implementation and the floorplan. What you see at the ports and registers is

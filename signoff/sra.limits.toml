@@ -103,3 +103,16 @@ max = 0
 figure = "ascans_per_us"
 value = "16000 / (bench_strip_cycles * period_ns)"
 min = 20
+
+# Outline and turnaround fixed at RTL freeze
+# The bounding box of the L that 63% utilization gives on the frozen netlist (245.916 by 204.930 um)
+[[goal]]
+figure = "die_area_um2"
+min = 50395
+max = 50396
+
+[[goal]]
+figure = "turnaround_at_freeze"
+value = "bench_turnaround_cycles"
+min = 23
+max = 23
