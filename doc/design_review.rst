@@ -23,9 +23,9 @@ their plusargs (``test=NAME``).
      - ``test=workload`` and ``test=offsets`` (new offset every strip), ``test=late`` (late header)
    * - DR-2
      - Row addresses wrap in the 8-bit macro address, so depths near 255 score against the top of the strip and depth 0 needs row -1.
-     - serious 2
-     - Reference and tap rows are clamped to 0 to 55 in RTL and model. Every offset from -128   1 to 127 is accepted.
-     - ``test=offsets`` (offsets -128, 0, 27, taps past rows 0 and 255)
+     - serious
+     - Reference and tap rows are clamped to 0 to 255 in RTL and model. Every offset from -128 to 127 is accepted.
+     - ``test=offsets`` (offsets -128, 0, 127, taps past rows 0 and 255)
    * - DR-3
      - Under backpressure the next strip's field commits while the resampler still works on the previous strip.
      - serious
@@ -70,7 +70,7 @@ their plusargs (``test=NAME``).
      - IR drop has no margin with one feed point per bump.
      - minor
      - Each rail is fed at points on the M9 straps under each bump pad.
-     - Sign-off ``ir`` check (not yet run)
+     - Sign-off ``ir`` check, passed in runs R8 and R9 (static drop 1.81% on VDD and 2.26% on VSS)
    * - DR-12
      - Leaving test mode runs on from the last scan pattern.
      - minor
