@@ -206,3 +206,24 @@ scan-sim: $(FLOW_DIR)/final.def
 	@grep -v '^ *Time:' $(SCAN_DIR)/sim.log | tail -4
 
 .PHONY: xsim scan-sim
+
+# Turnaround that the bench reports, from its shortest run that prints it
+# The bench prints the turnaround of a few strips, and the slack table checks each against its turnaround chain.
+TURNAROUND_TEST := gains
+TURNAROUND_FIGURE := $(SIM_DIR)/turnaround.txt
+SIM_VERSION = $(shell $(firstword $(SIM)) --version | head -1)
+
+$(STAMP_DIR)/turnaround.sha: FORCE
+	$(call stamp,turnaround,$(RTL_LIST) $(RTL_FILES) $(BENCH_MODEL) $(BENCH_FILES) $(KIT_SEQ_MODEL) \
+	    $(wildcard tests/cases/$(TURNAROUND_TEST)/*),$(SIM_VERSION) $(TURNAROUND_TEST) $(CLK_PERIOD_NS))
+
+$(TURNAROUND_FIGURE): $(STAMP_DIR)/turnaround.sha
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(RTL_FILES) $(BENCH_MODEL) $(BENCH_FILES) > $(SIM_DIR)/turnaround.f
+	@echo "simulation: $(BENCH_TOP), +test=$(TURNAROUND_TEST), for the turnaround figure"
+	@$(SIM) -f $(SIM_DIR)/turnaround.f -v $(KIT_SEQ_MODEL) --top $(BENCH_TOP) --threads $(SIM_THREADS) --seed 1 \
+	    +test=$(TURNAROUND_TEST) +period_ns=$(CLK_PERIOD_NS) > $(SIM_DIR)/turnaround.log 2>&1 \
+	    && tail -1 $(SIM_DIR)/turnaround.log | grep -qx "BENCH PASS" \
+	    || { tail -20 $(SIM_DIR)/turnaround.log; exit 1; }
+	@sed -n 's/.* done: \(turnaround [0-9]*\),.*/\1/p' $(SIM_DIR)/turnaround.log > $@
+	@echo "simulation: $$(wc -l < $@) strips report their turnaround in $@"
