@@ -81,10 +81,12 @@ include formal/formal.mk
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/views.mk
+-include flow/slack.mk
 
 help:
 	@echo "targets: model model-test lists bench xsim synth equiv sim floorplan place cts route eco final check"
-	@echo "         scan-sim final-checks equiv-final views early layout-signoff signoff ci mutant-proof"
+	@echo "         scan-sim final-checks equiv-final views slack-table cell-classes early layout-signoff signoff ci"
+	@echo "         mutant-proof"
 
 # Reference model
 model:
