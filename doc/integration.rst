@@ -74,7 +74,8 @@ Views
 -----
 
 ``make views`` writes the block's hand-off views from the routed layout into ``build/views``, reads every
-timing model back in OpenSTA and checks the set. It prints a summary and keeps it in ``views.txt``.
+timing model back in OpenSTA, compares it with flat timing of the routed block and checks the set. It prints
+a summary and keeps it in ``views.txt``, with the worst arcs of each port group in ``model_flat.txt``.
 
 .. table:: Hand-off views
 
@@ -89,6 +90,8 @@ timing model back in OpenSTA and checks the set. It prints a summary and keeps i
    ``sra.spef``                          parasitics extracted from the routed layout
    ``sra.gds``                           layout, merged with the standard cells
    ``sra_func.sdc``, ``sra_shift.sdc``   constraints of each mode as plain SDC
+   ``sra_clones.csv``                    register clones of the placement: original, clone, loads of
+                                         the clone, scan chain and position in it
    ===================================== ==============================================================
 
 Each corner's Liberty is written in a session of its own, with only that corner's standard-cell
@@ -97,6 +100,21 @@ slow corner's minimum period and another corner's supply voltage. The models are
 ``sra_func.sdc`` without its ``set_driving_cell`` lines, so no arc counts the board's driver, and the
 drivers of your top set the slews at the pins. Each clock pin carries the insertion delay of its tree
 (``min_clock_tree_path`` and ``max_clock_tree_path``).
+
+Each model is compared with flat timing of the routed netlist and its extracted parasitics at the same
+corner, in a session of its own with that corner's libraries and the same constraints without driving cells.
+Both are read at an ideal clock edge and ideal input edges with 5 fF on each output. For every port and
+clock, the check compares the worst setup and hold arcs and the latest and earliest clock-to-output arcs,
+and fails when one differs from flat timing by more than 2 ps. The setup and hold arcs carry the block's
+derates and agree to 0.01 ps, the rounding of the Liberty values, because zero slew is a point of every
+table. The clock-to-output arcs carry no derate, and the derates of your top apply to them as to any cell,
+so the comparison times those paths without derates too. On the current layout they are conservative by up
+to 0.94 ps at SS (the latest above flat timing, the earliest below), also at the tables' own load points, so
+2 ps leaves about twice that. The setup arcs of ``rst_n`` and ``lite_rst_n`` are not compared, because flat
+timing bounds those inputs with ``set_max_delay`` rather than a clock edge.
+
+No model of the ``shift`` mode is written. Your top times scan shift flat, with ``sra_shift.sdc``,
+``sra.v`` and ``sra.spef``.
 
 The SDC files were written by the router from the constraints of each mode on the final layout. They hold
 no procedures and source no files. Each port budget is an input or output delay against a reference pin,
@@ -111,7 +129,10 @@ still sees the macro's box, so allow the tracking unit's cells in the notch expl
 of the memory macro, so its cells in ``sra.gds`` are empty and you merge the macro's layout at the top.
 
 ``make views`` fails when a view is missing or empty, when the LEF's size differs from the DEF's die, when
-an obstruction reaches into the notch or a metal layer is not obstructed over the whole L,
-when the LEF, a Liberty cell and ``sra.v`` do not list the same ports, or when the fast model's latest or
-earliest clock-to-output is not below the slow model's. The summary reads the arcs at an ideal clock edge
+an obstruction reaches into the notch or a metal layer is not obstructed over the whole L, when the LEF, a
+Liberty cell and ``sra.v`` do not list the same ports, when the fast model's latest or earliest
+clock-to-output is not below the slow model's, or when a model arc is missing from flat timing or outside
+the tolerance. It also fails when a clone or its original is missing from ``sra.v``, when a clone is on no
+scan chain or not where the chain order has it, or when ``sra.v`` holds a different number of clones
+(instances named ``*_clone<N>``) than ``sra_clones.csv``. The summary reads the arcs at an ideal clock edge
 with 5 fF on each output.

@@ -13,10 +13,24 @@ VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sra_$(corner).lib)
 VIEW_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(STAMP_DIR)/liberty_$(corner).sha)
 VIEW_SDC := $(VIEWS_DIR)/sra_func.sdc $(VIEWS_DIR)/sra_shift.sdc
 VIEW_COPIES := $(VIEWS_DIR)/sra.v $(VIEWS_DIR)/sra.spef $(VIEWS_DIR)/sra.gds
-VIEW_FILES := $(VIEWS_DIR)/sra.lef $(VIEW_SDC) $(VIEW_LIBERTY) $(VIEW_COPIES)
+VIEW_CLONES := $(VIEWS_DIR)/sra_clones.csv
+VIEW_FILES := $(VIEWS_DIR)/sra.lef $(VIEW_SDC) $(VIEW_LIBERTY) $(VIEW_COPIES) $(VIEW_CLONES)
 
-# The views that the check reads back, as CORNER=FILE
+# Flat timing of the ports, one session a corner
+flat_libs_ss = $(view_libs_ss)
+flat_libs_tt = $(view_libs_tt)
+flat_libs_ff = $(view_libs_ff)
+FLAT_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(STAMP_DIR)/flat_$(corner).sha)
+VIEW_FLAT = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/flat_$(corner).txt)
+
+# Largest difference between a model arc and flat timing, in ps
+# Setup and hold agree to the Liberty's rounding at zero slews, a point of every table. The clock-to-output
+# arcs are up to 1 ps conservative, also at the tables' own load points, so 2 ps leaves twice that.
+VIEW_TOLERANCE := 2.0
+
+# The views that the check reads back, and the flat timing it compares them with, as CORNER=FILE
 VIEW_CHECK_LIBS ?= $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/sra_$(corner).lib)
+VIEW_CHECK_FLAT ?= $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_WORK)/flat_$(corner).txt)
 
 .PHONY: views
 
@@ -54,13 +68,33 @@ $(VIEW_LIBERTY): $(VIEWS_DIR)/sra_%.lib: $(STAMP_DIR)/liberty_%.sha
 	    || { tail -30 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
 	@grep -E "^views:" $(FLOW_DIR)/logs/views_$*.log || true
 
+# Flat timing under the models' constraints
+$(FLAT_STAMPS): $(STAMP_DIR)/flat_%.sha: $(VIEWS_WORK)/model_func.sdc FORCE
+	$(call stamp,flat_$*,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $< flow/flat_timing.tcl \
+	    $(flat_libs_$*),$(PNR_VERSION))
+
+$(VIEW_FLAT): $(VIEWS_WORK)/flat_%.txt: $(STAMP_DIR)/flat_%.sha
+	@echo "views: $* flat timing of the ports, log in $(FLOW_DIR)/logs/flat_$*.log"
+	@VIEW_CORNER=$* VIEW_LIBS="$(flat_libs_$*)" VIEW_SDC=$(VIEWS_WORK)/model_func.sdc FLAT_READ=$@ \
+	    $(TIME_LOG) $(PNR) flow/flat_timing.tcl > $(FLOW_DIR)/logs/flat_$*.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/logs/flat_$*.log; exit 1; }
+	@grep -E "^views:" $(FLOW_DIR)/logs/flat_$*.log || true
+
+# Placement writes the clone map and the chain order, and the later stages keep every name in them
+$(FLOW_DIR)/clone_map.csv $(FLOW_DIR)/scan_chains.csv: $(FLOW_DIR)/final.def ;
+
+# Clone map with each clone's place in the scan chains
+$(VIEW_CLONES): $(FLOW_DIR)/clone_map.csv $(FLOW_DIR)/scan_chains.csv scripts/clone_view.py
+	@mkdir -p $(VIEWS_DIR)
+	@python3 scripts/clone_view.py --map $(FLOW_DIR)/clone_map.csv --chains $(FLOW_DIR)/scan_chains.csv --out $@
+
 # Netlist, parasitics and layout as the flow wrote them
 $(VIEW_COPIES): $(VIEWS_DIR)/sra.%: $(FLOW_DIR)/final.%
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # Read every timing view back and check the set
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_FLAT) $(VIEWS_DIR)/sra_slack.rst
 	@mkdir -p $(VIEWS_WORK)
 	@for entry in $(VIEW_CHECK_LIBS); do \
 	    corner=$${entry%%=*}; rm -f $(VIEWS_WORK)/arcs_$$corner.txt; \
@@ -70,5 +104,7 @@ views: $(VIEW_FILES)
 	done
 	@python3 scripts/check_views.py --files $(VIEW_FILES) --def $(FLOW_DIR)/final.def --lef $(VIEWS_DIR)/sra.lef \
 	    --netlist $(VIEWS_DIR)/sra.v --sdc $(VIEW_SDC) --fill-cells $(FILL_CELLS) \
+	    --clones $(VIEW_CLONES) --chains $(FLOW_DIR)/scan_chains.csv \
 	    --arcs $(foreach entry,$(VIEW_CHECK_LIBS),$(firstword $(subst =, ,$(entry)))=$(VIEWS_WORK)/arcs_$(firstword $(subst =, ,$(entry))).txt) \
-	    --summary $(VIEWS_DIR)/views.txt
+	    --flat $(VIEW_CHECK_FLAT) --tolerance $(VIEW_TOLERANCE) \
+	    --summary $(VIEWS_DIR)/views.txt --timing-report $(VIEWS_DIR)/model_flat.txt
