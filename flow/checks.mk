@@ -16,3 +16,14 @@ final-checks: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef
 	@mkdir -p $(FLOW_DIR)/logs
 	@echo "final checks: log in $(FLOW_DIR)/logs/final_checks.log"
 	@$(PNR) flow/final_checks.tcl 2>&1 | tee $(FLOW_DIR)/logs/final_checks.log | grep --line-buffered "^final checks:"
+
+# Cell count by class, with the hold buffers by endpoint and mode
+CLASS_REPORT := $(FLOW_DIR)/reports/cell_classes.rpt
+
+.PHONY: cell-classes
+
+cell-classes: $(FLOW_DIR)/final.def
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@CLASS_DB=$(FLOW_DIR)/final.odb CLASS_REPORT=$(CLASS_REPORT) $(PNR) flow/cell_classes.tcl \
+	    > $(FLOW_DIR)/logs/cell_classes.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/cell_classes.log; exit 1; }
+	@cat $(CLASS_REPORT)

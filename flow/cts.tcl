@@ -41,6 +41,12 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 estimate_parasitics -placement
 clock_tree_synthesis -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
 
+# Time the trees as built
+# Port budgets count from the mean clock arrival, so the SDC is read again now that the tree exists.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_modes
+
 # Collect the nets that a clock port reaches through buffers and inverters alone
 proc ungated_clock_nets {port} {
   set block [ord::get_db_block]
@@ -68,45 +74,100 @@ proc ungated_clock_nets {port} {
   return $nets
 }
 
-# Hang each macro on the leaf net of the nearest ungated register
-# Each gets a buffer of its own, because the macro's clock pin on a full leaf
-# took that leaf's registers past the clock slew limit.
-set leaves {}
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Hang each macro where its clock arrives ahead of the registers by the set offset
+# Each gets a buffer of its own, because the macro's clock pin loads a net like
+# fifty registers. The net is chosen by its arrival and then corrected once by
+# the buffer's measured delay.
+set register_mean [mean_clock_arrival clk func_slow]
+set macro_target [expr {$register_mean - $::env(CTS_MACRO_EARLY)}]
+set tree_nets {}
 foreach net [ungated_clock_nets clk] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set sinks {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves $iterm
+    if {[$iterm isInputSignal]} {
+      lappend sinks [$iterm getAvgXY]
     }
   }
+  lappend tree_nets [list $net [pin_arrival $driver] $sinks]
 }
-if {![llength $leaves]} {
-  error "cts: no ungated register found on the clk tree"
+
+proc nearest_net {x y arrival} {
+  global tree_nets
+  set best ""
+  set best_cost 1e30
+  foreach entry $tree_nets {
+    lassign $entry net net_arrival sinks
+    set distance 1e30
+    foreach sink $sinks {
+      lassign $sink found sink_x sink_y
+      set sink_distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$sink_distance < $distance} {
+        set distance $sink_distance
+        set tap [list $sink_x $sink_y]
+      }
+    }
+    # Weigh a picosecond of arrival like two microns of wire
+    set cost [expr {abs($net_arrival - $arrival) + 0.5 * $distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$cost < $best_cost} {
+      set best [concat $net $tap]
+      set best_cost $cost
+    }
+  }
+  return $best
 }
+
+# Place a macro's clock buffer at the tree net's nearest sink
+# The long wire to the macro then loads the buffer, not the tree above the registers.
+proc place_at_tap {buffer x y} {
+  set master [$buffer getMaster]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+}
+
+set macro_buffers {}
 foreach pair $macro_clocks {
   lassign $pair iterm old_net
   lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e30
-  foreach leaf $leaves {
-    lassign [$leaf getAvgXY] found leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  $iterm connect [$best getNet]
+  lassign [nearest_net $x $y [expr {$macro_target - $::env(CTS_MACRO_BUFFER_DELAY)}]] net tap_x tap_y
+  $iterm connect $net
   set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) \
     -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
     -buffer_name macro_clock -net_name macro_clock]
-  set_dont_touch $buffer
-  puts [format "cts: %s hung on %s, %.1f um away" [[$iterm getInst] getName] [[$best getNet] getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
+  place_at_tap $buffer $tap_x $tap_y
+  lappend macro_buffers [list $iterm $buffer]
+}
+estimate_parasitics -placement
+foreach pair $macro_buffers {
+  lassign $pair iterm buffer
+  set input [$buffer findITerm A]
+  set delay [expr {[pin_arrival $iterm] - [pin_arrival [[$input getNet] getFirstOutput]]}]
+  lassign [$iterm getAvgXY] found x y
+  lassign [nearest_net $x $y [expr {$macro_target - $delay}]] net tap_x tap_y
+  if {$net ne [$input getNet]} {
+    $input disconnect
+    $input connect $net
+    place_at_tap $buffer $tap_x $tap_y
+  }
+}
+estimate_parasitics -placement
+foreach pair $macro_buffers {
+  lassign $pair iterm buffer
+  set_dont_touch [get_cells [$buffer getName]]
+  puts [format "cts: %s clock at %.1f ps at SS on %s, target %.1f ps" [[$iterm getInst] getName] \
+    [pin_arrival $iterm] [[[$buffer findITerm A] getNet] getName] $macro_target]
 }
 
-# Time against the built tree
-# Port budgets count from the mean clock arrival, so the SDC is read again now that the tree exists.
-set ::clock_tree_built 1
+# Order the scan chains leaf by leaf
+source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 read_modes
 

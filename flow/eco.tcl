@@ -50,6 +50,109 @@ if {[llength $delay_buffers]} {
   }
 }
 
+# Trim the clk tree's skew at its earliest and latest leaves
+# The tree builder leaves a tail at either end, light gated leaves early and
+# full leaves at far corners late, and the routed wires widen it. The leaf that
+# sets either end has its driver or one of the two buffers above it resized,
+# whichever size gives the smallest spread over all leaves without raising the
+# slew past the tree's limit. A late leaf usually shares its lateness with its
+# neighbours, so the buffer above them all is the one to size. This costs no cells.
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc leaf_arrival {iterms} {
+  set values [lmap iterm $iterms {get_property [pin_of $iterm] arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc output_slew {inst} {
+  return [get_property [get_pins [$inst getName]/Y] slew_max_rise]
+}
+
+proc leaf_spread {leaves} {
+  set times {}
+  dict for {leaf iterms} $leaves {
+    lappend times [list [leaf_arrival [lrange $iterms 0 3]] $leaf]
+  }
+  return [lsort -real -index 0 $times]
+}
+
+proc spread_of {times} {
+  return [expr {[lindex $times end 0] - [lindex $times 0 0]}]
+}
+
+# Return the buffers from a leaf's driver up to two levels above it
+proc buffers_above {net} {
+  set buffers {}
+  while {[llength $buffers] < 3} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lappend buffers [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $buffers
+}
+
+set leaves [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  if {![[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm CLK]
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+  }
+}
+set leaf_sizes [split $::env(ECO_LEAF_SIZES)]
+set stuck {}
+set resized 0
+set times [leaf_spread $leaves]
+set spread_before [spread_of $times]
+for {set step 0} {$step < $::env(ECO_SKEW_STEPS)} {incr step} {
+  set spread [spread_of $times]
+  set moved 0
+  foreach end {end 0} {
+    set leaf [lindex $times $end 1]
+    if {$leaf in $stuck} {
+      continue
+    }
+    set best ""
+    set best_times $times
+    foreach buffer [buffers_above [$block findNet $leaf]] {
+      set master [[$buffer getMaster] getName]
+      set slew_limit [expr {max([output_slew $buffer], $::env(CTS_MAX_SLEW))}]
+      foreach size $leaf_sizes {
+        if {$size eq $master} {
+          continue
+        }
+        replace_cell [get_cells [$buffer getName]] $size
+        set trial [leaf_spread $leaves]
+        if {[spread_of $trial] < [spread_of $best_times] - 0.05 && [output_slew $buffer] <= $slew_limit} {
+          set best [list $buffer $size]
+          set best_times $trial
+        }
+      }
+      replace_cell [get_cells [$buffer getName]] $master
+    }
+    if {$best eq ""} {
+      lappend stuck $leaf
+      continue
+    }
+    lassign $best buffer size
+    replace_cell [get_cells [$buffer getName]] $size
+    set times [leaf_spread $leaves]
+    incr resized
+    set moved 1
+    break
+  }
+  if {!$moved} {
+    break
+  }
+}
+puts [format "eco: clk leaves spread over %.1f ps at SS, %.1f ps after sizing %d buffers" \
+  $spread_before [spread_of $times] $resized]
+
 # Repair hold and setup in both modes, then legalize the new cells
 # Sign-off extracts and times the layout on its own, and on run R6 its worst
 # setup slack differed from the flow's by about 5 ps, so setup keeps a margin.

@@ -65,16 +65,21 @@ export CTS_SETUP_MARGIN := 10
 export HOLD_SLACK_MARGIN := 5
 export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_R
 export CTS_MATCH_TOLERANCE := 10
-export CTS_MACRO_BUFFER := BUFx4_ASAP7_75t_R
+export CTS_MACRO_BUFFER := BUFx8_ASAP7_75t_R
+export CTS_MACRO_EARLY := 60
+export CTS_MACRO_BUFFER_DELAY := 80
 
 CTS_VARS := CTS_WIRE_LAYER CTS_MAX_SLEW CTS_SETUP_MARGIN HOLD_SLACK_MARGIN CTS_DELAY_BUFFER \
-            CTS_MATCH_TOLERANCE CTS_MACRO_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+            CTS_MATCH_TOLERANCE CTS_MACRO_BUFFER CTS_MACRO_EARLY CTS_MACRO_BUFFER_DELAY SCAN_CHAINS \
+            MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
             FLOW_THREADS DONT_USE_CELLS
 
 # Routing
 export ROUTE_LAYER_ADJUSTMENT := 0.2
 export ROUTE_SETUP_LIMIT := 50
 export ECO_SETUP_MARGIN := 10
+export ECO_SKEW_STEPS := 80
+export ECO_LEAF_SIZES := $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_R)
 export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 ROUTE_VARS := ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
@@ -121,7 +126,7 @@ $(PLACED_DEF): $(STAMP_DIR)/place.sha
 	@sed '/^max_delay/,$$d' $(FLOW_DIR)/reports/place_timing.rpt
 
 $(STAMP_DIR)/cts.sha: $(PLACED_DEF) FORCE
-	$(call stamp,cts,$(PLACED_DEF) flow/cts.tcl flow/scenes.tcl $(SDC_FILES) $(LIB_SS) $(LIB_FF) $(PLATFORM_DIR)/setRC.tcl,\
+	$(call stamp,cts,$(PLACED_DEF) $(FLOW_DIR)/scan_chains_place.csv flow/cts.tcl flow/scan_order.tcl flow/scenes.tcl $(SDC_FILES) $(LIB_SS) $(LIB_FF) $(PLATFORM_DIR)/setRC.tcl,\
 	    $(PNR_VERSION) $(call settings,$(CTS_VARS)))
 
 $(FLOW_DIR)/3_cts.def: $(STAMP_DIR)/cts.sha
@@ -146,7 +151,7 @@ $(FLOW_DIR)/4_route.def: $(STAMP_DIR)/route.sha
 $(STAMP_DIR)/eco.sha: $(FLOW_DIR)/4_route.def FORCE
 	$(call stamp,eco,$(FLOW_DIR)/4_route.def $(FLOW_DIR)/4_route.spef flow/eco.tcl flow/scenes.tcl $(SDC_FILES) \
 	    $(LIB_SS) $(LIB_FF) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,\
-	    $(PNR_VERSION) $(call settings,$(ROUTE_VARS) HOLD_SLACK_MARGIN ECO_SETUP_MARGIN))
+	    $(PNR_VERSION) $(call settings,$(ROUTE_VARS) HOLD_SLACK_MARGIN ECO_SETUP_MARGIN ECO_SKEW_STEPS ECO_LEAF_SIZES CTS_MAX_SLEW))
 
 $(FLOW_DIR)/5_eco.def: $(STAMP_DIR)/eco.sha
 	@echo "eco: log in $(FLOW_DIR)/logs/5_eco.log"

@@ -631,15 +631,15 @@ def check_chains(checks, design, masters, settings, flow_dir):
                   f"chains 0 to {count - 2} on clk, chain {count - 1} on lite_clk" if not crossing
                   else "; ".join(crossing[:3]))
 
-    with open(flow_dir / "scan_chains.csv", newline="") as file:
+    with open(flow_dir / "scan_chains_place.csv", newline="") as file:
         listed = defaultdict(list)
         for row in csv.DictReader(file):
             listed[int(row["chain"])].append((int(row["position"]), row["instance"].replace("\\", "")))
     stale = [chain for chain in sorted(set(listed) | set(range(count)))
              if chain >= count or [name for _, name in sorted(listed.get(chain, []))] != chains[chain]]
     checks.record("chain report", not stale,
-                  f"scan_chains.csv lists the {count} chains in the order of the netlist" if not stale
-                  else f"scan_chains.csv differs from the netlist on chains {stale[:5]}")
+                  f"scan_chains_place.csv lists the {count} chains in the order of the netlist" if not stale
+                  else f"scan_chains_place.csv differs from the netlist on chains {stale[:5]}")
 
     lengths = [len(members) for members in chains[:-1]]
     checks.record("chain balance", lengths and max(lengths) - min(lengths) <= 1,
