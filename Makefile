@@ -60,15 +60,18 @@ BENCH_RUNS := tb/bench_runs.txt
 # Content stamps
 # A stage's stamp holds the sha256 of its input files and option text. It is rewritten only when that
 # changes, so its date moves only then, and the stage that depends on it reruns only on a real change.
+# The new sum goes to a file named after the shell's process, because steps that run side by side in CI
+# evaluate the same stamps at the same time.
 STAMP_DIR := build/stamps
 
 define stamp
 	@mkdir -p $(STAMP_DIR)
-	@{ sha256sum $(2) && echo '$(3)'; } | sha256sum | cut -c1-64 > $(STAMP_DIR)/$(1).new
-	@if cmp -s $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1).sha; then \
-	    rm $(STAMP_DIR)/$(1).new; \
+	@new=$(STAMP_DIR)/$(1).$$$$.new; \
+	{ sha256sum $(2) && echo '$(3)'; } | sha256sum | cut -c1-64 > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $(STAMP_DIR)/$(1).sha; then \
+	    rm $$new; \
 	else \
-	    mv $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1).sha; echo "$(1): inputs changed"; \
+	    mv $$new $(STAMP_DIR)/$(1).sha; echo "$(1): inputs changed"; \
 	fi
 endef
 
@@ -148,32 +151,97 @@ signoff: final
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Continuous integration
-# Every step runs and reports. A step whose inputs failed is counted as failed without running.
+# Every step runs and reports, with its own log in build/ci/. A step whose inputs failed is counted as
+# failed without running.
 CI_STEPS := lists bench mutant-proof model-test xsim synth equiv floorplan place early check final scan-sim final-checks \
             equiv-final views layout-signoff
-CI_RESULTS := build/ci/results.txt
+CI_DIR := build/ci
+CI_RESULTS := $(CI_DIR)/results.txt
 
+# Inputs of each step
+ci_needs.equiv := synth
+ci_needs.floorplan := synth
+ci_needs.place := floorplan
+ci_needs.early := place
+ci_needs.check := place
+ci_needs.final := place
+ci_needs.scan-sim := final
+ci_needs.final-checks := final
+ci_needs.equiv-final := final
+ci_needs.views := final
+ci_needs.layout-signoff := final
+
+# Tracks
+# The steps of a track run one after another and the tracks side by side. The layout track holds the
+# longest chain. The flow stages take 8 threads, sign-off and equivalence 4 and the simulator 2, so the
+# three tracks ask for at most 16 at once.
+CI_TRACKS := checks layout side
+ci_track.checks := lists model-test xsim bench mutant-proof
+ci_track.layout := synth floorplan place final layout-signoff
+ci_track.side := equiv check early scan-sim final-checks equiv-final views
+
+# The layout sign-off takes 6 threads, so that its six timing sessions (two modes at three corners) start
+# together. Its constraint audits wait for all six and take about 20 minutes, so they start 4 minutes
+# sooner than with 4 threads. The side track's steps beside it take at most 8.
+ci_vars.layout-signoff := SIGNOFF_THREADS=6
+
+ci_tracked := $(foreach track,$(CI_TRACKS),$(ci_track.$(track)))
+ifneq ($(sort $(ci_tracked)),$(sort $(CI_STEPS)))
+$(error the CI tracks hold $(sort $(ci_tracked)), not the steps $(sort $(CI_STEPS)))
+endif
+ifneq ($(words $(ci_tracked)),$(words $(CI_STEPS)))
+$(error a CI step stands in two tracks: $(ci_tracked))
+endif
+
+ci_result = $(patsubst %,$(CI_DIR)/%.result,$(1))
+
+# Each step after the one before it in its track, as pairs STEP<PREVIOUS
+ci_pairs = $(filter-out <%,$(join $(wordlist 2,$(words $(1)),$(1)),$(addprefix <,$(1))))
+
+$(foreach step,$(CI_STEPS),$(eval $(call ci_result,$(step)): $(call ci_result,$(ci_needs.$(step)))))
+$(foreach track,$(CI_TRACKS),$(foreach pair,$(call ci_pairs,$(ci_track.$(track))),\
+    $(eval $(call ci_result,$(firstword $(subst <, ,$(pair)))): | $(call ci_result,$(lastword $(subst <, ,$(pair)))))))
+
+# One step
+# The step's own make gets no job server, so it runs its stages one at a time as it does alone, and it
+# keeps only a dry run's flag. Its start is written to descriptor 3, which the ci target opens on its
+# output, because the output sync holds back everything else until the step ends.
+ci_step_flags = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
+
+$(CI_DIR)/%.result:
+	@failed=""; \
+	for need in $(ci_needs.$*); do grep -q '^PASS' $(CI_DIR)/$$need.result || failed="$$failed $$need"; done; \
+	if [ -n "$$failed" ]; then \
+	    echo "== $*: not run,$$failed failed"; echo "FAIL $* 0 not run" > $@; exit 0; \
+	fi; \
+	echo "== $* started at $$(date +%T), log in $(CI_DIR)/$*.log" >&3; \
+	start=$$SECONDS; status=0; \
+	MAKEFLAGS= $(MAKE) $(ci_step_flags) $* $(MAKEOVERRIDES) $(ci_vars.$*) > $(CI_DIR)/$*.log 2>&1 < /dev/null || status=$$?; \
+	seconds=$$((SECONDS - start)); \
+	if [ $$status -eq 0 ]; then \
+	    echo "== $*"; cat $(CI_DIR)/$*.log; echo "== $* passed in $$seconds s"; echo "PASS $* $$seconds" > $@; \
+	else \
+	    echo "== $*, last lines of $(CI_DIR)/$*.log"; tail -40 $(CI_DIR)/$*.log; \
+	    echo "== $* FAILED after $$seconds s (exit $$status)"; echo "FAIL $* $$seconds exit $$status" > $@; \
+	fi
+
+ci-steps: $(call ci_result,$(CI_STEPS))
+
+.PHONY: ci-steps
+
+# All steps, then the table of results
 ci:
-	@mkdir -p $(dir $(CI_RESULTS)) && : > $(CI_RESULTS)
-	@broken=""; \
+	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/*.result $(CI_DIR)/*.log $(CI_RESULTS); \
+	start=$$SECONDS; \
+	echo "ci: $(words $(CI_STEPS)) steps in $(words $(CI_TRACKS)) tracks"; \
+	$(foreach track,$(CI_TRACKS),echo "  $(track): $(ci_track.$(track))";) \
+	$(MAKE) -k -O -j $(words $(CI_TRACKS)) ci-steps 3>&1 || echo "ci: the steps' make ended with exit $$?"; \
+	echo "== ci: results after $$((SECONDS - start)) s"; \
 	for step in $(CI_STEPS); do \
-	    case "$$step" in \
-	        equiv|floorplan) needs="synth" ;; \
-	        place) needs="synth floorplan" ;; \
-	        early|check|final) needs="synth floorplan place" ;; \
-	        scan-sim|final-checks|equiv-final|views|layout-signoff) needs="synth floorplan place final" ;; \
-	        *) needs="" ;; \
-	    esac; \
-	    skip=""; for need in $$needs; do [[ " $$broken " == *" $$need "* ]] && skip="$$need"; done; \
-	    if [ -n "$$skip" ]; then \
-	        echo "== $$step: not run, $$skip failed"; broken="$$broken $$step"; echo "FAIL $$step" >> $(CI_RESULTS); continue; \
-	    fi; \
-	    echo "== $$step"; start=$$SECONDS; \
-	    if $(MAKE) $$step; then \
-	        echo "== $$step passed in $$((SECONDS - start)) s"; echo "PASS $$step" >> $(CI_RESULTS); \
-	    else \
-	        echo "== $$step FAILED after $$((SECONDS - start)) s"; broken="$$broken $$step"; echo "FAIL $$step" >> $(CI_RESULTS); \
-	    fi; \
+	    result=$$(cat $(CI_DIR)/$$step.result 2> /dev/null || echo "FAIL $$step 0 no result"); \
+	    read -r verdict name seconds detail <<< "$$result"; \
+	    echo "$$verdict $$name" >> $(CI_RESULTS); \
+	    printf "%-15s %s %5d s%s\n" $$name $$verdict $$seconds "$${detail:+  $$detail}"; \
 	done; \
 	passed=$$(grep -c '^PASS' $(CI_RESULTS) || true); failed=$$(grep -c '^FAIL' $(CI_RESULTS) || true); \
 	echo "$$passed passed, $$failed failed"; \

@@ -40,6 +40,7 @@ The records:
 - `First whole sign-off run <r6_first_signoff.rst>`_ (R6)
 - `Cloning of every register and the rebuilt power grid <r7_r8_cloning_and_grid.rst>`_ (R7, R8)
 - `Sign-off from a clean checkout <r9_clean_signoff.rst>`_ (R9)
+- `CI time with the steps side by side <ci_time.rst>`_ (``make ci``, 64 minutes down to 36)
 
 R5, a first pass through clock trees, routing and GDS on R4's placement with the stages run by hand, reached
 0 global-route overflow, 0 router DRC markers and extracted slack of +4.1 ps setup and +24.5 ps hold at SS

@@ -71,6 +71,14 @@ hand-off views with their check, and the sign-off's layout and timing checks on
 the routed layout (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted
 nets, DRC of the router and negative slack), and prints `N passed, N failed`.
 
+The steps run in three tracks side by side: the bench checks with the mutant proof, the layout flow with
+the layout sign-off, and the proofs, checks and views beside the flow. A step starts once the steps whose
+results it reads have passed, and a step whose inputs failed is counted as failed without running. Each
+step writes its own log in `build/ci/`, which `make ci` prints when the step ends, and a table of every
+step's result and time closes the run. From a clean checkout `.ci/run` takes about 36 minutes, against 64
+with the steps in sequence. The layout sign-off takes 27 of them, most of it in its constraint audits
+([CI time with the steps side by side](runs/ci_time.rst)).
+
 | command | result |
 |---|---|
 | `make model` | regenerates `tests/cases/` from the reference model |
