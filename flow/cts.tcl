@@ -217,7 +217,7 @@ clock_summary $clock_report "Clock trees of sra as built, placement parasitics"
 # Repair setup and hold in both modes at both corners
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_pin_swap
 note_timing repair_setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_GUARD)
 note_timing repair_hold
 
 # Legalize the tree and the repair cells

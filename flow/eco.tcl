@@ -156,7 +156,7 @@ puts [format "eco: clk leaves spread over %.1f ps at SS, %.1f ps after sizing %d
 # Repair hold and setup in both modes, then legalize the new cells
 # Sign-off extracts and times the layout on its own, and on run R6 its worst
 # setup slack differed from the flow's by about 5 ps, so setup keeps a margin.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_GUARD)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 detailed_placement
 check_placement -verbose

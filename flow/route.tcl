@@ -45,7 +45,7 @@ if {$worst < -$::env(ROUTE_SETUP_LIMIT)} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_GUARD)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion
