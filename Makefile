@@ -142,12 +142,15 @@ layout-signoff: final
 
 # Full sign-off, from the sources to GDS, with the design's own checks beside it
 # Every check runs, and the target fails if any of them failed.
-OWN_CHECKS := check final-checks scan-sim xsim equiv-final views
+OWN_CHECKS := check final-checks scan-sim xsim equiv-final views cell-classes
+
+# The release bars hold every check of the whole run, so the whole run is made with them.
+SIGNOFF_RELEASE := --release
 
 signoff: final
 	@failed=""; \
 	for step in $(OWN_CHECKS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RELEASE) -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Continuous integration
