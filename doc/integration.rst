@@ -20,9 +20,27 @@ Clocks
 ------
 
 Drive ``clk`` at 1.5 GHz and ``lite_clk`` at 750 MHz from the same source, with ``lite_clk`` rising on
-every second rising edge of ``clk``. The block times the paths between them as synchronous paths, so you
-must balance the two clocks at the block's pins to within the skew that the block's own tree allows (the
-run record gives the insertion delay of each tree). Do not declare the two clocks asynchronous.
+every second rising edge of ``clk``. The block times the paths between them as synchronous paths with both
+pin edges aligned, so you must balance the two clocks at the block's pins. Do not declare the two clocks
+asynchronous.
+
+.. table:: Insertion delay from the clock pin to the registers (ps, extracted, run R12)
+
+   ============ ======== ====================== ====================== ======================
+   clock        sinks    SS (min, mean, max)    TT (min, mean, max)    FF (min, mean, max)
+   ============ ======== ====================== ====================== ======================
+   ``clk``      19,729   278.0, 289.6, 306.6    195.7, 206.9, 220.4    146.7, 160.3, 172.7
+   ``clk``      16 mac.  201.1, 218.2, 235.4    143.8, 154.6, 163.6    110.4, 119.2, 128.4
+   ``lite_clk`` 251      289.5, 292.2, 296.2    199.8, 204.1, 207.4    149.1, 154.2, 159.6
+   ============ ======== ====================== ====================== ======================
+
+The arrivals are the midpoints of the early and late times, so the derates drop out. The macros are
+clocked ahead of the registers on purpose (the specification's Clock trees section gives the reason).
+
+The crossing paths leave this much room for skew between the pins. If ``lite_clk`` arrives later than
+``clk``, the hold slack of the paths from ``clk`` to ``lite_clk`` (29.5 ps at FF) is spent first. If it
+arrives earlier, the hold slack of the paths from ``lite_clk`` to ``clk`` (36.9 ps at FF) is. Keep the two
+pins within 20 ps of each other at every corner, which leaves about 10 ps of the block's own hold margin.
 
 Port budgets
 ------------
@@ -64,11 +82,21 @@ falls, and its ready outputs rise a cycle later.
 Power
 -----
 
-The sign-off's power analysis of run R9 gives 144.2 mW at TT and 1.5 GHz on the sustained workload. The
-standard cells draw 51.6 mW and the sixteen macros 92.6 mW: 67.0 mW from the power tables of the memory's
-Liberty view and the specification's 1.6 mW a macro added to each instance. The plan estimated 70 mW with the
-macros at 1.6 mW each only. The static drop is at most 1.81% of VDD and 2.26% of VSS with each rail fed at
-points on the M9 straps under the pads of a 50 um bump array.
+The sign-off's power analysis of run R12 gives POWER_R12 mW at TT and 1.5 GHz in the ``func`` mode on the
+sustained workload, with the activity of the workload's simulation. The sixteen macros take MACRO_R12 mW of it:
+the power tables of the memory's Liberty view and the specification's 1.6 mW a macro, which the analysis
+adds to each instance. The ``shift`` mode is not analysed. Scan shift runs at 250 MHz, a sixth of the
+functional clock, but a shift toggles most registers every cycle, so budget your test power from your own
+analysis of the netlist.
+
+The static drop of the block's own grid in R12 is IR_VDD_R12 of VDD and IR_VSS_R12 of VSS, with each rail fed at
+points on the M9 straps under the pads of a 50 um bump array. The specification allows 3% per rail from
+the bumps to the cells, and the drop in your grid adds to the block's, so your grid and bumps may drop at
+most SHARE_VDD_R12 of VDD and SHARE_VSS_R12 of VSS at the block's M9 straps.
+
+The memory has a typical view only. Every figure that rests on it is an estimate: the macros' power, the
+timing into and out of the macros (the SRAM stages of the stage slack table included), and the drop, which
+carries the macros' current.
 
 Views
 -----
@@ -108,9 +136,10 @@ clock, the check compares the worst setup and hold arcs and the latest and earli
 and fails when one differs from flat timing by more than 2 ps. The setup and hold arcs carry the block's
 derates and agree to 0.01 ps, the rounding of the Liberty values, because zero slew is a point of every
 table. The clock-to-output arcs carry no derate, and the derates of your top apply to them as to any cell,
-so the comparison times those paths without derates too. On the current layout they are conservative by up
+so the comparison times those paths without derates too. On the layout of R9 they were conservative by up
 to 0.94 ps at SS (the latest above flat timing, the earliest below), also at the tables' own load points, so
-2 ps leaves about twice that. The setup arcs of ``rst_n`` and ``lite_rst_n`` are not compared, because flat
+2 ps leaves about twice that. On R12 the largest difference is 0.92 ps at SS, 0.70 ps at TT and 0.40 ps at
+FF. The setup arcs of ``rst_n`` and ``lite_rst_n`` are not compared, because flat
 timing bounds those inputs with ``set_max_delay`` rather than a clock edge.
 
 No model of the ``shift`` mode is written. Your top times scan shift flat, with ``sra_shift.sdc``,
@@ -136,3 +165,67 @@ the tolerance. It also fails when a clone or its original is missing from ``sra.
 scan chain or not where the chain order has it, or when ``sra.v`` holds a different number of clones
 (instances named ``*_clone<N>``) than ``sra_clones.csv``. The summary reads the arcs at an ideal clock edge
 with 5 fF on each output.
+
+Stage slack
+-----------
+
+``make slack-table`` writes ``sra_slack.rst`` and ``sra_slack.txt`` into ``build/views`` and is part of
+``make views``. It gives the timing of the turnaround chain stage by stage, with window 3 and the pixel path
+beside it. Each row is one stage of the specification's allocation tables, as built with one lane group,
+so the last turnaround stage has five cycles and window 3's first stage four. Setup at SS and hold at FF are
+timed in separate sessions, each with only its own corner's libraries, in the ``func`` mode on the final
+layout with its extracted parasitics. The register groups are found on the layout from patterns on the
+registers' hierarchical names (``flow/slack_stages.tcl``), and a register that placement cloned joins its
+original's group through the clone map. The target fails when a pattern matches nothing, when a step has no
+timed path, or when the chain's cycles differ from the turnaround that a bench run reports. Stages through
+the macros (the SRAM write and read) rest on the macro's typical-only view and are estimates.
+
+The tables below were generated by ``make slack-table`` (``flow/slack_table.tcl`` and
+``scripts/slack_table.py``) from the layout of run R12 and are copied here unchanged.
+
+Setup slack at SS and hold slack at FF in the ``func`` mode, on the final layout with its extracted parasitics and propagated clocks. Each stage is a pipeline of as many register steps as it has cycles. A step counts one path to each end-group pin that its start group reaches, and a stage adds up the paths of its steps. The worst path is the stage's worst setup path, and slack is in ps.
+
+The turnaround chain adds up to 23 cycles, the turnaround that the bench reported on each of 5 strips.
+
+.. table:: Turnaround chain
+
+   ====================================================== ====== ========== ============ =============== ===== ======== ======= ==================================================================== =================================================================
+   stage                                                  cycles cumulative start group  end group       paths setup SS hold FF worst setup start                                                    worst setup end
+   ====================================================== ====== ========== ============ =============== ===== ======== ======= ==================================================================== =================================================================
+   start pulse after live beat 511                        1      1          beat_accept  start_pulse     1     228.1    57.4    ``u_axis_in.live_count[3]$_SDFFE_PP0P_/QN``                          ``u_axis_in.strip_go$_SDFF_PP0_/D``
+   active field loaded from windows 0 to 2                1      2          start_pulse  active_field    7     203.2    56.1    ``u_axis_in.strip_go$_SDFF_PP0_/QN``                                 ``u_fit.strip_start$_SDFF_PP0__clone4/D``
+   shift interpolation and phase register (replicated)    3      5          active_field row_source      425   19.6     22.6    ``u_fit.pos_value[1][10]$_SDFFE_PP0P_/QN``                           ``u_fit.row_low[20]$_SDFFE_PP0P_/D``
+   live bank address, four SRAM reads, tap select         7      12         row_source   read_data       1448  33.6     22.4    ``u_fit.row_first$_SDFFE_PP0P__clone5/QN``                           ``u_rsmp.g_column[1].fetch_next[10]$_SDFFE_PP0P_/D``
+   four-tap multiply, sum, round and clamp                6      18         read_data    sample          3727  15.0     26.2    ``u_rsmp.g_group[0].g_lane[3].u_lane.two_reg[0][3]$_SDFFE_PP0P_/QN`` ``u_rsmp.g_group[0].g_lane[3].u_lane.mid_rows[0][9]$_DFFE_PP_/D``
+   quality multiply, partial-sum add, ``m_psum`` register 5      23         sample       output_register 776   16.8     26.3    ``u_rsmp.g_group[0].g_lane[1].u_lane.sample[3]$_DFFE_PP_/QN``        ``u_acc.g_group[0].g_lane[1].a1_sum[8]$_DFFE_PP_/D``
+   ====================================================== ====== ========== ============ =============== ===== ======== ======= ==================================================================== =================================================================
+
+.. table:: Window 3 beside the turnaround
+
+   ======================================================= ====== ========== ============ ============= ===== ======== ======= ==================================================================== ===================================================================
+   stage                                                   cycles cumulative start group  end group     paths setup SS hold FF worst setup start                                                    worst setup end
+   ======================================================= ====== ========== ============ ============= ===== ======== ======= ==================================================================== ===================================================================
+   live port register, binning, broadcast to the lag cells 4      4          live_port    broadcast     235   14.0     20.9    ``s_live_tdata[43]``                                                 ``u_axis_in.live_beat_data[43]$_DFF_P_/D``
+   lag multiply and window accumulate                      2      6          broadcast    window_sums   1580  33.5     18.4    ``u_corr.g_group[0].g_lag[10].u_lag.product_sum_part[8]$_DFF_P_/QN`` ``u_corr.g_group[0].g_lag[10].u_lag.product_sum[15]$_DFF_P_/D``
+   group sum and mean correction                           2      8          window_sums  scores        1275  10.0     17.8    ``u_corr.ref_window_sum[3][6]$_DFF_P_/QN``                           ``u_corr.window_sum[3][12]$_DFF_P_/D``
+   argmax over 17 lags, the peak and its neighbours        4      12         scores       peak          716   12.1     22.4    ``u_peak.group_min[0][0]$_DFF_P_/QN``                                ``u_peak.lower_rank[1]$_DFF_P_/D``
+   fit operands                                            2      14         peak         fit_operands  528   25.6     15.2    ``u_peak.peak_min[4]$_DFF_P_/QN``                                    ``u_peak.shape_spread[24]$_DFF_P_/D``
+   both divides in parallel (radix 4), vertex rounding     4      18         fit_operands peak_result   169   19.3     20.4    ``u_peak.fit_curvature[0][4]$_DFF_P_/QN``                            ``u_peak.u_div_frac.g_step[0].g_remainder.remainder[22]$_DFF_P_/D``
+   gain lookup, recursion multiply and add, commit record  4      22         peak_result  new_shift     259   22.1     22.7    ``u_fit.s2_diff[10]$_SDFF_PP0_/QN``                                  ``u_fit.s3_sum[13]$_SDFF_PP0_/D``
+   column anchors, written into the active field           4      26         new_shift    window3_field 372   29.6     25.0    ``u_fit.s6_part[3][0]$_SDFF_PP0_/QN``                                ``u_fit.s7_anchor[3][17]$_SDFF_PP0_/D``
+   ======================================================= ====== ========== ============ ============= ===== ======== ======= ==================================================================== ===================================================================
+
+.. table:: Pixel path
+
+   ================================================== ====== =============== =============== ===== ======== ======= ==================================================================== =================================================================
+   stage                                              cycles start group     end group       paths setup SS hold FF worst setup start                                                    worst setup end
+   ================================================== ====== =============== =============== ===== ======== ======= ==================================================================== =================================================================
+   ``s_live`` port to the port register               1      live_port       port_register   128   14.0     20.9    ``s_live_tdata[43]``                                                 ``u_axis_in.live_beat_data[43]$_DFF_P_/D``
+   binning                                            1      port_register   binned          16    23.8     58.2    ``u_axis_in.live_beat_data[18]$_DFF_P_/QN``                          ``u_bin.x_pair[6]$_DFF_P_/D``
+   SRAM write                                         2      port_register   live_macros     1024  161.2    22.4    ``u_axis_in.live_beat_data[117]$_DFF_P_/QN``                         ``u_strip_buf.u_live_b1_m3.ram_wdata[53]$_DFF_P_/D``
+   SRAM read                                          3      read_request    read_data       1256  164.9    22.4    ``u_rsmp.live_rd_bank$_SDFF_PP0_/QN``                                ``u_strip_buf.u_live_b1_m3.ram_ce$_DFF_P_/D``
+   resampler                                          6      read_data       sample          3727  15.0     26.2    ``u_rsmp.g_group[0].g_lane[3].u_lane.two_reg[0][3]$_SDFFE_PP0P_/QN`` ``u_rsmp.g_group[0].g_lane[3].u_lane.mid_rows[0][9]$_DFFE_PP_/D``
+   accumulator                                        5      sample          output_buffer   1032  16.8     26.3    ``u_rsmp.g_group[0].g_lane[1].u_lane.sample[3]$_DFFE_PP_/QN``        ``u_acc.g_group[0].g_lane[1].a1_sum[8]$_DFFE_PP_/D``
+   ``m_psum_tdata`` port                              1      output_register m_psum_port     256   35.1     44.4    ``u_psum_io.out_data[0][79]$_SDFFE_PP0P_/QN``                        ``m_psum_tdata[79]``
+   ``s_psum`` port, input buffer, partial-sum operand 2      s_psum_port     quality_product 2176  5.4      25.2    ``s_psum_tdata[130]``                                                ``u_psum_io.g_in_entry[1].entry_data[130]$_DFF_P_/D``
+   ================================================== ====== =============== =============== ===== ======== ======= ==================================================================== =================================================================

@@ -263,7 +263,8 @@ cycle later.
    ========= ================================================ ==================================
 
 Scan is full. Every register but the reset synchronizers is a scan flop. Sixteen chains are stitched by
-placement, the last of them for ``lite_clk`` alone, so no chain crosses a clock domain.
+placement, the last of them for ``lite_clk`` alone, so no chain crosses a clock domain. Each chain keeps its
+flops once the clock tree exists, but they are stitched again leaf by leaf (see Clock trees).
 
 Implementation
 --------------
@@ -355,6 +356,28 @@ register that still drives more than 24 loads, counted through buffers and inver
 the stall, valid and bank-select broadcasts included. Loads are grouped by location in groups of at most 20,
 because the setup repair after cloning can add a few loads to a register.
 
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built for the slow corner from the clock ports, through the clock gates, to every register.
+The ``lite_clk`` tree is delayed by buffers at its root to the mean insertion delay of the ``clk`` tree, so
+that the synchronous paths between the domains see no more skew than a path inside ``clk``. After routing,
+the buffers above the earliest and latest ``clk`` leaves are resized where that narrows the spread of
+arrivals. The design's own limit on the skew of each tree is 5% of the ``clk`` period (33.3 ps).
+
+The macros are clocked 60 ps ahead of the mean register arrival at SS (about 35 ps at FF). Each macro's clock
+pin loads a net like fifty registers, so it has a buffer of its own, which taps the tree net whose arrival
+gives that offset. The offset is chosen from the macro's timing. Its inputs come from registers in
+``sra_sram`` next to it and have about 200 ps of setup slack to give, while its 50 ps hold time and the
+clock uncertainty would otherwise be paid in delay cells on all 1,200 input pins. The read data gains the
+offset, on top of the macro's 240 ps clock-to-output time at SS. A late macro clock, as in the runs up to
+R9, cost 7,731 hold buffers.
+
+Placement stitches each chain from west to east strips of the layout, before the tree exists. After the
+tree is built the flops of each chain are grouped by the leaf net that clocks them and stitched again, leaf
+after leaf along the strip, so that a shift path between two flops of one leaf sees no skew and needs no
+hold delay. The chain's ports, its clock domain and its flops stay as placed.
+
 Floorplan
 ---------
 
@@ -384,7 +407,8 @@ every pin face.
 
 The power grid has M1 and M2 rails, M5, M6 and M7 straps and an M8 and M9 mesh, each layer joined to the
 next. The plan estimated 70 mW for the block. The sign-off's power analysis with the workload's activity at
-TT gives 144 mW (runs R8 and R9). The macros take 92.6 mW of it: the power tables of the memory's Liberty
-view give 67.0 mW, and the analysis adds the specification's 1.6 mW to each macro. The drop analysis carries
+TT gives POWER_R12 mW (run R12, 144 mW in R8 and R9 before the hold buffers were cut). The macros take
+MACRO_R12 mW of it: the power tables of the memory's Liberty view, and the specification's 1.6 mW that the
+analysis adds to each macro. The drop analysis carries
 the total. The static drop is analysed with each rail fed at points on the M9 straps
 under the pads of a 50 um bump array, against the specification's limit of 3% per rail.

@@ -6,35 +6,39 @@ strip back with four-tap cubic convolution to 1/32 sample, and adds it, weighted
 measurement, into 32-bit partial sums. It is one flat ASAP7 block at 1.5 GHz with sixteen
 `fakeram_256x64` macros on an L-shaped outline, built with one lane group.
 
-<img src="runs/img/r8_final_small.png" width="420" alt="Routed layout of sra: the L outline, the live bank row across the notch corner and the two reference stacks">
+<img src="runs/img/r12_final_small.png" width="420" alt="Routed layout of sra, release 1.0: the L outline, the live bank row across the notch corner and the two reference stacks">
 
-**Status:** signed off. Run R9, `make signoff` as one command in a clean checkout, rebuilt the block from
-the RTL to GDS at full size, passed the design's own checks and ended its whole sign-off run in SIGNOFF
-PASS. Its figures equal those of R8, the first run signed off. RTL freeze is declared below. Open items stand
-in [signoff/pending](signoff/pending) and in the records of R8 and R9.
+**Status: release 1.0, signed off.** The figures below come from commit RELEASE_COMMIT. Run R12 rebuilt the
+block from a clean checkout of that commit with one `make signoff` command: synthesis, every layout stage
+to GDS, the design's own checks, the hand-off views, and the sign-off's whole run with its release bars,
+which ended in `VERDICT_R12`. [signoff/pending](signoff/pending) is empty. What is still open is listed in the
+[release notes](doc/release_notes.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.5 GHz (0.666667 ns) | setup WNS +11.8 ps in sign-off (+6.6 ps in the flow's final report) | R8, R9 |
-| setup and hold in func and shift at SS, FF and TT with OCV, extracted | slack >= 0 | met: sign-off slack 39 of 39 items, setup +11.8 ps, hold +9.9 ps | R8, R9 |
-| fit turnaround, constant | <= 37 cycles | 23 cycles on every strip of every bench run | bench |
+| clock | 1.5 GHz (0.666667 ns) | setup WNS SETUP_R12 ps in sign-off (+5.6 ps in the flow's final report) | R12 |
+| setup and hold in func and shift at SS, FF and TT with OCV, extracted | slack >= 0 | met: sign-off slack 39 of 39 items, setup SETUP_R12 ps, hold HOLD_R12 ps | R12 |
+| fit turnaround, constant | <= 37 cycles, 23 at RTL freeze | 23 cycles on every strip of every bench run; the stage slack table sums to 23 | bench, R12 |
 | strip period | <= 1,062 cycles (one group) | 1,047 cycles | bench |
 | throughput | >= 20 M A-scans/s | 22.9 M A-scans/s | bench |
-| lane groups | 1 or 2, nearest 86,000 placed cells | 1 (78,463 placed; 104,889 with two) | R3, R4 |
-| utilization of the L at the floorplan | 63% | 63.00% (68.49% of the L after routing) | R8 |
-| SLVT share of cells | <= 32% | 7.62% | R8 |
-| datapath register fanout after cloning | <= 24 loads | 0 registers over, 719 clones in the clone map | R8 |
-| clock skew, clk and lite_clk, every corner | 5% of the clk period (33.3 ps) | clk 32.8 ps at SS, lite_clk 13.5 ps; crossing skew at most 15.7 ps | R8, R9 |
-| static IR drop per rail | <= 3% | VDD 1.81%, VSS 2.26% at 144 mW | R8, R9 |
-| router DRC, global-route overflow | 0 | 0 and 0 | R8 |
-| DRC and LVS of the GDS | pass | pass (DRC on 105 of 525 windows, as sign-off samples them) | R8 |
-| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; lines 99.8%, branches 99.7%; mutants 29 of 30 and 18 of 20; of the three survivors one is proved equivalent at the unit level (`make mutant-proof`) and two are argued equivalent in the records of R8 and R9 | R9 |
-| equivalence | proved | synthesized and final netlists with the RTL (equivalence checker, `make equiv`, `make equiv-final`); final with synthesized and the RTL (sign-off) | R8 |
-| scan shift through every chain, then leave test mode | pass | 16 of 16 chains (19,976 flops with the clones), in reset after test mode | R8 netlist |
-| four-state reset simulation | no control output unknown | pass, from a functional start and from test mode | CI |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed; 29 with the record check in R9) | R8, R9 |
+| lane groups | 1 or 2, nearest 86,000 placed cells | 1 (78,463 placed; 104,889 with two); 85,605 cells after repair | R3, R4, R12 |
+| outline at RTL freeze | 50,395 to 50,396 um2 | 50,395.6 um2 (245.916 by 204.930 um) | R12 |
+| utilization of the L at the floorplan | 63% | 63.00% (66.30% of the L after routing) | R12 |
+| SLVT share of cells | <= 32% | 7.73% | R12 |
+| datapath register fanout after cloning | <= 24 loads | 0 registers over, 719 clones in the clone map | R12 |
+| clock skew, clk and lite_clk, every corner | 5% of the clk period (33.3 ps) | clk 28.6 ps at SS (26.0 FF, 24.7 TT), lite_clk 10.5 ps; crossing skew at most 16.3 ps | R12 |
+| static IR drop per rail | <= 3% | VDD IR_VDD_R12, VSS IR_VSS_R12 at POWER_R12 mW | R12 |
+| router DRC, global-route overflow | 0 | 0 and 0 | R12 |
+| DRC and LVS of the GDS | pass | pass (DRC on the windows that sign-off samples) | R12 |
+| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; MUTANTS_R12; of the three survivors one is proved equivalent at the unit level (`make mutant-proof`) and two are argued equivalent in the records of R8 and R9 | R12 |
+| equivalence | proved | synthesized and final netlists with the RTL (equivalence checker, `make equiv`, `make equiv-final`); final with synthesized and the RTL (sign-off) | R12 |
+| scan shift through every chain, then leave test mode | pass | 16 of 16 chains (19,976 flops with the clones), in reset after test mode | R12 |
+| four-state reset simulation | no control output unknown | pass, from a functional start and from test mode | R12, CI |
+| whole sign-off with the release bars | SIGNOFF PASS | VERDICT_R12 | R12 |
 
-Open items stand in [signoff/pending](signoff/pending); the runs and their records are in [runs/](runs/README.rst).
+The runs and their records are in [runs/](runs/README.rst). The hand-off (`make views`) holds the GDS,
+netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, the SDC of each mode, the clone map and the stage
+slack table, and the [integration notes](doc/integration.rst) say how to use them.
 
 ## RTL freeze
 
@@ -58,6 +62,7 @@ utilization of the L gives on the netlist as placed with scan flops:
   implementation and floorplan.
 - [Interface](doc/interface.rst): ports, stream formats, register map, resets, and the outcome where requests meet.
 - [Integration notes](doc/integration.rst) and the [design review](doc/design_review.rst).
+- [Release notes](doc/release_notes.rst): the content of release 1.0, its known limits and open items.
 - [Tools](tools/README.rst): which tool runs each step, with versions.
 
 ## Building and testing
@@ -87,11 +92,13 @@ with the steps in sequence. The layout sign-off takes 27 of them, most of it in 
 | `make pictures` | floorplan, placement, final layout and congestion map pictures in `build/flow/` |
 | `make check`, `make final-checks` | layout and scan checks on the placed design; clock, SLVT, fanout and clone checks on the final one |
 | `make scan-sim`, `make xsim` | scan shift simulation of the final netlist, four-state reset simulation |
-| `make views` | the hand-off views in `build/views/`: abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS and the SDC of each mode, read back and checked |
+| `make views` | the hand-off views in `build/views/`: abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, the SDC of each mode, the clone map and the stage slack table, read back, compared with flat timing and checked |
+| `make slack-table` | the stage slack table of the turnaround chain, window 3 and the pixel path (`build/views/sra_slack.rst`) |
+| `make cell-classes` | the final cells counted by class, and the hold buffers by endpoint and mode |
 | `make early`, `make layout-signoff` | early sign-off on the placed DEF; layout and timing sign-off checks on the routed design |
 | `make sim TEST=workload SEED=1` | one bench run in the simulator |
 | `make mutant-proof` | proof that the surviving mutant of `s3_carry` equals the field fit unit, with a mutant that the proof must reject |
-| `make signoff` | rebuilds everything to GDS, runs the design's own checks, then the whole sign-off |
+| `make signoff` | rebuilds everything to GDS, runs the design's own checks and the views, then the whole sign-off with its release bars |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and is not
 committed. A whole sign-off run took 94 minutes with `-j 4` on R6 and 114 on R8, with about 17 GB of the machine's memory in use.
