@@ -6,9 +6,9 @@ Release 1.0
 
 Release 1.0 is the routed and signed-off ``sra`` block, one flat ASAP7 block at 1.5 GHz with sixteen
 ``fakeram_256x64`` macros on an L-shaped outline, built with one lane group from the RTL frozen at commit
-0508784. Its layout is that of run R12, which rebuilt the block from a clean checkout of the release
+0508784. Its layout is that of run R13, which rebuilt the block from a clean checkout of the release
 commit with one ``make signoff`` command and ran the sign-off's whole run with its release bars on it. The
-runs record of R12 gives the verdict lines and the figures.
+runs record of R13 gives the verdict lines and the figures.
 
 What you get
 ~~~~~~~~~~~~

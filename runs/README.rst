@@ -24,10 +24,11 @@ without tap cells and fill. Utilization is of the L.
    R9  make signoff, clean clone 9ddb562 1     GDS, sign-off 96,216  +6.6   0       +9.0    0        0   68.49%
    R10 flow of 41837e3                   1     GDS, slack    85,705  +2.2   0       +9.1    0        0   66.31%
    R11 flow of a587588                   1     GDS, slack    85,605  +5.6   0       +9.2    0        0   66.30%
-   R12 make signoff, clean clone REL     1     GDS, release  85,605  +5.6   0       +9.2    0        0   66.30%
+   R12 make signoff, clean clone 03a0a45 1     GDS, release  85,605  +5.6   0       +9.2    0        0   66.30%
+   R13 make signoff, clean clone REL     1     GDS, release  85,605  +5.6   0       +9.2    0        0   66.30%
    === ================================= ===== ============= ======= ====== ======= ======= ======== === ===========
 
-R12 is release 1.0, and its record gives the sign-off verdict and figures. R8 is signed off: its whole sign-off run ended in SIGNOFF PASS, with +11.8 ps setup and +9.9 ps hold
+R13 is release 1.0, and its record gives the sign-off verdict and figures. R12, the same command one commit earlier, failed only the record check, because ``signoff.csv`` lacked the new goal figure ``turnaround_at_freeze``. R8 is signed off: its whole sign-off run ended in SIGNOFF PASS, with +11.8 ps setup and +9.9 ps hold
 in sign-off's own timing and a static drop of 1.81% (VDD) and 2.26% (VSS). R9 rebuilt R8's layout from a
 clean checkout with one ``make signoff`` command and ended in SIGNOFF PASS with the same figures and the
 current bench. R6's slack is the flow's report with the constraints read before the extracted parasitics; sign-off's own
@@ -44,7 +45,7 @@ The records:
 - `Cloning of every register and the rebuilt power grid <r7_r8_cloning_and_grid.rst>`_ (R7, R8)
 - `Sign-off from a clean checkout <r9_clean_signoff.rst>`_ (R9)
 - `Hold buffers, macro clocks and skew <r10_r11_hold_and_clocks.rst>`_ (R10, R11)
-- `Release 1.0 from a clean checkout <r12_release.rst>`_ (R12)
+- `Release 1.0 from a clean checkout <r12_r13_release.rst>`_ (R12, R13)
 - `CI time with the steps side by side <ci_time.rst>`_ (``make ci``, 64 minutes down to 36)
 
 R5, a first pass through clock trees, routing and GDS on R4's placement with the stages run by hand, reached
@@ -56,7 +57,7 @@ buffer) and slack in shift mode (scan_in hold, up to -82 ps at SS). R5 has no re
 --record``): those of R8's whole run, with the placement, routing, power and slack figures renewed on R11's
 layout (``--only placement,routing,power,slack --record``), because the changes of R10 and R11 moved the
 cell area, wire length, power and setup slack past the record's 2%. A later whole run compares its figures
-with it, as R9's and R12's did.
+with it, as R9's, R12's and R13's did. The goal figure ``turnaround_at_freeze`` was added after R12 with ``--only bench,placement,goals --record``.
 
 R10 and R11 were judged by the sign-off's timing checks alone (``--only slack``, with corners, clocks and
 electrical on R10), so their stage column says slack. Hold is the flow's worst over func and shift at SS

@@ -16,4 +16,5 @@ sra,setup_slack_ns,0.006995
 sra,strip_cycles_over_plan,-15
 sra,synth_cells,73673
 sra,timed_endpoints,61556
+sra,turnaround_at_freeze,23
 sra,wire_length_um,582958

@@ -6,35 +6,35 @@ strip back with four-tap cubic convolution to 1/32 sample, and adds it, weighted
 measurement, into 32-bit partial sums. It is one flat ASAP7 block at 1.5 GHz with sixteen
 `fakeram_256x64` macros on an L-shaped outline, built with one lane group.
 
-<img src="runs/img/r12_final_small.png" width="420" alt="Routed layout of sra, release 1.0: the L outline, the live bank row across the notch corner and the two reference stacks">
+<img src="runs/img/r13_final_small.png" width="420" alt="Routed layout of sra, release 1.0: the L outline, the live bank row across the notch corner and the two reference stacks">
 
-**Status: release 1.0, signed off.** The figures below come from commit RELEASE_COMMIT. Run R12 rebuilt the
+**Status: release 1.0, signed off.** The figures below come from commit RELEASE_COMMIT. Run R13 rebuilt the
 block from a clean checkout of that commit with one `make signoff` command: synthesis, every layout stage
 to GDS, the design's own checks, the hand-off views, and the sign-off's whole run with its release bars,
-which ended in `VERDICT_R12`. [signoff/pending](signoff/pending) is empty. What is still open is listed in the
+which ended in `VERDICT_R13`. [signoff/pending](signoff/pending) is empty. What is still open is listed in the
 [release notes](doc/release_notes.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.5 GHz (0.666667 ns) | setup WNS SETUP_R12 ps in sign-off (+5.6 ps in the flow's final report) | R12 |
-| setup and hold in func and shift at SS, FF and TT with OCV, extracted | slack >= 0 | met: sign-off slack 39 of 39 items, setup SETUP_R12 ps, hold HOLD_R12 ps | R12 |
-| fit turnaround, constant | <= 37 cycles, 23 at RTL freeze | 23 cycles on every strip of every bench run; the stage slack table sums to 23 | bench, R12 |
+| clock | 1.5 GHz (0.666667 ns) | setup WNS SETUP_R13 ps in sign-off (+5.6 ps in the flow's final report) | R13 |
+| setup and hold in func and shift at SS, FF and TT with OCV, extracted | slack >= 0 | met: sign-off slack 39 of 39 items, setup SETUP_R13 ps, hold HOLD_R13 ps | R13 |
+| fit turnaround, constant | <= 37 cycles, 23 at RTL freeze | 23 cycles on every strip of every bench run; the stage slack table sums to 23 | bench, R13 |
 | strip period | <= 1,062 cycles (one group) | 1,047 cycles | bench |
 | throughput | >= 20 M A-scans/s | 22.9 M A-scans/s | bench |
-| lane groups | 1 or 2, nearest 86,000 placed cells | 1 (78,463 placed; 104,889 with two); 85,605 cells after repair | R3, R4, R12 |
-| outline at RTL freeze | 50,395 to 50,396 um2 | 50,395.6 um2 (245.916 by 204.930 um) | R12 |
-| utilization of the L at the floorplan | 63% | 63.00% (66.30% of the L after routing) | R12 |
-| SLVT share of cells | <= 32% | 7.73% | R12 |
-| datapath register fanout after cloning | <= 24 loads | 0 registers over, 719 clones in the clone map | R12 |
-| clock skew, clk and lite_clk, every corner | 5% of the clk period (33.3 ps) | clk 28.6 ps at SS (26.0 FF, 24.7 TT), lite_clk 10.5 ps; crossing skew at most 16.3 ps | R12 |
-| static IR drop per rail | <= 3% | VDD IR_VDD_R12, VSS IR_VSS_R12 at POWER_R12 mW | R12 |
-| router DRC, global-route overflow | 0 | 0 and 0 | R12 |
-| DRC and LVS of the GDS | pass | pass (DRC on the windows that sign-off samples) | R12 |
-| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; MUTANTS_R12; of the three survivors one is proved equivalent at the unit level (`make mutant-proof`) and two are argued equivalent in the records of R8 and R9 | R12 |
-| equivalence | proved | synthesized and final netlists with the RTL (equivalence checker, `make equiv`, `make equiv-final`); final with synthesized and the RTL (sign-off) | R12 |
-| scan shift through every chain, then leave test mode | pass | 16 of 16 chains (19,976 flops with the clones), in reset after test mode | R12 |
-| four-state reset simulation | no control output unknown | pass, from a functional start and from test mode | R12, CI |
-| whole sign-off with the release bars | SIGNOFF PASS | VERDICT_R12 | R12 |
+| lane groups | 1 or 2, nearest 86,000 placed cells | 1 (78,463 placed; 104,889 with two); 85,605 cells after repair | R3, R4, R13 |
+| outline at RTL freeze | 50,395 to 50,396 um2 | 50,395.6 um2 (245.916 by 204.930 um) | R13 |
+| utilization of the L at the floorplan | 63% | 63.00% (66.30% of the L after routing) | R13 |
+| SLVT share of cells | <= 32% | 7.73% | R13 |
+| datapath register fanout after cloning | <= 24 loads | 0 registers over, 719 clones in the clone map | R13 |
+| clock skew, clk and lite_clk, every corner | 5% of the clk period (33.3 ps) | clk 28.6 ps at SS (26.0 FF, 24.7 TT), lite_clk 10.5 ps; crossing skew at most 16.3 ps | R13 |
+| static IR drop per rail | <= 3% | VDD IR_VDD_R13, VSS IR_VSS_R13 at POWER_R13 mW | R13 |
+| router DRC, global-route overflow | 0 | 0 and 0 | R13 |
+| DRC and LVS of the GDS | pass | pass (DRC on the windows that sign-off samples) | R13 |
+| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; MUTANTS_R13; of the three survivors one is proved equivalent at the unit level (`make mutant-proof`) and two are argued equivalent in the records of R8 and R9 | R13 |
+| equivalence | proved | synthesized and final netlists with the RTL (equivalence checker, `make equiv`, `make equiv-final`); final with synthesized and the RTL (sign-off) | R13 |
+| scan shift through every chain, then leave test mode | pass | 16 of 16 chains (19,976 flops with the clones), in reset after test mode | R13 |
+| four-state reset simulation | no control output unknown | pass, from a functional start and from test mode | R13, CI |
+| whole sign-off with the release bars | SIGNOFF PASS | VERDICT_R13 | R13 |
 
 The runs and their records are in [runs/](runs/README.rst). The hand-off (`make views`) holds the GDS,
 netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, the SDC of each mode, the clone map and the stage
