@@ -82,17 +82,17 @@ falls, and its ready outputs rise a cycle later.
 Power
 -----
 
-The sign-off's power analysis of run R13 gives POWER_R13 mW at TT and 1.5 GHz in the ``func`` mode on the
-sustained workload, with the activity of the workload's simulation. The sixteen macros take MACRO_R13 mW of it:
+The sign-off's power analysis of run R13 gives 141.8 mW at TT and 1.5 GHz in the ``func`` mode on the
+sustained workload, with the activity of the workload's simulation. The sixteen macros take 92.6 mW of it:
 the power tables of the memory's Liberty view and the specification's 1.6 mW a macro, which the analysis
 adds to each instance. The ``shift`` mode is not analysed. Scan shift runs at 250 MHz, a sixth of the
 functional clock, but a shift toggles most registers every cycle, so budget your test power from your own
 analysis of the netlist.
 
-The static drop of the block's own grid in R13 is IR_VDD_R13 of VDD and IR_VSS_R13 of VSS, with each rail fed at
+The static drop of the block's own grid in R13 is 2.10% of VDD and 2.22% of VSS, with each rail fed at
 points on the M9 straps under the pads of a 50 um bump array. The specification allows 3% per rail from
 the bumps to the cells, and the drop in your grid adds to the block's, so your grid and bumps may drop at
-most SHARE_VDD_R13 of VDD and SHARE_VSS_R13 of VSS at the block's M9 straps.
+most 0.90% of VDD and 0.78% of VSS at the block's M9 straps.
 
 The memory has a typical view only. Every figure that rests on it is an estimate: the macros' power, the
 timing into and out of the macros (the SRAM stages of the stage slack table included), and the drop, which

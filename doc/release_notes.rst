@@ -8,7 +8,9 @@ Release 1.0 is the routed and signed-off ``sra`` block, one flat ASAP7 block at 
 ``fakeram_256x64`` macros on an L-shaped outline, built with one lane group from the RTL frozen at commit
 0508784. Its layout is that of run R13, which rebuilt the block from a clean checkout of the release
 commit with one ``make signoff`` command and ran the sign-off's whole run with its release bars on it. The
-runs record of R13 gives the verdict lines and the figures.
+runs record of R13 gives the verdict lines and the figures. In short: SIGNOFF PASS with 29 checks passed,
+sign-off setup slack +7.0 ps and hold slack +9.0 ps, 85,605 cells, 66.30% of the L, 141.8 mW at TT on the
+workload, and a static drop of 2.10% of VDD and 2.22% of VSS. The README's table gives every target.
 
 What you get
 ~~~~~~~~~~~~

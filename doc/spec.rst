@@ -407,8 +407,8 @@ every pin face.
 
 The power grid has M1 and M2 rails, M5, M6 and M7 straps and an M8 and M9 mesh, each layer joined to the
 next. The plan estimated 70 mW for the block. The sign-off's power analysis with the workload's activity at
-TT gives POWER_R13 mW (run R13, 144 mW in R8 and R9 before the hold buffers were cut). The macros take
-MACRO_R13 mW of it: the power tables of the memory's Liberty view, and the specification's 1.6 mW that the
+TT gives 141.8 mW (run R13, 144 mW in R8 and R9 before the hold buffers were cut). The macros take
+92.6 mW of it: the power tables of the memory's Liberty view, and the specification's 1.6 mW that the
 analysis adds to each macro. The drop analysis carries
 the total. The static drop is analysed with each rail fed at points on the M9 straps
 under the pads of a 50 um bump array, against the specification's limit of 3% per rail.

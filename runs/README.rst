@@ -25,7 +25,7 @@ without tap cells and fill. Utilization is of the L.
    R10 flow of 41837e3                   1     GDS, slack    85,705  +2.2   0       +9.1    0        0   66.31%
    R11 flow of a587588                   1     GDS, slack    85,605  +5.6   0       +9.2    0        0   66.30%
    R12 make signoff, clean clone 03a0a45 1     GDS, release  85,605  +5.6   0       +9.2    0        0   66.30%
-   R13 make signoff, clean clone REL     1     GDS, release  85,605  +5.6   0       +9.2    0        0   66.30%
+   R13 make signoff, clean clone dbca83c 1     GDS, release  85,605  +5.6   0       +9.2    0        0   66.30%
    === ================================= ===== ============= ======= ====== ======= ======= ======== === ===========
 
 R13 is release 1.0, and its record gives the sign-off verdict and figures. R12, the same command one commit earlier, failed only the record check, because ``signoff.csv`` lacked the new goal figure ``turnaround_at_freeze``. R8 is signed off: its whole sign-off run ended in SIGNOFF PASS, with +11.8 ps setup and +9.9 ps hold

@@ -8,16 +8,16 @@ measurement, into 32-bit partial sums. It is one flat ASAP7 block at 1.5 GHz wit
 
 <img src="runs/img/r13_final_small.png" width="420" alt="Routed layout of sra, release 1.0: the L outline, the live bank row across the notch corner and the two reference stacks">
 
-**Status: release 1.0, signed off.** The figures below come from commit RELEASE_COMMIT. Run R13 rebuilt the
+**Status: release 1.0, signed off.** The figures below come from commit dbca83c. Run R13 rebuilt the
 block from a clean checkout of that commit with one `make signoff` command: synthesis, every layout stage
 to GDS, the design's own checks, the hand-off views, and the sign-off's whole run with its release bars,
-which ended in `VERDICT_R13`. [signoff/pending](signoff/pending) is empty. What is still open is listed in the
+which ended in `SIGNOFF PASS sra: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. [signoff/pending](signoff/pending) is empty. What is still open is listed in the
 [release notes](doc/release_notes.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.5 GHz (0.666667 ns) | setup WNS SETUP_R13 ps in sign-off (+5.6 ps in the flow's final report) | R13 |
-| setup and hold in func and shift at SS, FF and TT with OCV, extracted | slack >= 0 | met: sign-off slack 39 of 39 items, setup SETUP_R13 ps, hold HOLD_R13 ps | R13 |
+| clock | 1.5 GHz (0.666667 ns) | setup WNS +7.0 ps in sign-off (+5.6 ps in the flow's final report) | R13 |
+| setup and hold in func and shift at SS, FF and TT with OCV, extracted | slack >= 0 | met: sign-off slack 39 of 39 items, setup +7.0 ps, hold +9.0 ps | R13 |
 | fit turnaround, constant | <= 37 cycles, 23 at RTL freeze | 23 cycles on every strip of every bench run; the stage slack table sums to 23 | bench, R13 |
 | strip period | <= 1,062 cycles (one group) | 1,047 cycles | bench |
 | throughput | >= 20 M A-scans/s | 22.9 M A-scans/s | bench |
@@ -27,14 +27,14 @@ which ended in `VERDICT_R13`. [signoff/pending](signoff/pending) is empty. What 
 | SLVT share of cells | <= 32% | 7.73% | R13 |
 | datapath register fanout after cloning | <= 24 loads | 0 registers over, 719 clones in the clone map | R13 |
 | clock skew, clk and lite_clk, every corner | 5% of the clk period (33.3 ps) | clk 28.6 ps at SS (26.0 FF, 24.7 TT), lite_clk 10.5 ps; crossing skew at most 16.3 ps | R13 |
-| static IR drop per rail | <= 3% | VDD IR_VDD_R13, VSS IR_VSS_R13 at POWER_R13 mW | R13 |
+| static IR drop per rail | <= 3% | VDD 2.10%, VSS 2.22% at 141.8 mW | R13 |
 | router DRC, global-route overflow | 0 | 0 and 0 | R13 |
 | DRC and LVS of the GDS | pass | pass (DRC on the windows that sign-off samples) | R13 |
-| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; MUTANTS_R13; of the three survivors one is proved equivalent at the unit level (`make mutant-proof`) and two are argued equivalent in the records of R8 and R9 | R13 |
+| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; lines 99.8%, branches 99.7%; mutants 29 of 30 and 18 of 20; of the three survivors one is proved equivalent at the unit level (`make mutant-proof`) and two are argued equivalent in the records of R8 and R9 | R13 |
 | equivalence | proved | synthesized and final netlists with the RTL (equivalence checker, `make equiv`, `make equiv-final`); final with synthesized and the RTL (sign-off) | R13 |
 | scan shift through every chain, then leave test mode | pass | 16 of 16 chains (19,976 flops with the clones), in reset after test mode | R13 |
 | four-state reset simulation | no control output unknown | pass, from a functional start and from test mode | R13, CI |
-| whole sign-off with the release bars | SIGNOFF PASS | VERDICT_R13 | R13 |
+| whole sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS sra: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults | R13 |
 
 The runs and their records are in [runs/](runs/README.rst). The hand-off (`make views`) holds the GDS,
 netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, the SDC of each mode, the clone map and the stage
@@ -101,7 +101,7 @@ with the steps in sequence. The layout sign-off takes 27 of them, most of it in 
 | `make signoff` | rebuilds everything to GDS, runs the design's own checks and the views, then the whole sign-off with its release bars |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and is not
-committed. A whole sign-off run took 94 minutes with `-j 4` on R6 and 114 on R8, with about 17 GB of the machine's memory in use.
+committed. `make signoff` from a clean checkout took 62 minutes on R13 (about 15 of them for synthesis, the layout stages, the GDS and the design's own checks, the rest for the sign-off at `-j 4`).
 
 The project needs the installed sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), Verilator, OpenROAD (pictures), KLayout,
