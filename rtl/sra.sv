@@ -223,6 +223,7 @@ module sra #(
   sra_strip_buf u_strip_buf (
     .clk             (clk),
     .rst_n_core      (rst_n_strip_buf),
+    .test_mode       (test_mode),
     .live_beat_valid (live_beat_valid),
     .live_beat_index (live_beat_index),
     .live_beat_bank  (pk_bank),

@@ -2,6 +2,7 @@
 
 module sra_sram (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -14,7 +15,9 @@ module sra_sram (
   logic [7:0]  ram_addr;
   logic [63:0] ram_wdata;
   logic [63:0] ram_rdata;
+  logic        ram_clk;
   logic        read_pending;
+  logic        rdata_clk;
 
   // Request registers next to the macro
   // Leave these without reset, because they copy the caller's request
@@ -26,8 +29,20 @@ module sra_sram (
     ram_wdata <= wdata;
   end
 
+  // Clock the macro only on the edges that it serves
+  // The macro draws its clock power on every edge whatever ce_in holds. ram_ce
+  // is stable for the whole cycle before the edge that it serves, and the macro
+  // holds no state that a reset clears, so the gate's reset input is tied off.
+  sra_clkgate u_ram_gate (
+    .clk       (clk),
+    .enable    (ram_ce),
+    .rst_n     (1'b1),
+    .test_mode (test_mode),
+    .gclk      (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ram_ce),
     .we_in   (ram_we),
     .addr_in (ram_addr),
@@ -41,10 +56,16 @@ module sra_sram (
   end
 
   // Capture read data only after a read, so idle X never reaches rdata
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= ram_rdata;
-    end
+  sra_clkgate u_rdata_gate (
+    .clk       (clk),
+    .enable    (read_pending),
+    .rst_n     (1'b1),
+    .test_mode (test_mode),
+    .gclk      (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata <= ram_rdata;
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module sra_strip_buf (
   input  logic         clk,
   input  logic         rst_n_core,
+  input  logic         test_mode,
 
   // Live beats to write
   input  logic         live_beat_valid,
@@ -86,147 +87,163 @@ module sra_strip_buf (
 
   // Instantiate the macros
   sra_sram u_live_b0_m0 (
-    .clk   (clk),
-    .ce    (live_ce[0][0]),
-    .we    (live_we[0][0]),
-    .addr  (live_addr[0][0]),
-    .wdata (live_wdata[0]),
-    .rdata (live_rdata[0][0])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (live_ce[0][0]),
+    .we        (live_we[0][0]),
+    .addr      (live_addr[0][0]),
+    .wdata     (live_wdata[0]),
+    .rdata     (live_rdata[0][0])
   );
 
   sra_sram u_live_b0_m1 (
-    .clk   (clk),
-    .ce    (live_ce[0][1]),
-    .we    (live_we[0][1]),
-    .addr  (live_addr[0][1]),
-    .wdata (live_wdata[1]),
-    .rdata (live_rdata[0][1])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (live_ce[0][1]),
+    .we        (live_we[0][1]),
+    .addr      (live_addr[0][1]),
+    .wdata     (live_wdata[1]),
+    .rdata     (live_rdata[0][1])
   );
 
   sra_sram u_live_b0_m2 (
-    .clk   (clk),
-    .ce    (live_ce[0][2]),
-    .we    (live_we[0][2]),
-    .addr  (live_addr[0][2]),
-    .wdata (live_wdata[0]),
-    .rdata (live_rdata[0][2])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (live_ce[0][2]),
+    .we        (live_we[0][2]),
+    .addr      (live_addr[0][2]),
+    .wdata     (live_wdata[0]),
+    .rdata     (live_rdata[0][2])
   );
 
   sra_sram u_live_b0_m3 (
-    .clk   (clk),
-    .ce    (live_ce[0][3]),
-    .we    (live_we[0][3]),
-    .addr  (live_addr[0][3]),
-    .wdata (live_wdata[1]),
-    .rdata (live_rdata[0][3])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (live_ce[0][3]),
+    .we        (live_we[0][3]),
+    .addr      (live_addr[0][3]),
+    .wdata     (live_wdata[1]),
+    .rdata     (live_rdata[0][3])
   );
 
   sra_sram u_live_b1_m0 (
-    .clk   (clk),
-    .ce    (live_ce[1][0]),
-    .we    (live_we[1][0]),
-    .addr  (live_addr[1][0]),
-    .wdata (live_wdata[0]),
-    .rdata (live_rdata[1][0])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (live_ce[1][0]),
+    .we        (live_we[1][0]),
+    .addr      (live_addr[1][0]),
+    .wdata     (live_wdata[0]),
+    .rdata     (live_rdata[1][0])
   );
 
   sra_sram u_live_b1_m1 (
-    .clk   (clk),
-    .ce    (live_ce[1][1]),
-    .we    (live_we[1][1]),
-    .addr  (live_addr[1][1]),
-    .wdata (live_wdata[1]),
-    .rdata (live_rdata[1][1])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (live_ce[1][1]),
+    .we        (live_we[1][1]),
+    .addr      (live_addr[1][1]),
+    .wdata     (live_wdata[1]),
+    .rdata     (live_rdata[1][1])
   );
 
   sra_sram u_live_b1_m2 (
-    .clk   (clk),
-    .ce    (live_ce[1][2]),
-    .we    (live_we[1][2]),
-    .addr  (live_addr[1][2]),
-    .wdata (live_wdata[0]),
-    .rdata (live_rdata[1][2])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (live_ce[1][2]),
+    .we        (live_we[1][2]),
+    .addr      (live_addr[1][2]),
+    .wdata     (live_wdata[0]),
+    .rdata     (live_rdata[1][2])
   );
 
   sra_sram u_live_b1_m3 (
-    .clk   (clk),
-    .ce    (live_ce[1][3]),
-    .we    (live_we[1][3]),
-    .addr  (live_addr[1][3]),
-    .wdata (live_wdata[1]),
-    .rdata (live_rdata[1][3])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (live_ce[1][3]),
+    .we        (live_we[1][3]),
+    .addr      (live_addr[1][3]),
+    .wdata     (live_wdata[1]),
+    .rdata     (live_rdata[1][3])
   );
 
   sra_sram u_ref_b0_m0 (
-    .clk   (clk),
-    .ce    (ref_ce[0][0]),
-    .we    (ref_we[0][0]),
-    .addr  (ref_addr[0][0]),
-    .wdata (ref_wdata[0]),
-    .rdata (ref_rdata[0][0])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (ref_ce[0][0]),
+    .we        (ref_we[0][0]),
+    .addr      (ref_addr[0][0]),
+    .wdata     (ref_wdata[0]),
+    .rdata     (ref_rdata[0][0])
   );
 
   sra_sram u_ref_b0_m1 (
-    .clk   (clk),
-    .ce    (ref_ce[0][1]),
-    .we    (ref_we[0][1]),
-    .addr  (ref_addr[0][1]),
-    .wdata (ref_wdata[1]),
-    .rdata (ref_rdata[0][1])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (ref_ce[0][1]),
+    .we        (ref_we[0][1]),
+    .addr      (ref_addr[0][1]),
+    .wdata     (ref_wdata[1]),
+    .rdata     (ref_rdata[0][1])
   );
 
   sra_sram u_ref_b0_m2 (
-    .clk   (clk),
-    .ce    (ref_ce[0][2]),
-    .we    (ref_we[0][2]),
-    .addr  (ref_addr[0][2]),
-    .wdata (ref_wdata[0]),
-    .rdata (ref_rdata[0][2])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (ref_ce[0][2]),
+    .we        (ref_we[0][2]),
+    .addr      (ref_addr[0][2]),
+    .wdata     (ref_wdata[0]),
+    .rdata     (ref_rdata[0][2])
   );
 
   sra_sram u_ref_b0_m3 (
-    .clk   (clk),
-    .ce    (ref_ce[0][3]),
-    .we    (ref_we[0][3]),
-    .addr  (ref_addr[0][3]),
-    .wdata (ref_wdata[1]),
-    .rdata (ref_rdata[0][3])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (ref_ce[0][3]),
+    .we        (ref_we[0][3]),
+    .addr      (ref_addr[0][3]),
+    .wdata     (ref_wdata[1]),
+    .rdata     (ref_rdata[0][3])
   );
 
   sra_sram u_ref_b1_m0 (
-    .clk   (clk),
-    .ce    (ref_ce[1][0]),
-    .we    (ref_we[1][0]),
-    .addr  (ref_addr[1][0]),
-    .wdata (ref_wdata[0]),
-    .rdata (ref_rdata[1][0])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (ref_ce[1][0]),
+    .we        (ref_we[1][0]),
+    .addr      (ref_addr[1][0]),
+    .wdata     (ref_wdata[0]),
+    .rdata     (ref_rdata[1][0])
   );
 
   sra_sram u_ref_b1_m1 (
-    .clk   (clk),
-    .ce    (ref_ce[1][1]),
-    .we    (ref_we[1][1]),
-    .addr  (ref_addr[1][1]),
-    .wdata (ref_wdata[1]),
-    .rdata (ref_rdata[1][1])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (ref_ce[1][1]),
+    .we        (ref_we[1][1]),
+    .addr      (ref_addr[1][1]),
+    .wdata     (ref_wdata[1]),
+    .rdata     (ref_rdata[1][1])
   );
 
   sra_sram u_ref_b1_m2 (
-    .clk   (clk),
-    .ce    (ref_ce[1][2]),
-    .we    (ref_we[1][2]),
-    .addr  (ref_addr[1][2]),
-    .wdata (ref_wdata[0]),
-    .rdata (ref_rdata[1][2])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (ref_ce[1][2]),
+    .we        (ref_we[1][2]),
+    .addr      (ref_addr[1][2]),
+    .wdata     (ref_wdata[0]),
+    .rdata     (ref_rdata[1][2])
   );
 
   sra_sram u_ref_b1_m3 (
-    .clk   (clk),
-    .ce    (ref_ce[1][3]),
-    .we    (ref_we[1][3]),
-    .addr  (ref_addr[1][3]),
-    .wdata (ref_wdata[1]),
-    .rdata (ref_rdata[1][3])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (ref_ce[1][3]),
+    .we        (ref_we[1][3]),
+    .addr      (ref_addr[1][3]),
+    .wdata     (ref_wdata[1]),
+    .rdata     (ref_rdata[1][3])
   );
 
   // Follow each read through the three cycles of the wrapper
