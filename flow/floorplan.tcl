@@ -81,23 +81,30 @@ set notch_w_frac $::env(NOTCH_WIDTH)
 set notch_h_frac $::env(NOTCH_HEIGHT)
 set target_area [expr {($cell_area + $macro_area) / $utilization}]
 
-set best {}
-for {set rows 100} {$rows < 4000} {incr rows} {
-  set die_h [expr {2 * $margin + $rows * $row_h}]
-  set die_w [expr {2 * $margin + round(($aspect * $die_h - 2 * $margin) / $site_w) * $site_w}]
-  set notch_x [expr {round((1.0 - $notch_w_frac) * $die_w / $site_w) * $site_w}]
-  set notch_y [expr {round($notch_h_frac * $die_h / $macro_grid) * $macro_grid}]
+# Take the outline frozen at RTL freeze, or size it to the utilization
+if {$::env(FROZEN_DIE) ne ""} {
+  lassign [lmap value [concat $::env(FROZEN_DIE) $::env(FROZEN_NOTCH)] {um $value}] die_w die_h notch_x notch_y
   set core_area [expr {double($die_w - 2 * $margin) * ($die_h - 2 * $margin) \
                        - double($die_w - $notch_x) * $notch_y}]
-  set miss [expr {abs($core_area - $target_area)}]
-  if {$best eq "" || $miss < [lindex $best 0]} {
-    set best [list $miss $die_w $die_h $notch_x $notch_y $core_area]
+} else {
+  set best {}
+  for {set rows 100} {$rows < 4000} {incr rows} {
+    set die_h [expr {2 * $margin + $rows * $row_h}]
+    set die_w [expr {2 * $margin + round(($aspect * $die_h - 2 * $margin) / $site_w) * $site_w}]
+    set notch_x [expr {round((1.0 - $notch_w_frac) * $die_w / $site_w) * $site_w}]
+    set notch_y [expr {round($notch_h_frac * $die_h / $macro_grid) * $macro_grid}]
+    set core_area [expr {double($die_w - 2 * $margin) * ($die_h - 2 * $margin) \
+                         - double($die_w - $notch_x) * $notch_y}]
+    set miss [expr {abs($core_area - $target_area)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $die_w $die_h $notch_x $notch_y $core_area]
+    }
+    if {$core_area > 1.1 * $target_area} {
+      break
+    }
   }
-  if {$core_area > 1.1 * $target_area} {
-    break
-  }
+  lassign $best miss die_w die_h notch_x notch_y core_area
 }
-lassign $best miss die_w die_h notch_x notch_y core_area
 set core_area_um [expr {$core_area / double($dbu * $dbu)}]
 
 # Draw the die and the core as an L with the notch at the south-east

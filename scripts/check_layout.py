@@ -344,9 +344,20 @@ def check_floorplan(checks, floorplan, masters, settings, outline, flow_dir):
     core = outline.core_area / dbu ** 2
     utilization = 100 * (cells + macros) / core
     target = float(settings["CORE_UTILIZATION"])
-    checks.record("floorplan utilization", abs(utilization - target) <= 0.5,
-                  f"{utilization:.2f}% of the L core ({core:.1f} um2): cells {cells:.1f} um2, "
-                  f"macros {macros:.1f} um2, target {target:.0f}% (taps {taps:.1f} um2 on top)")
+    frozen = settings.get("FROZEN_DIE", "").split() + settings.get("FROZEN_NOTCH", "").split()
+    if frozen:
+        drawn = [outline.width / dbu, outline.height / dbu, outline.notch_x / dbu, outline.notch_y / dbu]
+        checks.record("frozen outline", len(frozen) == 4
+                      and all(abs(float(want) - have) < 0.0005 for want, have in zip(frozen, drawn)),
+                      f"box {drawn[0]:.3f} x {drawn[1]:.3f} um, notch corner ({drawn[2]:.3f}, {drawn[3]:.3f}), "
+                      f"frozen {' '.join(frozen)}")
+        checks.record("floorplan utilization", utilization <= target + 0.5,
+                      f"{utilization:.2f}% of the frozen L core ({core:.1f} um2): cells {cells:.1f} um2, "
+                      f"macros {macros:.1f} um2, at most {target:.0f}% (taps {taps:.1f} um2 on top)")
+    else:
+        checks.record("floorplan utilization", abs(utilization - target) <= 0.5,
+                      f"{utilization:.2f}% of the L core ({core:.1f} um2): cells {cells:.1f} um2, "
+                      f"macros {macros:.1f} um2, target {target:.0f}% (taps {taps:.1f} um2 on top)")
 
     limit = float(settings["REGION_DENSITY_LIMIT"])
     regions = read_regions(flow_dir / "regions.tsv")
