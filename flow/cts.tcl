@@ -19,23 +19,40 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set block [ord::get_db_block]
 set start [clock seconds]
 
-# Take the macros' clock pins off the clock net
-# The tree builder would give the memories a tree of their own and balance it apart
-# from the registers, so they are hung on the register tree afterwards.
-set macro_clocks {}
+# Take the macros' clock gates off the clock net
+# Each macro is clocked through a gate of its own. The tree builder would balance
+# the gates with the registers, which clocks the macros late, so each gate's clock
+# pin is taken off the tree here and hung on it again afterwards.
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      lappend macro_clocks [list $iterm [$net getName]]
-      $iterm disconnect
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
     }
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || ![regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      error "cts: [$inst getName] is not clocked through a clock gate"
+    }
+    set gate [$driver getInst]
+    if {[llength [[$driver getNet] getITerms]] != 2} {
+      error "cts: the clock gate [$gate getName] of [$inst getName] drives other loads"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend macro_gates [list $iterm $gate [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
   }
 }
-puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+puts "cts: [llength $macro_gates] macro clock gates taken off the tree"
 
 # Build the trees for the slow corner
 estimate_parasitics -placement
@@ -61,7 +78,7 @@ proc ungated_clock_nets {port} {
         continue
       }
       set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {![is_repeater $inst]} {
         continue
       }
       foreach output [$inst getITerms] {
@@ -78,10 +95,11 @@ proc pin_arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
-# Hang each macro where its clock arrives ahead of the registers by the set offset
-# Each gets a buffer of its own, because the macro's clock pin loads a net like
-# fifty registers. The net is chosen by its arrival and then corrected once by
-# the buffer's measured delay.
+# Hang each macro gate where the macro's clock arrives ahead of the registers by the set offset
+# The gate drives one buffer at the tap, and that buffer drives the wire to the
+# macro's clock pin, which loads like fifty registers and is more than a gate
+# can drive. The net is chosen by its arrival and then corrected once by the
+# delay measured from the tap through the gate and the buffer.
 set register_mean [mean_clock_arrival clk func_slow]
 set macro_target [expr {$register_mean - $::env(CTS_MACRO_EARLY)}]
 set tree_nets {}
@@ -124,46 +142,50 @@ proc nearest_net {x y arrival} {
   return $best
 }
 
-# Place a macro's clock buffer at the tree net's nearest sink
+# Place the gate at the tree net's nearest sink and its buffer beside it
 # The long wire to the macro then loads the buffer, not the tree above the registers.
-proc place_at_tap {buffer x y} {
-  set master [$buffer getMaster]
-  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+proc place_at_tap {gate buffer x y} {
+  set gate_master [$gate getMaster]
+  set left [expr {$x - [$gate_master getWidth]}]
+  set bottom [expr {$y - [$gate_master getHeight] / 2}]
+  $gate setLocation $left $bottom
+  $gate setPlacementStatus PLACED
+  $buffer setLocation [expr {$left + [$gate_master getWidth]}] $bottom
   $buffer setPlacementStatus PLACED
 }
 
-set macro_buffers {}
-foreach pair $macro_clocks {
-  lassign $pair iterm old_net
+set macro_taps {}
+foreach entry $macro_gates {
+  lassign $entry iterm gate old_net
   lassign [$iterm getAvgXY] found x y
-  lassign [nearest_net $x $y [expr {$macro_target - $::env(CTS_MACRO_BUFFER_DELAY)}]] net tap_x tap_y
-  $iterm connect $net
+  lassign [nearest_net $x $y [expr {$macro_target - $::env(CTS_MACRO_TAP_DELAY)}]] net tap_x tap_y
+  [$gate findITerm CLK] connect $net
   set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) \
     -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
     -buffer_name macro_clock -net_name macro_clock]
   set buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
-  place_at_tap $buffer $tap_x $tap_y
-  lappend macro_buffers [list $iterm $buffer]
+  place_at_tap $gate $buffer $tap_x $tap_y
+  lappend macro_taps [list $iterm $gate $buffer]
 }
 estimate_parasitics -placement
-foreach pair $macro_buffers {
-  lassign $pair iterm buffer
-  set input [$buffer findITerm A]
-  set delay [expr {[pin_arrival $iterm] - [pin_arrival [[$input getNet] getFirstOutput]]}]
+foreach entry $macro_taps {
+  lassign $entry iterm gate buffer
+  set gate_clock [$gate findITerm CLK]
+  set delay [expr {[pin_arrival $iterm] - [pin_arrival [[$gate_clock getNet] getFirstOutput]]}]
   lassign [$iterm getAvgXY] found x y
   lassign [nearest_net $x $y [expr {$macro_target - $delay}]] net tap_x tap_y
-  if {$net ne [$input getNet]} {
-    $input disconnect
-    $input connect $net
-    place_at_tap $buffer $tap_x $tap_y
+  if {$net ne [$gate_clock getNet]} {
+    $gate_clock disconnect
+    $gate_clock connect $net
+    place_at_tap $gate $buffer $tap_x $tap_y
   }
 }
 estimate_parasitics -placement
-foreach pair $macro_buffers {
-  lassign $pair iterm buffer
-  set_dont_touch [get_cells [$buffer getName]]
-  puts [format "cts: %s clock at %.1f ps at SS on %s, target %.1f ps" [[$iterm getInst] getName] \
-    [pin_arrival $iterm] [[[$buffer findITerm A] getNet] getName] $macro_target]
+foreach entry $macro_taps {
+  lassign $entry iterm gate buffer
+  set_dont_touch [get_cells [list [$gate getName] [$buffer getName]]]
+  puts [format "cts: %s clock at %.1f ps at SS through %s on %s, target %.1f ps" [[$iterm getInst] getName] \
+    [pin_arrival $iterm] [$gate getName] [[[$gate findITerm CLK] getNet] getName] $macro_target]
 }
 
 # Order the scan chains leaf by leaf

@@ -332,6 +332,107 @@ if {$core_area eq "" || $core_area <= 0} {
   record $check "63% at floorplan" [format "%.2f%% (%.2f%% with taps)" $utilization $with_taps] figure
 }
 
+# Check that every macro is clocked through a gate of its own
+# The gate may drive the macro through repeaters, but nothing else, and its
+# enable and test enable must be driven, not tied.
+proc trace_back {net} {
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $driver
+}
+
+proc loads_ahead {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+set macros 0
+set bad_macros {}
+set macro_slews {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr macros
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    lappend bad_macros "[$inst getName] (clock pin unconnected)"
+    continue
+  }
+
+  # Read the clock slew at the macro pin at each corner
+  set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
+  foreach corner $corners {
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge [list [sta::find_scene $corner]] max 0 3]
+      if {[string is double -strict $slew]} {
+        dict lappend macro_slews $corner $slew
+      } else {
+        lappend bad_macros "[$inst getName] (no $edge slew at $corner)"
+      }
+    }
+  }
+
+  set driver [trace_back [$pin getNet]]
+  if {$driver eq "NULL" || ![regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+    lappend bad_macros "[$inst getName] (not driven through a clock gate)"
+    continue
+  }
+  set gate [$driver getInst]
+  set loads [loads_ahead [$driver getNet]]
+  if {[llength $loads] != 1 || [lindex $loads 0] ne $pin} {
+    lappend bad_macros "[$inst getName] (gate [$gate getName] drives [llength $loads] loads)"
+    continue
+  }
+  set tied 0
+  foreach input {ENA SE CLK} {
+    set net [[$gate findITerm $input] getNet]
+    if {$net eq "NULL"} {
+      set tied 1
+      continue
+    }
+    set source [trace_back $net]
+    if {$source ne "NULL" && [regexp {^TIE} [[[$source getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {$tied} {
+    lappend bad_macros "[$inst getName] (gate [$gate getName] has an input tied or open)"
+    continue
+  }
+}
+record "macros clocked through their own gates" "every macro" \
+  [format "%d of %d" [expr {$macros - [llength $bad_macros]}] $macros] \
+  [verdict [expr {$macros > 0 && [llength $bad_macros] == 0}]]
+foreach corner $corners {
+  set check "clock slew at macro pins, $corner"
+  if {![dict exists $macro_slews $corner]} {
+    record $check "$::env(CHECK_CLOCK_SLEW) ps" "not measured" FAIL
+    continue
+  }
+  set values [dict get $macro_slews $corner]
+  record $check "$::env(CHECK_CLOCK_SLEW) ps" \
+    [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]] figure
+}
+
 # Check that every clone is a scan flop on a chain
 set chained {}
 set chain_file [open $out/scan_chains.csv]
@@ -397,6 +498,13 @@ puts $report "and unit copies ($::env(CHECK_RESET_UNITS)) are excluded, because 
 puts $report "their nets buffered (Clocks, resets and modes)."
 foreach row $over {
   puts $report [format "  %6d  %-16s %s" [lindex $row 1] [lindex $row 2] [lindex $row 0]]
+}
+if {[llength $bad_macros]} {
+  puts $report ""
+  puts $report "Macros that fail:"
+  foreach macro $bad_macros {
+    puts $report "  $macro"
+  }
 }
 if {[llength $bad_clones]} {
   puts $report ""
