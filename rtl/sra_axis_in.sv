@@ -158,18 +158,27 @@ module sra_axis_in #(
   end
 
   // Copy the gain table
+  // The gate opens while beat 0 is awaited, and the take selects the copy. A
+  // gate enabled by the take itself would put the stream's input delay, the
+  // port logic and the wire to the copy in front of a gate that is clocked
+  // about 120 ps ahead of the registers, which misses setup at SS.
   logic gain_gclk;
+  logic gain_armed;
+
+  assign gain_armed = live_ready & (live_count == 9'd0);
 
   sra_clkgate u_gain_gate (
     .clk       (clk),
-    .enable    (live_take),
+    .enable    (gain_armed),
     .rst_n     (rst_n_core),
     .test_mode (test_mode),
     .gclk      (gain_gclk)
   );
 
   always_ff @(posedge gain_gclk) begin
-    gain_snap <= gain_table;
+    if (live_take) begin
+      gain_snap <= gain_table;
+    end
   end
 
   // ------------------------------------------------------------------
