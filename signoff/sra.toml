@@ -80,3 +80,8 @@ to = [
 ]
 modes = ["func"]
 reason = "when a reset asserts, the synchronizer output falls through its asynchronous clear and reaches these registers at their data inputs: the unit copies directly, and the rest through the gated readies and valids (Interface, Resets) of the live, reference and partial-sum streams and the AXI4-Lite slave. The unit copies take the reset on the next edge, and the counters, flags and handshake registers among the rest are reset synchronously by their unit copy on the edge after. The address, data, strobe and strip record registers have no reset, and each is loaded again by the next transfer before it is read. The gain copy's clock gate is held open by its unit copy while the reset lasts. The reset lasts at least four edges, and a transfer in flight at that moment may be dropped"
+
+# Power of release 1.1 at TT on the workload, about a third below release 1.0's 141.8 mW
+[[goal]]
+figure = "power_mw"
+max = 95
