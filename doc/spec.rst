@@ -365,13 +365,28 @@ that the synchronous paths between the domains see no more skew than a path insi
 the buffers above the earliest and latest ``clk`` leaves are resized where that narrows the spread of
 arrivals. The design's own limit on the skew of each tree is 5% of the ``clk`` period (33.3 ps).
 
-The macros are clocked 60 ps ahead of the mean register arrival at SS (about 35 ps at FF). Each macro's clock
-pin loads a net like fifty registers, so it has a buffer of its own, which taps the tree net whose arrival
-gives that offset. The offset is chosen from the macro's timing. Its inputs come from registers in
-``sra_sram`` next to it and have about 200 ps of setup slack to give, while its 50 ps hold time and the
-clock uncertainty would otherwise be paid in delay cells on all 1,200 input pins. The read data gains the
-offset, on top of the macro's 240 ps clock-to-output time at SS. A late macro clock, as in the runs up to
-R9, cost 7,731 hold buffers.
+The macros are clocked 60 ps ahead of the mean register arrival at SS (about 35 ps at FF). The offset is
+chosen from the macro's timing. Its inputs come from registers in ``sra_sram`` next to it and have about
+200 ps of setup slack to give, while its 50 ps hold time and the clock uncertainty would otherwise be paid
+in delay cells on all 1,200 input pins. The read data gains the offset, on top of the macro's 240 ps
+clock-to-output time at SS. A late macro clock, as in the runs up to R9, cost 7,731 hold buffers.
+
+Each macro is clocked through a clock gate of its own in ``sra_sram``, enabled by the registered request
+``ram_ce``. The macro's Liberty view charges its clock pin on every edge whatever ``ce_in`` holds, and the
+workload requests each macro in about 21% of the cycles, so the gate removes most of the macros' power.
+``ram_ce`` is stable for the whole cycle before the edge that it serves, so no edge that the macro needs is
+lost. The gate's reset input is tied off, because the request registers run on the ungated clock and the
+macro holds no state that a reset clears, and ``test_mode`` opens the gate in shift. The read data register
+beside it has a gate of its own, enabled by the pending read.
+
+The tree builder sees none of this. The clock pin of each macro gate is taken off the tree before the tree
+is built, and afterwards the gate is hung on the tree net whose arrival, with the delay through the gate,
+the wire and the buffer, gives the offset. The taps early enough for that are high in the tree and up to
+80 um from the macro. The gate stands at the tap, so that the long wire loads the gate and not the tree
+above the registers, and it drives the wire to one buffer at the macro's clock pin, which loads like fifty
+registers. The gate is sized up to ``ICGx4`` for the wire. A buffer at the tap instead, as the first pass
+had it, left up to 91 ps of slew at the pin at SS, and a buffer at each end made the path too slow for the
+offset. The gate and the buffer keep their places through repair.
 
 Placement stitches each chain from west to east strips of the layout, before the tree exists. After the
 tree is built the flops of each chain are grouped by the leaf net that clocks them and stitched again, leaf
@@ -383,8 +398,9 @@ Floorplan
 
 The outline is an L in a bounding box of 1.2 to 1 (width to height), with a notch of 40% of the width and
 half the height at the south-east corner, where the tracking unit sits. Utilization is 63% of the L, counted
-at the floorplan on the netlist as placed with scan flops. The first synthesis fixes the box, and the flow
-reports it. Signals route on M1 to M7, and M8 and M9 carry power. The router reaches M1 only for pin access,
+at the floorplan on the netlist as placed with scan flops. The netlist of the RTL freeze fixed the box at
+245.916 by 204.930 um with the notch corner at (147.528, 101.520) um, and the flow settings hold it since,
+so a smaller netlist fills the same L below 63%. Signals route on M1 to M7, and M8 and M9 carry power. The router reaches M1 only for pin access,
 and clock nets route on M4 to M7.
 
 The macros stand as back-to-back pairs (R0 and MY, 33.4 by 42 um), with a channel of at least 10 um before

@@ -96,10 +96,13 @@ proc pin_arrival {iterm} {
 }
 
 # Hang each macro gate where the macro's clock arrives ahead of the registers by the set offset
-# The gate drives one buffer at the tap, and that buffer drives the wire to the
-# macro's clock pin, which loads like fifty registers and is more than a gate
-# can drive. The net is chosen by its arrival and then corrected once by the
-# delay measured from the tap through the gate and the buffer.
+# The taps early enough for the offset are high in the tree and up to 80 um from
+# the macro. The gate stands at the tap, so that the long wire loads the gate
+# and not the tree above the registers, and it drives that wire to one buffer at
+# the macro's clock pin, which loads like fifty registers. A buffer at the tap
+# instead left up to 90 ps of slew at the pin at SS, and a buffer at each end
+# made the path too slow for the offset. The net is chosen by its arrival and
+# then corrected once by the delay measured from the tap to the macro.
 set register_mean [mean_clock_arrival clk func_slow]
 set macro_target [expr {$register_mean - $::env(CTS_MACRO_EARLY)}]
 set tree_nets {}
@@ -132,8 +135,8 @@ proc nearest_net {x y arrival} {
         set tap [list $sink_x $sink_y]
       }
     }
-    # Weigh a picosecond of arrival like two microns of wire
-    set cost [expr {abs($net_arrival - $arrival) + 0.5 * $distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    # Weigh a picosecond of arrival like four microns of wire
+    set cost [expr {abs($net_arrival - $arrival) + 0.25 * $distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]
     if {$cost < $best_cost} {
       set best [concat $net $tap]
       set best_cost $cost
@@ -142,29 +145,40 @@ proc nearest_net {x y arrival} {
   return $best
 }
 
-# Place the gate at the tree net's nearest sink and its buffer beside it
-# The long wire to the macro then loads the buffer, not the tree above the registers.
-proc place_at_tap {gate buffer x y} {
-  set gate_master [$gate getMaster]
-  set left [expr {$x - [$gate_master getWidth]}]
-  set bottom [expr {$y - [$gate_master getHeight] / 2}]
-  $gate setLocation $left $bottom
+# Place the gate at the tree net's nearest sink, and the buffer beside the macro's clock pin
+proc place_at_tap {gate x y} {
+  set master [$gate getMaster]
+  $gate setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
   $gate setPlacementStatus PLACED
-  $buffer setLocation [expr {$left + [$gate_master getWidth]}] $bottom
+}
+
+proc place_at_pin {buffer iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  set master [$buffer getMaster]
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - [$master getWidth]}]
+  } else {
+    set x [$box xMax]
+  }
+  $buffer setLocation $x [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
 }
 
+set gate_master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)]
 set macro_taps {}
 foreach entry $macro_gates {
   lassign $entry iterm gate old_net
   lassign [$iterm getAvgXY] found x y
   lassign [nearest_net $x $y [expr {$macro_target - $::env(CTS_MACRO_TAP_DELAY)}]] net tap_x tap_y
+  $gate swapMaster $gate_master
   [$gate findITerm CLK] connect $net
   set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) \
     -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
     -buffer_name macro_clock -net_name macro_clock]
   set buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
-  place_at_tap $gate $buffer $tap_x $tap_y
+  place_at_tap $gate $tap_x $tap_y
+  place_at_pin $buffer $iterm
   lappend macro_taps [list $iterm $gate $buffer]
 }
 estimate_parasitics -placement
@@ -177,7 +191,7 @@ foreach entry $macro_taps {
   if {$net ne [$gate_clock getNet]} {
     $gate_clock disconnect
     $gate_clock connect $net
-    place_at_tap $gate $buffer $tap_x $tap_y
+    place_at_tap $gate $tap_x $tap_y
   }
 }
 estimate_parasitics -placement
