@@ -207,6 +207,32 @@ scan-sim: $(FLOW_DIR)/final.def
 
 .PHONY: xsim scan-sim
 
+# Scan shift simulation with a toggle dump of the whole netlist, for the power of the shift mode
+# It writes its own chain table and log, so a scan-sim run beside it keeps its files. SCAN_LAYOUT names
+# a finished layout folder, by default this checkout's.
+SCAN_LAYOUT ?= $(FLOW_DIR)
+SCAN_DUMP_DIR := $(SCAN_DIR)/dump
+SCAN_VCD := $(SCAN_DUMP_DIR)/shift.vcd
+
+$(SCAN_VCD): $(SCAN_LAYOUT)/final.v $(SCAN_LAYOUT)/scan_chains.csv tests/scan_shift_tb.sv
+	@mkdir -p $(SCAN_DUMP_DIR)
+	@echo "scan shift simulation of $(SCAN_LAYOUT)/final.v with a toggle dump"
+	@python3 scripts/scan_chains.py $(SCAN_LAYOUT)/final.v --report $(SCAN_LAYOUT)/scan_chains.csv \
+	    --table $(SCAN_DUMP_DIR)/chains.txt --flavours $(SCAN_DUMP_DIR)/flavours.v
+	@rm -f $@ $@.part
+	@timeout 3600 $(SIM) -nospecify --timescale 1ns/1ps --threads 2 --build-threads 2 --top scan_shift_tb \
+	    $(SCAN_MODELS) -v $(BENCH_MODEL) $(SCAN_DUMP_DIR)/flavours.v $(SCAN_LAYOUT)/final.v tests/scan_shift_tb.sv \
+	    +chains=$(SCAN_DUMP_DIR)/chains.txt -vcd $@.part > $(SCAN_DUMP_DIR)/sim.log 2>&1 \
+	    && tail -1 $(SCAN_DUMP_DIR)/sim.log | grep -qx PASS \
+	    || { grep -v '^ *Time:' $(SCAN_DUMP_DIR)/sim.log | tail -20; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@grep -v '^ *Time:' $(SCAN_DUMP_DIR)/sim.log | grep -E "shifting|chains shift"
+	@echo "scan shift simulation: dump of $$(du -h $@ | cut -f1) in $@"
+
+scan-vcd: $(SCAN_VCD)
+
+.PHONY: scan-vcd
+
 # Turnaround that the bench reports, from its shortest run that prints it
 # The bench prints the turnaround of a few strips, and the slack table checks each against its turnaround chain.
 TURNAROUND_TEST := gains
