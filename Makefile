@@ -85,11 +85,12 @@ include formal/formal.mk
 -include flow/checks.mk
 -include flow/views.mk
 -include flow/slack.mk
+-include flow/power.mk
 
 help:
 	@echo "targets: model model-test lists bench xsim synth equiv sim floorplan place cts route eco final check"
 	@echo "         scan-sim final-checks equiv-final views slack-table cell-classes early layout-signoff signoff ci"
-	@echo "         mutant-proof"
+	@echo "         mutant-proof power-report"
 
 # Reference model
 model:
