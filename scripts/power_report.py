@@ -206,7 +206,7 @@ def read_activity(path, wanted):
 
 
 # Read the netlist: each instance's output nets and input nets
-def read_netlist(path, outputs):
+def read_netlist(path, outputs, physical):
     drives = {}
     reads = {}
     text = open_text(path).read()
@@ -223,6 +223,8 @@ def read_netlist(path, outputs):
         if not match:
             raise ReportError(f"{path}: cannot read the statement {statement.strip()[:120]!r}")
         cell, name, body = match.groups()
+        if name.lstrip("\\") in physical:
+            continue
         if cell not in outputs:
             raise ReportError(f"{path}: cell {cell} of {name} is in no Liberty file")
         name = name.lstrip("\\")
@@ -317,7 +319,7 @@ def table(title, header, rows, total=None):
     lines += ["   " + rule, "   " + line(header), "   " + rule]
     lines += ["   " + line(row) for row in rows]
     if total:
-        lines += ["   " + rule, "   " + line(total)]
+        lines += ["   " + line(total)]
     lines += ["   " + rule, ""]
     return lines
 
@@ -453,7 +455,8 @@ def main():
     attributed = {}
     if unitless:
         progress(f"reading {netlist_path} to place {len(unitless):,} logic cells without a name in a unit")
-        drives, reads = read_netlist(netlist_path, outputs)
+        physical = {name for name, kind in classes.items() if kind in ("fill", "well taps", "end caps")}
+        drives, reads = read_netlist(netlist_path, outputs, physical)
         missing = sorted(unitless - set(drives))
         if missing:
             raise ReportError(f"{netlist_path} lacks {len(missing)} instances, for example {missing[0]}")
