@@ -90,7 +90,7 @@ include formal/formal.mk
 help:
 	@echo "targets: model model-test lists bench xsim synth equiv sim floorplan place cts route eco final check"
 	@echo "         scan-sim final-checks equiv-final views slack-table cell-classes early layout-signoff signoff ci"
-	@echo "         mutant-proof power-report"
+	@echo "         mutant-proof power-report shift-power"
 
 # Reference model
 model:
