@@ -82,21 +82,92 @@ falls, and its ready outputs rise a cycle later.
 Power
 -----
 
-The sign-off's power analysis of run R13 gives 141.8 mW at TT and 1.5 GHz in the ``func`` mode on the
-sustained workload, with the activity of the workload's simulation. The sixteen macros take 92.6 mW of it:
-the power tables of the memory's Liberty view and the specification's 1.6 mW a macro, which the analysis
-adds to each instance. The ``shift`` mode is not analysed. Scan shift runs at 250 MHz, a sixth of the
-functional clock, but a shift toggles most registers every cycle, so budget your test power from your own
-analysis of the netlist.
+The sign-off's power analysis gives 141.8 mW for run R13 at TT and 1.5 GHz in the ``func`` mode, with the
+activity of the sustained workload simulated on the final netlist. Scan shift at 250 MHz in the ``shift``
+mode takes about 56 mW on the same layout, less than half of that, so the functional figure sets your
+supply budget. Both figures count the specification's 1.6 mW that the analysis adds to each of the
+sixteen macros on top of the power tables of the memory's Liberty view.
+
+.. table:: Power by group at TT (mW)
+
+   ==================================== ======= ====== ==============
+   group                                cells   func   shift estimate
+   ==================================== ======= ====== ==============
+   memory macros, clock pins            16      64.53  10.76
+   memory macros, other pins                    0.45   0.07
+   memory macros, leakage                       2.06   2.06
+   memory macros, added by the analysis 16      25.60  25.60
+   registers                            19,980  25.14  9.47
+   clock tree buffers and inverters     921     9.11   2.85
+   macro clock buffers                  16      0.42   0.07
+   clock gates                          72      0.15   0.29
+   logic                                        10.42  4.10
+   port buffers                         812     0.67   0.08
+   setup repair buffers                         2.06   0.75
+   slew, load and wire repair           606     0.10   0.05
+   hold buffers                                 1.00   0.20
+   total                                        141.71 56.36
+   ==================================== ======= ====== ==============
+
+The ``func`` column is the sign-off record of release 1.0 split by ``make power-report``. Its total is
+0.05 mW below R13's own analysis, because its layout carries 50 more hold buffers (4,326 against 4,276)
+and 50 more logic and setup repair cells than R13's. The rows without a cell count differ in count between
+the two layouts. The ``shift`` column is the release 1.0 layout, shift estimate, made by
+``make shift-power`` on the layout of R13. The standard cells leak less than 0.1 mW in both modes.
+
+The macros dominate the ``func`` mode. The memory's Liberty view charges 1.345 pJ on every rise and fall of
+``clk`` whatever ``ce_in`` holds, which is 4.03 mW a macro at 1.5 GHz even while the macro is idle. In
+shift the same charge is 0.67 mW a macro, and the 1.6 mW a macro that the analysis adds is then the larger
+part. The registers take 25.1 mW in ``func``, 23.3 mW of it internal to the cells.
+
+.. table:: Power by unit at TT (mW)
+
+   ===================================== ====== ==============
+   unit                                  func   shift estimate
+   ===================================== ====== ==============
+   ``u_strip_buf``, with the macros      73.31  14.34
+   ``u_rsmp``                            10.01  3.48
+   ``u_corr``                            8.58   3.31
+   ``u_acc``                             3.73   0.73
+   ``u_psum_io``                         3.20   1.50
+   ``u_fit``                             1.72   1.17
+   ``u_axis_in``                         0.81   0.24
+   ``u_bin``                             0.60   0.24
+   ``u_peak``                            0.36   1.30
+   other units                           0.42   0.45
+   clock tree, without a unit            9.52   2.92
+   repair, hold and port buffers         3.83   1.08
+   added by the analysis to the macros   25.60  25.60
+   total                                 141.71 56.36
+   ===================================== ====== ==============
+
+A unit holds the cells named in it, register clones with their originals. Synthesis leaves most logic
+cells without a unit name, and the report places each of them in the unit that most of its loads belong
+to. The clock tree, the repair, hold and port buffers of the layout have no unit.
+
+The shift estimate reads the activity of the scan shift simulation of the final netlist, which shifts
+5,328 cycles at 4.000 ns through all 16 chains and then leaves test mode for 15 functional cycles. The
+simulation gives the activity of 96.6% of the cell pins, and the clock network, the other 3.4%, takes its
+activity from the clocks of ``sra_shift.sdc``. The simulation is zero-delay, so glitches are not counted.
+Note also that the figure is the mean over the test's patterns. About half of the cycles shift an
+alternating pattern, which toggles every scan flop each cycle, and most of the rest shift a walking one or
+zero, which toggles few. A pattern set that alternates throughout draws more than the mean, so budget your
+tester's shift power from your own patterns if they differ.
+
+You can repeat both breakdowns. ``make power-report POWER_RUN=FOLDER`` splits the power of a sign-off run
+folder and writes ``build/power/power_report.rst``, and ``make shift-power`` runs the shift simulation with
+a dump of every net, checks its clock periods against ``sra_shift.sdc`` and writes
+``build/power/shift_power.rst``. Each report also gives every top-level unit and the cell count of each
+class, and fails when its groups do not add up to the analysis's total within 0.1 mW.
 
 The static drop of the block's own grid in R13 is 2.10% of VDD and 2.22% of VSS, with each rail fed at
 points on the M9 straps under the pads of a 50 um bump array. The specification allows 3% per rail from
 the bumps to the cells, and the drop in your grid adds to the block's, so your grid and bumps may drop at
 most 0.90% of VDD and 0.78% of VSS at the block's M9 straps.
 
-The memory has a typical view only. Every figure that rests on it is an estimate: the macros' power, the
-timing into and out of the macros (the SRAM stages of the stage slack table included), and the drop, which
-carries the macros' current.
+The memory has a typical view only. Every figure that rests on it is an estimate: the macros' power in
+both modes, the timing into and out of the macros (the SRAM stages of the stage slack table included),
+and the drop, which carries the macros' current.
 
 Views
 -----
