@@ -149,11 +149,11 @@ The shift estimate reads the activity of the scan shift simulation of the final 
 5,328 cycles at 4.000 ns through all 16 chains and then leaves test mode for 15 functional cycles. The
 simulation gives the activity of 96.6% of the cell pins, and the clock network, the other 3.4%, takes its
 activity from the clocks of ``sra_shift.sdc``. The simulation is zero-delay, so glitches are not counted.
-Note also that the figure is the mean over the test's patterns. The test shifts an alternating pattern
-in and out and a walking one and a walking zero between them, so a flop changes in about three of every
-eight cycles on average (0.39 changes a cycle over 200 flops sampled from the dump), and every flop
-changes in every cycle only once the alternating pattern fills the chains. A pattern set that keeps every chain alternating draws more than this mean, so budget your
-tester's shift power from your own patterns.
+Note also that the figure is the mean over the test's patterns. The test shifts an alternating pattern in
+and out and a walking one and a walking zero between them, so a flop changes in about three of every eight
+cycles on average (0.39 changes a cycle over 200 flops sampled from the dump), and every flop changes in
+every cycle only once the alternating pattern fills the chains. A pattern set that keeps every chain
+alternating draws more than this mean, so budget your tester's shift power from your own patterns.
 
 You can repeat both breakdowns. ``make power-report POWER_RUN=FOLDER`` splits the power of a sign-off run
 folder and writes ``build/power/power_report.rst``, and ``make shift-power`` runs the shift simulation with
