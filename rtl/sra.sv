@@ -194,6 +194,7 @@ module sra #(
   sra_ctrl u_ctrl (
     .clk             (clk),
     .rst_n_core      (rst_n_ctrl),
+    .test_mode       (test_mode),
     .header_valid    (header_valid),
     .header_offset   (header_offset),
     .live_beat_valid (live_beat_valid),
@@ -391,6 +392,7 @@ module sra #(
   ) u_acc (
     .clk             (clk),
     .rst_n_core      (rst_n_acc),
+    .test_mode       (test_mode),
     .lane_stall_next (lane_stall_next),
     .acc_stall_next  (acc_stall_next),
     .strip_start     (strip_start),

@@ -5,6 +5,7 @@ module sra_acc #(
 ) (
   input  logic         clk,
   input  logic         rst_n_core,
+  input  logic         test_mode,
   input  logic         lane_stall_next,
   input  logic         acc_stall_next,
 
@@ -97,6 +98,24 @@ module sra_acc #(
   always_ff @(posedge clk) begin
     if (!rst_n_core) begin
       item <= '0;
+    end else begin
+      item <= item_next;
+    end
+  end
+
+  // Gate the stage flags while the output buffer is full
+  logic stage_gclk;
+
+  sra_clkgate u_stage_gate (
+    .clk       (clk),
+    .enable    (~stall_control),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (stage_gclk)
+  );
+
+  always_ff @(posedge stage_gclk) begin
+    if (!rst_n_core) begin
       a1_valid <= 1'b0;
       a1_last <= 1'b0;
       a1_half <= 1'b0;
@@ -107,18 +126,15 @@ module sra_acc #(
       a3_last <= 1'b0;
       a3_half <= 1'b0;
     end else begin
-      item <= item_next;
-      if (~stall_control) begin
-        a1_valid <= item_step;
-        a1_last <= item_last;
-        a1_half <= half;
-        a2_valid <= a1_valid;
-        a2_last <= a1_last;
-        a2_half <= a1_half;
-        a3_valid <= a2_valid;
-        a3_last <= a2_last;
-        a3_half <= a2_half;
-      end
+      a1_valid <= item_step;
+      a1_last <= item_last;
+      a1_half <= half;
+      a2_valid <= a1_valid;
+      a2_last <= a1_last;
+      a2_half <= a1_half;
+      a3_valid <= a2_valid;
+      a3_last <= a2_last;
+      a3_half <= a2_half;
     end
   end
 
@@ -148,6 +164,17 @@ module sra_acc #(
   end
 
   for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_group
+    logic lane_gclk;
+
+    // Gate the group's lanes while the output buffer is full
+    sra_clkgate u_lane_gate (
+      .clk       (clk),
+      .enable    (~stall_group[group]),
+      .rst_n     (1'b1),
+      .test_mode (test_mode),
+      .gclk      (lane_gclk)
+    );
+
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       logic [15:0] sample;
       logic [31:0] psum_in;
@@ -192,21 +219,17 @@ module sra_acc #(
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (~stall_group[group]) begin
-          a1_sum <= g_product[PRODUCT_LEVELS].rows[0];
-          a1_carry <= g_product[PRODUCT_LEVELS].rows[1];
-          a1_psum <= psum_in;
-        end
+      always_ff @(posedge lane_gclk) begin
+        a1_sum <= g_product[PRODUCT_LEVELS].rows[0];
+        a1_carry <= g_product[PRODUCT_LEVELS].rows[1];
+        a1_psum <= psum_in;
       end
 
       // Fold in the partial sum, then add
-      always_ff @(posedge clk) begin
-        if (~stall_group[group]) begin
-          a2_sum <= 32'(a1_sum) ^ 32'(a1_carry) ^ a1_psum;
-          a2_carry <= ((32'(a1_sum) & 32'(a1_carry)) | (32'(a1_sum) & a1_psum) | (32'(a1_carry) & a1_psum)) << 1;
-          a3_total <= a2_sum + a2_carry;
-        end
+      always_ff @(posedge lane_gclk) begin
+        a2_sum <= 32'(a1_sum) ^ 32'(a1_carry) ^ a1_psum;
+        a2_carry <= ((32'(a1_sum) & 32'(a1_carry)) | (32'(a1_sum) & a1_psum) | (32'(a1_carry) & a1_psum)) << 1;
+        a3_total <= a2_sum + a2_carry;
       end
 
       assign group_sum[group][32 * lane +: 32] = a3_total;
@@ -221,12 +244,19 @@ module sra_acc #(
     assign acc_data = {group_sum[1], group_sum[0]};
   end else begin : g_one_group
     logic [127:0] low_half;
+    logic         low_gclk;
 
     // Hold the even column until its odd partner completes the beat
-    always_ff @(posedge clk) begin
-      if (~stall_control & a3_valid & ~a3_half) begin
-        low_half <= group_sum[0];
-      end
+    sra_clkgate u_low_gate (
+      .clk       (clk),
+      .enable    (~stall_control & a3_valid & ~a3_half),
+      .rst_n     (1'b1),
+      .test_mode (test_mode),
+      .gclk      (low_gclk)
+    );
+
+    always_ff @(posedge low_gclk) begin
+      low_half <= group_sum[0];
     end
 
     assign acc_data = {group_sum[0], low_half};

@@ -83,12 +83,29 @@ module sra_axis_in #(
   always_ff @(posedge clk) begin
     if (!rst_n_core) begin
       live_ready <= 1'b0;
-      live_count <= 9'd0;
     end else if (live_fire) begin
       live_ready <= live_allow_next;
-      live_count <= live_count_next;
     end else begin
       live_ready <= live_allow_now;
+    end
+  end
+
+  // Count the beats on a clock gated by the transfer
+  logic live_count_gclk;
+
+  sra_clkgate u_live_count_gate (
+    .clk       (clk),
+    .enable    (live_fire),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (live_count_gclk)
+  );
+
+  always_ff @(posedge live_count_gclk) begin
+    if (!rst_n_core) begin
+      live_count <= 9'd0;
+    end else begin
+      live_count <= live_count_next;
     end
   end
 
@@ -105,11 +122,19 @@ module sra_axis_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s_live_tvalid & (live_count == 9'd0) & ~header_valid) begin
-      header_offset <= s_live_tuser[7:0];
-      header_sof    <= s_live_tuser[8];
-    end
+  logic header_gclk;
+
+  sra_clkgate u_header_gate (
+    .clk       (clk),
+    .enable    (s_live_tvalid & (live_count == 9'd0) & ~header_valid),
+    .rst_n     (1'b1),
+    .test_mode (test_mode),
+    .gclk      (header_gclk)
+  );
+
+  always_ff @(posedge header_gclk) begin
+    header_offset <= s_live_tuser[7:0];
+    header_sof    <= s_live_tuser[8];
   end
 
   // Register the live beat
@@ -150,11 +175,19 @@ module sra_axis_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (live_take) begin
-      strip_offset <= header_offset;
-      strip_sof    <= header_sof | first_strip | restart_pending;
-    end
+  logic strip_gclk;
+
+  sra_clkgate u_strip_gate (
+    .clk       (clk),
+    .enable    (live_take),
+    .rst_n     (1'b1),
+    .test_mode (test_mode),
+    .gclk      (strip_gclk)
+  );
+
+  always_ff @(posedge strip_gclk) begin
+    strip_offset <= header_offset;
+    strip_sof    <= header_sof | first_strip | restart_pending;
   end
 
   // Copy the gain table
@@ -192,15 +225,32 @@ module sra_axis_in #(
   // Ready resets low and rises on the first edge after the reset, when the logic behind it runs.
   always_ff @(posedge clk) begin
     if (!rst_n_core) begin
-      ref_ready      <= 1'b0;
-      ref_count      <= 9'd0;
-      ref_write_bank <= 1'b0;
+      ref_ready <= 1'b0;
     end else if (ref_fire) begin
-      ref_ready      <= (ref_count_next != 9'd0) | ~ref_busy[ref_write_bank_next];
-      ref_count      <= ref_count_next;
-      ref_write_bank <= ref_write_bank_next;
+      ref_ready <= (ref_count_next != 9'd0) | ~ref_busy[ref_write_bank_next];
     end else begin
       ref_ready <= (ref_count != 9'd0) | ~ref_busy[ref_write_bank];
+    end
+  end
+
+  // Count the beats and flip the write bank on a clock gated by the transfer
+  logic ref_count_gclk;
+
+  sra_clkgate u_ref_count_gate (
+    .clk       (clk),
+    .enable    (ref_fire),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (ref_count_gclk)
+  );
+
+  always_ff @(posedge ref_count_gclk) begin
+    if (!rst_n_core) begin
+      ref_count      <= 9'd0;
+      ref_write_bank <= 1'b0;
+    end else begin
+      ref_count      <= ref_count_next;
+      ref_write_bank <= ref_write_bank_next;
     end
   end
 

@@ -129,9 +129,19 @@ module sra_corr #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (row_push) begin
-        fifo[write_pointer] <= row_columns;
+    for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo_entry
+      logic entry_gclk;
+
+      sra_clkgate u_gate (
+        .clk       (clk),
+        .enable    (row_push & (write_pointer == 3'(entry))),
+        .rst_n     (1'b1),
+        .test_mode (test_mode),
+        .gclk      (entry_gclk)
+      );
+
+      always_ff @(posedge entry_gclk) begin
+        fifo[entry] <= row_columns;
       end
     end
 
@@ -169,10 +179,20 @@ module sra_corr #(
         assign sample_next = head[8*sample_slot[SLOT_W-1:0] +: 8];
       end
 
-      always_ff @(posedge clk) begin
+      logic window_gclk;
+
+      sra_clkgate u_gate (
+        .clk       (clk),
+        .enable    (prime_copy[lag] | rotate_copy[lag]),
+        .rst_n     (1'b1),
+        .test_mode (test_mode),
+        .gclk      (window_gclk)
+      );
+
+      always_ff @(posedge window_gclk) begin
         if (prime_copy[lag]) begin
           taps <= prime_next;
-        end else if (rotate_copy[lag]) begin
+        end else begin
           taps[0] <= sample_next;
           for (int rank = 1; rank < COLUMNS; rank++) begin
             taps[rank] <= taps[rank - 1];

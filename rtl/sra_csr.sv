@@ -147,14 +147,32 @@ module sra_csr #(
   end
 
   // Capture write address and data
-  always_ff @(posedge lite_clk) begin
-    if (aw_fire) begin
-      write_word <= s_axil_awaddr[11:2];
-    end
-    if (w_fire) begin
-      write_data   <= s_axil_wdata;
-      write_strobe <= s_axil_wstrb;
-    end
+  logic write_word_gclk;
+  logic write_data_gclk;
+
+  sra_clkgate u_write_word_gate (
+    .clk       (lite_clk),
+    .enable    (aw_fire),
+    .rst_n     (1'b1),
+    .test_mode (test_mode),
+    .gclk      (write_word_gclk)
+  );
+
+  sra_clkgate u_write_data_gate (
+    .clk       (lite_clk),
+    .enable    (w_fire),
+    .rst_n     (1'b1),
+    .test_mode (test_mode),
+    .gclk      (write_data_gclk)
+  );
+
+  always_ff @(posedge write_word_gclk) begin
+    write_word <= s_axil_awaddr[11:2];
+  end
+
+  always_ff @(posedge write_data_gclk) begin
+    write_data   <= s_axil_wdata;
+    write_strobe <= s_axil_wstrb;
   end
 
   // Gain table
@@ -221,7 +239,6 @@ module sra_csr #(
       arready_reg <= 1'b0;
       rvalid_reg  <= 1'b0;
       read_held   <= 1'b0;
-      read_data   <= 32'd0;
     end else begin
       if (!slave_open) begin
         arready_reg <= 1'b1;
@@ -233,7 +250,6 @@ module sra_csr #(
       if (read_held) begin
         read_held  <= 1'b0;
         rvalid_reg <= 1'b1;
-        read_data  <= read_value;
       end
       if (r_fire) begin
         rvalid_reg  <= 1'b0;
@@ -242,10 +258,35 @@ module sra_csr #(
     end
   end
 
-  // Capture read address
-  always_ff @(posedge lite_clk) begin
-    if (ar_fire) begin
-      read_word <= s_axil_araddr[11:2];
+  // Capture read address and data
+  logic read_word_gclk;
+  logic read_data_gclk;
+
+  sra_clkgate u_read_word_gate (
+    .clk       (lite_clk),
+    .enable    (ar_fire),
+    .rst_n     (1'b1),
+    .test_mode (test_mode),
+    .gclk      (read_word_gclk)
+  );
+
+  sra_clkgate u_read_data_gate (
+    .clk       (lite_clk),
+    .enable    (read_held),
+    .rst_n     (rst_n_lite),
+    .test_mode (test_mode),
+    .gclk      (read_data_gclk)
+  );
+
+  always_ff @(posedge read_word_gclk) begin
+    read_word <= s_axil_araddr[11:2];
+  end
+
+  always_ff @(posedge read_data_gclk) begin
+    if (!rst_n_lite) begin
+      read_data <= 32'd0;
+    end else begin
+      read_data <= read_value;
     end
   end
 

@@ -3,6 +3,7 @@
 module sra_ctrl (
   input  logic       clk,
   input  logic       rst_n_core,
+  input  logic       test_mode,
 
   // Header of the strip being offered
   input  logic       header_valid,
@@ -63,13 +64,32 @@ module sra_ctrl (
   assign issue       = start | (reading & (priming | (ahead < 3'(AHEAD))));
   assign finish      = issue & (issue_count == 9'(LAST_ROW));
 
-  // Walk the rows of one strip
-  always_ff @(posedge clk) begin
+  // Walk the rows of one strip, on clocks gated by the row issue
+  logic walk_gclk;
+  logic row_gclk;
+
+  sra_clkgate u_walk_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (walk_gclk)
+  );
+
+  sra_clkgate u_row_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .rst_n     (1'b1),
+    .test_mode (test_mode),
+    .gclk      (row_gclk)
+  );
+
+  always_ff @(posedge walk_gclk) begin
     if (!rst_n_core) begin
       reading   <= 1'b0;
       read_bank <= 1'b0;
       row_count <= 9'd0;
-    end else if (issue) begin
+    end else begin
       reading   <= ~finish;
       row_count <= issue_count + 9'd1;
       if (finish) begin
@@ -78,10 +98,8 @@ module sra_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      row <= issue_row + 10'd1;
-    end
+  always_ff @(posedge row_gclk) begin
+    row <= issue_row + 10'd1;
   end
 
   // Count the rows read ahead

@@ -193,6 +193,8 @@ module sra_fit #(
   end
 
   // Add and keep the new shift of the window
+  logic state_gclk;
+
   assign s3_result = 16'((s3_sum + s3_carry) >> 8);
 
   always_ff @(posedge clk) begin
@@ -203,9 +205,6 @@ module sra_fit #(
       s4_shift <= '0;
       s4_prev <= '0;
       commit_valid <= 1'b0;
-      for (int window = 0; window < 4; window++) begin
-        fit_state[window] <= '0;
-      end
     end else begin
       s4_valid <= s3_valid;
       s4_window <= s3_window;
@@ -213,9 +212,24 @@ module sra_fit #(
       s4_shift <= s3_result;
       s4_prev <= s3_sof ? s3_result : s3_fold;
       commit_valid <= s3_valid & (s3_window == 2'd3);
-      if (s3_valid) begin
-        fit_state[s3_window] <= s3_result;
+    end
+  end
+
+  sra_clkgate u_state_gate (
+    .clk       (clk),
+    .enable    (s3_valid),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (state_gclk)
+  );
+
+  always_ff @(posedge state_gclk) begin
+    if (!rst_n_core) begin
+      for (int window = 0; window < 4; window++) begin
+        fit_state[window] <= '0;
       end
+    end else begin
+      fit_state[s3_window] <= s3_result;
     end
   end
 
@@ -431,10 +445,20 @@ module sra_fit #(
   end
 
   // Take window 3's quality with its peak, ahead of the commit record
-  always_ff @(posedge clk) begin
+  logic last_quality_gclk;
+
+  sra_clkgate u_last_quality_gate (
+    .clk       (clk),
+    .enable    (last_pulse),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (last_quality_gclk)
+  );
+
+  always_ff @(posedge last_quality_gclk) begin
     if (!rst_n_core) begin
       last_quality <= '0;
-    end else if (last_pulse) begin
+    end else begin
       last_quality <= pk_quality;
     end
   end
@@ -486,6 +510,13 @@ module sra_fit #(
   logic signed [25:0]           depth_acc [4];
   logic signed [19:0]           depth_step [4];
   logic                         depth_next;
+  logic                         depth_load;
+  logic                         row_gclk;
+  logic                         depth_gclk;
+  logic                         segment_next;
+  logic                         step_gclk;
+  logic                         base_gclk;
+  logic                         advance_gclk;
 
   logic                         pos_head;
   logic signed [10:0]           pos_low;
@@ -501,6 +532,51 @@ module sra_fit #(
 
   assign advance = ~depth_stall;
   assign depth_next = advance & depth_run & (depth_tick == $clog2(TICK)'(TICK - 1)) & ~depth_hold;
+  assign depth_load = strip_start | (depth_next & (depth_row != 8'd255));
+
+  // Gate the row count and the row's field terms between row steps, and the positions on a stall
+  // The field terms have no reset, so their own gate stays shut in reset.
+  sra_clkgate u_row_gate (
+    .clk       (clk),
+    .enable    (depth_load),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (row_gclk)
+  );
+
+  sra_clkgate u_depth_gate (
+    .clk       (clk),
+    .enable    (depth_load),
+    .rst_n     (1'b1),
+    .test_mode (test_mode),
+    .gclk      (depth_gclk)
+  );
+
+  assign segment_next = depth_next & (depth_row[5:0] == 6'd31);
+
+  sra_clkgate u_step_gate (
+    .clk       (clk),
+    .enable    (strip_start | segment_next),
+    .rst_n     (1'b1),
+    .test_mode (test_mode),
+    .gclk      (step_gclk)
+  );
+
+  sra_clkgate u_base_gate (
+    .clk       (clk),
+    .enable    (strip_start | (segment_next & (depth_row[7:6] != 2'd0))),
+    .rst_n     (1'b1),
+    .test_mode (test_mode),
+    .gclk      (base_gclk)
+  );
+
+  sra_clkgate u_advance_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (advance_gclk)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n_core) begin
@@ -517,15 +593,11 @@ module sra_fit #(
       depth_hold <= 1'b0;
       depth_head <= 1'b0;
       depth_tick <= '0;
-      depth_row <= '0;
-      depth_low <= '0;
     end else if (strip_start) begin
       depth_run <= 1'b1;
       depth_hold <= (TICK == 2);
       depth_head <= 1'b1;
       depth_tick <= '0;
-      depth_row <= '0;
-      depth_low <= -11'sd1 - 11'(signed'(active_offset));
     end else if (advance) begin
       depth_head <= 1'b0;
       if (depth_run) begin
@@ -537,48 +609,69 @@ module sra_fit #(
       if (depth_next & (depth_row == 8'd255)) begin
         depth_run <= 1'b0;
       end
-      if (depth_next & (depth_row != 8'd255)) begin
-        depth_row <= depth_row + 1'b1;
-        depth_low <= depth_low + 11'sd1;
-      end
+    end
+  end
+
+  always_ff @(posedge row_gclk) begin
+    if (!rst_n_core) begin
+      depth_row <= '0;
+      depth_low <= '0;
+    end else if (strip_start) begin
+      depth_row <= '0;
+      depth_low <= -11'sd1 - 11'(signed'(active_offset));
+    end else begin
+      depth_row <= depth_row + 1'b1;
+      depth_low <= depth_low + 11'sd1;
     end
   end
 
   // Step the row: restart each window segment, else add 2 * (A[w+1] - A[w])
   // These registers go without reset to keep the reset out of their wide selects. The strip start loads
   // them before the first row is formed, and the resampler takes no row before row_first.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge depth_gclk) begin
     if (strip_start) begin
       for (int column = 0; column < 4; column++) begin
-        depth_base[column] <= active_anchor0[column];
         depth_acc[column] <= '0;
-        depth_step[column] <= '0;
       end
-    end else if (depth_next & (depth_row != 8'd255)) begin
+    end else begin
       for (int column = 0; column < 4; column++) begin
         case (depth_row)
-          8'd31: begin
-            depth_acc[column] <= 26'(active_step0[column]);
-            depth_step[column] <= 20'(active_step0[column]) <<< 1;
-          end
-          8'd95: begin
-            depth_base[column] <= active_anchor1[column];
-            depth_acc[column] <= 26'(active_step1[column]);
-            depth_step[column] <= 20'(active_step1[column]) <<< 1;
-          end
-          8'd159: begin
-            depth_base[column] <= active_anchor2[column];
-            depth_acc[column] <= 26'(active_step2[column]);
-            depth_step[column] <= 20'(active_step2[column]) <<< 1;
-          end
-          8'd223: begin
-            depth_base[column] <= active_anchor3[column];
-            depth_acc[column] <= '0;
-            depth_step[column] <= '0;
-          end
-          default: begin
-            depth_acc[column] <= depth_acc[column] + 26'(depth_step[column]);
-          end
+          8'd31: depth_acc[column] <= 26'(active_step0[column]);
+          8'd95: depth_acc[column] <= 26'(active_step1[column]);
+          8'd159: depth_acc[column] <= 26'(active_step2[column]);
+          8'd223: depth_acc[column] <= '0;
+          default: depth_acc[column] <= depth_acc[column] + 26'(depth_step[column]);
+        endcase
+      end
+    end
+  end
+
+  // Load the step and base only where a window segment starts
+  // Their gates open only at rows 31, 95, 159 and 223, which bits 7:6 of the row tell apart.
+  always_ff @(posedge step_gclk) begin
+    for (int column = 0; column < 4; column++) begin
+      if (strip_start) begin
+        depth_step[column] <= '0;
+      end else begin
+        case (depth_row[7:6])
+          2'd0: depth_step[column] <= 20'(active_step0[column]) <<< 1;
+          2'd1: depth_step[column] <= 20'(active_step1[column]) <<< 1;
+          2'd2: depth_step[column] <= 20'(active_step2[column]) <<< 1;
+          default: depth_step[column] <= '0;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge base_gclk) begin
+    for (int column = 0; column < 4; column++) begin
+      if (strip_start) begin
+        depth_base[column] <= active_anchor0[column];
+      end else begin
+        case (depth_row[7:6])
+          2'd1: depth_base[column] <= active_anchor1[column];
+          2'd2: depth_base[column] <= active_anchor2[column];
+          default: depth_base[column] <= active_anchor3[column];
         endcase
       end
     end
@@ -605,14 +698,14 @@ module sra_fit #(
   end
 
   // Form 15 - s in 1/1024 sample
-  always_ff @(posedge clk) begin
+  always_ff @(posedge advance_gclk) begin
     if (!rst_n_core) begin
       pos_head <= 1'b0;
       pos_low <= '0;
       for (int column = 0; column < 4; column++) begin
         pos_value[column] <= '0;
       end
-    end else if (advance) begin
+    end else begin
       pos_head <= depth_head;
       pos_low <= depth_low;
       for (int column = 0; column < 4; column++) begin
@@ -624,12 +717,12 @@ module sra_fit #(
   // Split into the first tap row and the phase
   // With X32 = 32d - ((off << 10) + s + 16) >> 5, row i - 1 is d - off - 1 + ((15 - s) >> 10) and the
   // phase is bits 9:5 of 15 - s, so one add per row remains here.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge advance_gclk) begin
     if (!rst_n_core) begin
       row_first <= 1'b0;
       row_low <= '0;
       row_phase <= '0;
-    end else if (advance) begin
+    end else begin
       row_first <= pos_head;
       for (int column = 0; column < 4; column++) begin
         row_low[11 * column +: 11] <= pos_low + 11'(pos_value[column] >>> 10);

@@ -77,21 +77,36 @@ module sra_psum_io (
     assign in_data[entry] = entry_data;
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the write pointer and beat count between transfers
+  logic in_gclk;
+
+  sra_clkgate u_in_gate (
+    .clk       (clk),
+    .enable    (in_take),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (in_gclk)
+  );
+
+  always_ff @(posedge in_gclk) begin
     if (!rst_n_core) begin
       in_write <= '0;
+      in_beat <= '0;
+    end else begin
+      in_write <= in_write + 1'b1;
+      in_beat <= in_beat + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
       in_read <= '0;
       in_count <= '0;
       in_ready <= 1'b0;
-      in_beat <= '0;
       psum_tlast_err <= 1'b0;
     end else begin
       in_count <= in_count_next;
       in_ready <= (in_count_next < 4'(IN_DEPTH));
-      if (in_take) begin
-        in_write <= in_write + 1'b1;
-        in_beat <= in_beat + 1'b1;
-      end
       if (psum_pop) begin
         in_read <= in_read + 1'b1;
       end
@@ -121,25 +136,50 @@ module sra_psum_io (
   assign out_kept = out_fill - 2'(out_take);
 
   // Shift toward the port on a take, write the new beat behind the kept ones
-  always_ff @(posedge clk) begin
+  logic out_head_gclk;
+
+  sra_clkgate u_out_head_gate (
+    .clk       (clk),
+    .enable    ((acc_push & (out_kept == 2'd0)) | out_take),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (out_head_gclk)
+  );
+
+  always_ff @(posedge out_head_gclk) begin
     if (!rst_n_core) begin
       out_data[0] <= '0;
       out_last[0] <= 1'b0;
     end else if (acc_push & (out_kept == 2'd0)) begin
       out_data[0] <= acc_data;
       out_last[0] <= acc_last;
-    end else if (out_take) begin
+    end else begin
       out_data[0] <= out_data[1];
       out_last[0] <= out_last[1];
     end
   end
 
   for (genvar entry = 1; entry < OUT_DEPTH; entry++) begin : g_out_entry
-    always_ff @(posedge clk) begin
-      if (acc_push & (out_kept == 2'(entry))) begin
+    logic entry_write;
+    logic entry_shift;
+    logic entry_gclk;
+
+    assign entry_write = acc_push & (out_kept == 2'(entry));
+    assign entry_shift = out_take & (entry < OUT_DEPTH - 1);
+
+    sra_clkgate u_gate (
+      .clk       (clk),
+      .enable    (entry_write | entry_shift),
+      .rst_n     (1'b1),
+      .test_mode (test_mode),
+      .gclk      (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      if (entry_write) begin
         out_data[entry] <= acc_data;
         out_last[entry] <= acc_last;
-      end else if (out_take & (entry < OUT_DEPTH - 1)) begin
+      end else begin
         out_data[entry] <= out_data[(entry + 1) % OUT_DEPTH];
         out_last[entry] <= out_last[(entry + 1) % OUT_DEPTH];
       end

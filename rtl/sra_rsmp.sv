@@ -78,14 +78,41 @@ module sra_rsmp #(
 
     assign low = row_low[11 * column +: 11];
 
+    // Gate the next fetch row and the delay line while the column stalls
+    logic fetch_gclk;
+    logic delay_gclk;
+
+    sra_clkgate u_fetch_gate (
+      .clk       (clk),
+      .enable    (~strip_start & ~stall_column[column]),
+      .rst_n     (rst_n_core),
+      .test_mode (test_mode),
+      .gclk      (fetch_gclk)
+    );
+
+    sra_clkgate u_delay_gate (
+      .clk       (clk),
+      .enable    (~stall_column[column]),
+      .rst_n     (rst_n_core),
+      .test_mode (test_mode),
+      .gclk      (delay_gclk)
+    );
+
     // Fetch rows in order while the row is at most the current row's last tap i+2
     assign fetch_row = row_first ? low : fetch_next;
     assign fetch_ahead = 12'(fetch_row) - 12'(low);
     assign fetch_want = (row_first | fetch_on) & (fetch_ahead <= 12'sd3);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fetch_gclk) begin
       if (!rst_n_core) begin
         fetch_next <= '0;
+      end else begin
+        fetch_next <= fetch_want ? fetch_row + 11'sd1 : fetch_row;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n_core) begin
         fetch_on <= 1'b0;
         live_rd_en[column] <= 1'b0;
         live_rd_addr[8 * column +: 8] <= '0;
@@ -102,11 +129,8 @@ module sra_rsmp #(
         request_slot <= fetch_row[2:0];
         if (strip_start) begin
           fetch_on <= 1'b0;
-        end else if (~stall_column[column]) begin
-          fetch_next <= fetch_want ? fetch_row + 11'sd1 : fetch_row;
-          if (row_first) begin
-            fetch_on <= 1'b1;
-          end
+        end else if (~stall_column[column] & row_first) begin
+          fetch_on <= 1'b1;
         end
       end
     end
@@ -151,12 +175,12 @@ module sra_rsmp #(
     end
 
     // Delay the first tap slot and the phase until the row's four taps are buffered
-    always_ff @(posedge clk) begin
+    always_ff @(posedge delay_gclk) begin
       if (!rst_n_core) begin
         for (int stage = 0; stage < DELAY; stage++) begin
           delay_data[stage] <= '0;
         end
-      end else if (~stall_column[column]) begin
+      end else begin
         delay_data[0] <= {low[2:0], row_phase[5 * column +: 5]};
         for (int stage = 1; stage < DELAY; stage++) begin
           delay_data[stage] <= delay_data[stage - 1];
@@ -178,24 +202,39 @@ module sra_rsmp #(
   logic [COLUMN_BITS-1:0] pick_column;
   logic [5:0]             valid_pipe;
 
+  logic                   sequence_gclk;
+
   assign pick_now = sequence_run & (sequence_count >= PICK_FIRST);
   assign pick_column = COLUMN_BITS'(sequence_count + 11'd1 - 11'(CONSUME_START));
+
+  sra_clkgate u_sequence_gate (
+    .clk       (clk),
+    .enable    (~stall_control & (row_first | sequence_run)),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (sequence_gclk)
+  );
+
+  always_ff @(posedge sequence_gclk) begin
+    if (!rst_n_core) begin
+      sequence_count <= '0;
+    end else if (row_first) begin
+      sequence_count <= 11'd1;
+    end else begin
+      sequence_count <= sequence_count + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n_core) begin
       sequence_run <= 1'b0;
-      sequence_count <= '0;
       valid_pipe <= '0;
     end else if (~stall_control) begin
       valid_pipe <= {valid_pipe[4:0], pick_now};
       if (row_first) begin
         sequence_run <= 1'b1;
-        sequence_count <= 11'd1;
-      end else if (sequence_run) begin
-        sequence_count <= sequence_count + 1'b1;
-        if (sequence_count == PICK_LAST) begin
-          sequence_run <= 1'b0;
-        end
+      end else if (sequence_run & (sequence_count == PICK_LAST)) begin
+        sequence_run <= 1'b0;
       end
     end
   end
@@ -236,6 +275,7 @@ module sra_rsmp #(
       ) u_lane (
         .clk             (clk),
         .rst_n_core      (rst_n_core),
+        .test_mode       (test_mode),
         .lane_stall_next (lane_stall_next),
         .pick_slot       (group_slot),
         .pick_column     (pick_column),

@@ -5,6 +5,7 @@ module sra_rsmp_lane #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n_core,
+  input  logic                       test_mode,
   input  logic                       lane_stall_next,
 
   // Next sample's source rows and phase
@@ -75,6 +76,35 @@ module sra_rsmp_lane #(
     end
   end
 
+  // Gate each stage's clock while its stall holds
+  logic pick_gclk;
+  logic tree_gclk;
+  logic tail_gclk;
+
+  sra_clkgate u_pick_gate (
+    .clk       (clk),
+    .enable    (~stall_pick),
+    .rst_n     (1'b1),
+    .test_mode (test_mode),
+    .gclk      (pick_gclk)
+  );
+
+  sra_clkgate u_tree_gate (
+    .clk       (clk),
+    .enable    (~stall_tree),
+    .rst_n     (1'b1),
+    .test_mode (test_mode),
+    .gclk      (tree_gclk)
+  );
+
+  sra_clkgate u_tail_gate (
+    .clk       (clk),
+    .enable    (~stall_tail),
+    .rst_n     (1'b1),
+    .test_mode (test_mode),
+    .gclk      (tail_gclk)
+  );
+
   // ------------------------------------------------------------------
   // Tap select: one slot and column register per tap, one phase register
   // ------------------------------------------------------------------
@@ -83,13 +113,11 @@ module sra_rsmp_lane #(
   (* keep *) logic [COLUMN_BITS-1:0] tap_column [4];
   (* keep *) logic [4:0]             lane_phase;
 
-  always_ff @(posedge clk) begin
-    if (!stall_pick) begin
-      lane_phase <= pick_phase;
-      for (int tap = 0; tap < 4; tap++) begin
-        tap_slot[tap] <= pick_slot + 3'(tap);
-        tap_column[tap] <= pick_column;
-      end
+  always_ff @(posedge pick_gclk) begin
+    lane_phase <= pick_phase;
+    for (int tap = 0; tap < 4; tap++) begin
+      tap_slot[tap] <= pick_slot + 3'(tap);
+      tap_column[tap] <= pick_column;
     end
   end
 
@@ -130,16 +158,14 @@ module sra_rsmp_lane #(
   logic [4:0]  two_reg [4];
   logic [2:0]  top_neg_count;
 
-  always_ff @(posedge clk) begin
-    if (!stall_pick) begin
-      for (int tap = 0; tap < 4; tap++) begin
-        x_reg[tap] <= tap_sample[tap];
-        neg_reg[tap] <= digit_neg[tap];
-        one_reg[tap] <= digit_one[tap];
-        two_reg[tap] <= digit_two[tap];
-      end
-      top_neg_count <= 3'(digit_neg[0][4]) + 3'(digit_neg[1][4]) + 3'(digit_neg[2][4]) + 3'(digit_neg[3][4]);
+  always_ff @(posedge pick_gclk) begin
+    for (int tap = 0; tap < 4; tap++) begin
+      x_reg[tap] <= tap_sample[tap];
+      neg_reg[tap] <= digit_neg[tap];
+      one_reg[tap] <= digit_one[tap];
+      two_reg[tap] <= digit_two[tap];
     end
+    top_neg_count <= 3'(digit_neg[0][4]) + 3'(digit_neg[1][4]) + 3'(digit_neg[2][4]) + 3'(digit_neg[3][4]);
   end
 
   // ------------------------------------------------------------------
@@ -206,29 +232,25 @@ module sra_rsmp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall_tree) begin
-      for (int row = 0; row < MID_ROWS; row++) begin
-        mid_rows[row] <= g_tree[FIRST_LEVELS].rows_now[row];
-      end
-      sum_row <= g_tree[ALL_LEVELS].rows_now[0];
-      carry_row <= g_tree[ALL_LEVELS].rows_now[1];
+  always_ff @(posedge tree_gclk) begin
+    for (int row = 0; row < MID_ROWS; row++) begin
+      mid_rows[row] <= g_tree[FIRST_LEVELS].rows_now[row];
     end
+    sum_row <= g_tree[ALL_LEVELS].rows_now[0];
+    carry_row <= g_tree[ALL_LEVELS].rows_now[1];
   end
 
   // Add, shift down by 8 and clamp to 16 bits unsigned
   logic signed [WIDTH-9:0] scaled;
 
-  always_ff @(posedge clk) begin
-    if (!stall_tail) begin
-      scaled <= (WIDTH-8)'((sum_row + carry_row) >> 8);
-      if (scaled < 0) begin
-        sample <= 16'd0;
-      end else if (scaled > 65535) begin
-        sample <= 16'hFFFF;
-      end else begin
-        sample <= scaled[15:0];
-      end
+  always_ff @(posedge tail_gclk) begin
+    scaled <= (WIDTH-8)'((sum_row + carry_row) >> 8);
+    if (scaled < 0) begin
+      sample <= 16'd0;
+    end else if (scaled > 65535) begin
+      sample <= 16'hFFFF;
+    end else begin
+      sample <= scaled[15:0];
     end
   end
 
