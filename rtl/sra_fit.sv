@@ -193,7 +193,7 @@ module sra_fit #(
   end
 
   // Add and keep the new shift of the window
-  logic state_gclk;
+  logic state_gclk [4];
 
   assign s3_result = 16'((s3_sum + s3_carry) >> 8);
 
@@ -215,21 +215,21 @@ module sra_fit #(
     end
   end
 
-  sra_clkgate u_state_gate (
-    .clk       (clk),
-    .enable    (s3_valid),
-    .rst_n     (rst_n_core),
-    .test_mode (test_mode),
-    .gclk      (state_gclk)
-  );
+  for (genvar window = 0; window < 4; window++) begin : g_state
+    sra_clkgate u_gate (
+      .clk       (clk),
+      .enable    (s3_valid & (s3_window == 2'(window))),
+      .rst_n     (rst_n_core),
+      .test_mode (test_mode),
+      .gclk      (state_gclk[window])
+    );
 
-  always_ff @(posedge state_gclk) begin
-    if (!rst_n_core) begin
-      for (int window = 0; window < 4; window++) begin
+    always_ff @(posedge state_gclk[window]) begin
+      if (!rst_n_core) begin
         fit_state[window] <= '0;
+      end else begin
+        fit_state[window] <= s3_result;
       end
-    end else begin
-      fit_state[s3_window] <= s3_result;
     end
   end
 
