@@ -149,12 +149,22 @@ module sra_psum_io (
   always_ff @(posedge out_head_gclk) begin
     if (!rst_n_core) begin
       out_data[0] <= '0;
-      out_last[0] <= 1'b0;
     end else if (acc_push & (out_kept == 2'd0)) begin
       out_data[0] <= acc_data;
-      out_last[0] <= acc_last;
     end else begin
       out_data[0] <= out_data[1];
+    end
+  end
+
+  // Keep the last flags on the free clock
+  // Every gate is open in test mode, and the entries behind the head have no reset, so a gated head flag
+  // would carry an unknown value to m_psum_tlast there.
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      out_last[0] <= 1'b0;
+    end else if (acc_push & (out_kept == 2'd0)) begin
+      out_last[0] <= acc_last;
+    end else if (out_take) begin
       out_last[0] <= out_last[1];
     end
   end
@@ -178,9 +188,15 @@ module sra_psum_io (
     always_ff @(posedge entry_gclk) begin
       if (entry_write) begin
         out_data[entry] <= acc_data;
-        out_last[entry] <= acc_last;
       end else begin
         out_data[entry] <= out_data[(entry + 1) % OUT_DEPTH];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (entry_write) begin
+        out_last[entry] <= acc_last;
+      end else if (entry_shift) begin
         out_last[entry] <= out_last[(entry + 1) % OUT_DEPTH];
       end
     end
