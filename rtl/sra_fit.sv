@@ -193,7 +193,7 @@ module sra_fit #(
   end
 
   // Add and keep the new shift of the window
-  logic state_gclk [4];
+  logic state_gclk;
 
   assign s3_result = 16'((s3_sum + s3_carry) >> 8);
 
@@ -215,21 +215,22 @@ module sra_fit #(
     end
   end
 
-  for (genvar window = 0; window < 4; window++) begin : g_state
-    sra_clkgate u_gate (
-      .clk       (clk),
-      .enable    (s3_valid & (s3_window == 2'(window))),
-      .rst_n     (rst_n_core),
-      .test_mode (test_mode),
-      .gclk      (state_gclk[window])
-    );
+  // Keep the state on one gate, because a gate for each window would split the array across clocks
+  sra_clkgate u_state_gate (
+    .clk       (clk),
+    .enable    (s3_valid),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (state_gclk)
+  );
 
-    always_ff @(posedge state_gclk[window]) begin
-      if (!rst_n_core) begin
+  always_ff @(posedge state_gclk) begin
+    if (!rst_n_core) begin
+      for (int window = 0; window < 4; window++) begin
         fit_state[window] <= '0;
-      end else begin
-        fit_state[window] <= s3_result;
       end
+    end else begin
+      fit_state[s3_window] <= s3_result;
     end
   end
 
@@ -535,10 +536,12 @@ module sra_fit #(
   assign depth_load = strip_start | (depth_next & (depth_row != 8'd255));
 
   // Gate the row count and the row's field terms between row steps, and the positions on a stall
-  // The field terms have no reset, so their own gate stays shut in reset.
+  // The row count's gate leaves out the last-row test, because an enable that reads the registers behind
+  // its own gate forms a loop in the formal model of the gate. The field terms have no reset, so their own
+  // gate stays shut in reset.
   sra_clkgate u_row_gate (
     .clk       (clk),
-    .enable    (depth_load),
+    .enable    (strip_start | depth_next),
     .rst_n     (rst_n_core),
     .test_mode (test_mode),
     .gclk      (row_gclk)
@@ -619,7 +622,7 @@ module sra_fit #(
     end else if (strip_start) begin
       depth_row <= '0;
       depth_low <= -11'sd1 - 11'(signed'(active_offset));
-    end else begin
+    end else if (depth_row != 8'd255) begin
       depth_row <= depth_row + 1'b1;
       depth_low <= depth_low + 11'sd1;
     end
