@@ -103,6 +103,7 @@ module sra_corr #(
   for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_group
     logic [8*COLUMNS-1:0] row_columns;
     logic [8*COLUMNS-1:0] fifo [FIFO_DEPTH];
+    logic [8*COLUMNS-1:0] fifo_entries [FIFO_DEPTH];
     logic [2:0]           write_pointer;
     logic [2:0]           read_pointer;
     logic [8*COLUMNS-1:0] head;
@@ -145,7 +146,11 @@ module sra_corr #(
       end
     end
 
-    assign head = fifo[read_pointer];
+    // Read the entries through a copy of the whole array
+    // Entries on clocks of their own cannot form one memory, and a whole-array read keeps the RTL readers
+    // from inferring one.
+    assign fifo_entries = fifo;
+    assign head = fifo_entries[read_pointer];
 
     // Shift the reference windows, one a column
     // Priming shifts every window in place. A live sample then rotates them,

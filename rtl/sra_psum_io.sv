@@ -119,13 +119,16 @@ module sra_psum_io (
   // ------------------------------------------------------------------
 
   logic [255:0] out_data [OUT_DEPTH];
+  logic [255:0] out_entries [OUT_DEPTH];
   logic         out_last [OUT_DEPTH];
   logic [1:0]   out_fill;
   logic [1:0]   out_kept;
   logic         out_valid;
   logic         out_take;
 
-  assign m_psum_tdata = out_data[0];
+  // Read the entries through a copy of the whole array, as the FIFO of the correlator does
+  assign out_entries = out_data;
+  assign m_psum_tdata = out_entries[0];
   assign m_psum_tlast = out_last[0];
   assign m_psum_tvalid = out_valid & rst_n_port;
 
@@ -152,7 +155,7 @@ module sra_psum_io (
     end else if (acc_push & (out_kept == 2'd0)) begin
       out_data[0] <= acc_data;
     end else begin
-      out_data[0] <= out_data[1];
+      out_data[0] <= out_entries[1];
     end
   end
 
@@ -189,7 +192,7 @@ module sra_psum_io (
       if (entry_write) begin
         out_data[entry] <= acc_data;
       end else begin
-        out_data[entry] <= out_data[(entry + 1) % OUT_DEPTH];
+        out_data[entry] <= out_entries[(entry + 1) % OUT_DEPTH];
       end
     end
 
