@@ -67,16 +67,17 @@ scheme = "other"
 from = ["rst_n", "lite_rst_n"]
 to = [
   "u_core_reset.unit_rst_n*", "u_lite_reset.unit_rst_n*",
-  "u_axis_in.live_ready", "u_axis_in.live_count", "u_axis_in.header_valid", "u_axis_in.live_beat_valid",
+  "u_axis_in.live_ready", "u_axis_in.header_valid", "u_axis_in.live_beat_valid",
   "u_axis_in.ev_live_tlast_err", "u_axis_in.first_strip", "u_axis_in.strip_bank", "u_axis_in.strip_go",
-  "u_axis_in.restart_take", "u_axis_in.strip_offset", "u_axis_in.strip_sof", "u_axis_in.u_gain_gate.u_icg",
-  "u_axis_in.ref_ready", "u_axis_in.ref_count", "u_axis_in.ref_write_bank", "u_axis_in.ref_beat_valid",
+  "u_axis_in.restart_take", "u_axis_in.u_gain_gate.u_icg",
+  "u_axis_in.u_live_count_gate.u_icg", "u_axis_in.u_ref_count_gate.u_icg", "u_axis_in.u_strip_gate.u_icg",
+  "u_axis_in.ref_ready", "u_axis_in.ref_beat_valid",
   "u_axis_in.ev_ref_tlast_err",
-  "u_psum_io.in_ready", "u_psum_io.in_count", "u_psum_io.in_write", "u_psum_io.in_beat",
+  "u_psum_io.in_ready", "u_psum_io.in_count", "u_psum_io.u_in_gate.u_icg",
   "u_psum_io.psum_tlast_err", "u_psum_io.back_ready",
   "u_csr.awready_reg", "u_csr.wready_reg", "u_csr.bvalid_reg", "u_csr.arready_reg", "u_csr.rvalid_reg",
   "u_csr.address_held", "u_csr.data_held", "u_csr.read_held",
-  "u_csr.write_word*", "u_csr.write_data", "u_csr.write_strobe", "u_csr.read_word*",
+  "u_csr.u_write_word_gate.u_icg", "u_csr.u_write_data_gate.u_icg", "u_csr.u_read_word_gate.u_icg",
 ]
 modes = ["func"]
-reason = "when a reset asserts, the synchronizer output falls through its asynchronous clear and reaches these registers at their data inputs: the unit copies directly, and the rest through the gated readies and valids (Interface, Resets) of the live, reference and partial-sum streams and the AXI4-Lite slave. The unit copies take the reset on the next edge, and the counters, flags and handshake registers among the rest are reset synchronously by their unit copy on the edge after. The address, data, strobe and strip record registers have no reset, and each is loaded again by the next transfer before it is read. The gain copy's clock gate is held open by its unit copy while the reset lasts. The reset lasts at least four edges, and a transfer in flight at that moment may be dropped"
+reason = "when a reset asserts, the synchronizer output falls through its asynchronous clear and reaches these registers at their data inputs: the unit copies directly, and the rest through the gated readies and valids (Interface, Resets) of the live, reference and partial-sum streams and the AXI4-Lite slave. The unit copies take the reset on the next edge, and the counters, flags and handshake registers among the rest are reset synchronously by their unit copy on the edge after. The address, data, strobe and strip record registers have no reset, and each is loaded again by the next transfer before it is read. The gain copy's clock gate is held open by its unit copy while the reset lasts. The other clock gates take the reset at their enable through a handshake: those of the live and reference beat counters and of the partial-sum write pointer are held open the same way, and those of the strip record and of the AXI4-Lite address and data registers can only skip a load of registers that have no reset. The reset lasts at least four edges, and a transfer in flight at that moment may be dropped"
