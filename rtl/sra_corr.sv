@@ -103,6 +103,7 @@ module sra_corr #(
   for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_group
     logic [8*COLUMNS-1:0] row_columns;
     logic [8*COLUMNS-1:0] fifo [FIFO_DEPTH];
+    logic [8*COLUMNS-1:0] fifo_entries [FIFO_DEPTH];
     logic [2:0]           write_pointer;
     logic [2:0]           read_pointer;
     logic [8*COLUMNS-1:0] head;
@@ -129,13 +130,27 @@ module sra_corr #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (row_push) begin
-        fifo[write_pointer] <= row_columns;
+    for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo_entry
+      logic entry_gclk;
+
+      sra_clkgate u_gate (
+        .clk       (clk),
+        .enable    (row_push & (write_pointer == 3'(entry))),
+        .rst_n     (1'b1),
+        .test_mode (test_mode),
+        .gclk      (entry_gclk)
+      );
+
+      always_ff @(posedge entry_gclk) begin
+        fifo[entry] <= row_columns;
       end
     end
 
-    assign head = fifo[read_pointer];
+    // Read the entries through a copy of the whole array
+    // Entries on clocks of their own cannot form one memory, and a whole-array read keeps the RTL readers
+    // from inferring one.
+    assign fifo_entries = fifo;
+    assign head = fifo_entries[read_pointer];
 
     // Shift the reference windows, one a column
     // Priming shifts every window in place. A live sample then rotates them,
@@ -169,10 +184,20 @@ module sra_corr #(
         assign sample_next = head[8*sample_slot[SLOT_W-1:0] +: 8];
       end
 
-      always_ff @(posedge clk) begin
+      logic window_gclk;
+
+      sra_clkgate u_gate (
+        .clk       (clk),
+        .enable    (prime_copy[lag] | rotate_copy[lag]),
+        .rst_n     (1'b1),
+        .test_mode (test_mode),
+        .gclk      (window_gclk)
+      );
+
+      always_ff @(posedge window_gclk) begin
         if (prime_copy[lag]) begin
           taps <= prime_next;
-        end else if (rotate_copy[lag]) begin
+        end else begin
           taps[0] <= sample_next;
           for (int rank = 1; rank < COLUMNS; rank++) begin
             taps[rank] <= taps[rank - 1];
