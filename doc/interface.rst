@@ -142,12 +142,12 @@ Where requests meet
    ======================================== =========================================================
    requests                                 outcome
    ======================================== =========================================================
-   GAIN write and a strip's fit             Each strip takes a copy of the table in the cycle in which
-                                            its beat 0 is accepted and uses it for all four windows. A
-                                            write whose response is given before that cycle is in the
-                                            copy. A write whose response is given after it is used from
-                                            the next strip. Within the one ``lite_clk`` cycle around it,
-                                            the order is free.
+   GAIN write and a strip's fit             Each strip takes a copy of the table in the cycle after the
+                                            one in which its beat 0 is accepted and uses it for all four
+                                            windows. A write whose response is given before that
+                                            cycle is in the copy. A write whose response is given after
+                                            it is used from the next strip. Within the one ``lite_clk``
+                                            cycle around it, the order is free.
    RESTART and a strip's beat 0             The same rule as a GAIN write: the strip whose beat 0 is
                                             accepted after the response starts a frame, and only that
                                             strip. A RESTART given while no strip is arriving applies to

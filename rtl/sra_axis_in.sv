@@ -90,12 +90,16 @@ module sra_axis_in #(
     end
   end
 
-  // Count the beats on a clock gated by the transfer
+  // Count the beats on a clock gated while the port is ready
+  // A gate enabled by the transfer itself would put the stream's input delay
+  // in front of a gate clocked about 100 ps ahead of the registers, which
+  // misses setup at SS. The gates of this port open on registered conditions
+  // and the transfer selects the load.
   logic live_count_gclk;
 
   sra_clkgate u_live_count_gate (
     .clk       (clk),
-    .enable    (live_fire),
+    .enable    (live_ready),
     .rst_n     (rst_n_core),
     .test_mode (test_mode),
     .gclk      (live_count_gclk)
@@ -104,7 +108,7 @@ module sra_axis_in #(
   always_ff @(posedge live_count_gclk) begin
     if (!rst_n_core) begin
       live_count <= 9'd0;
-    end else begin
+    end else if (live_fire) begin
       live_count <= live_count_next;
     end
   end
@@ -126,15 +130,17 @@ module sra_axis_in #(
 
   sra_clkgate u_header_gate (
     .clk       (clk),
-    .enable    (s_live_tvalid & (live_count == 9'd0) & ~header_valid),
+    .enable    ((live_count == 9'd0) & ~header_valid),
     .rst_n     (1'b1),
     .test_mode (test_mode),
     .gclk      (header_gclk)
   );
 
   always_ff @(posedge header_gclk) begin
-    header_offset <= s_live_tuser[7:0];
-    header_sof    <= s_live_tuser[8];
+    if (s_live_tvalid) begin
+      header_offset <= s_live_tuser[7:0];
+      header_sof    <= s_live_tuser[8];
+    end
   end
 
   // Register the live beat
@@ -155,9 +161,11 @@ module sra_axis_in #(
 
   // Record the strip at beat 0, and start the back end after beat 511
   logic live_take;
+  logic take_armed;
   logic first_strip;
 
   assign live_take = live_fire & (live_count == 9'd0);
+  assign take_armed = live_ready & (live_count == 9'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n_core) begin
@@ -179,39 +187,36 @@ module sra_axis_in #(
 
   sra_clkgate u_strip_gate (
     .clk       (clk),
-    .enable    (live_take),
+    .enable    (take_armed),
     .rst_n     (1'b1),
     .test_mode (test_mode),
     .gclk      (strip_gclk)
   );
 
   always_ff @(posedge strip_gclk) begin
-    strip_offset <= header_offset;
-    strip_sof    <= header_sof | first_strip | restart_pending;
+    if (live_take) begin
+      strip_offset <= header_offset;
+      strip_sof    <= header_sof | first_strip | restart_pending;
+    end
   end
 
-  // Copy the gain table
-  // The gate opens while beat 0 is awaited, and the take selects the copy. A
-  // gate enabled by the take itself would put the stream's input delay, the
-  // port logic and the wire to the copy in front of a gate that is clocked
-  // about 120 ps ahead of the registers, which misses setup at SS.
+  // Copy the gain table one cycle after beat 0 is taken
+  // The registered beat 0 opens the gate, so the stream's input delay reaches
+  // neither the gate nor the 144 copy registers. The table changes on lite_clk
+  // edges, and the copy stays within the cycle around the take in which the
+  // order of a GAIN write is free (Interface, Outcome of requests).
   logic gain_gclk;
-  logic gain_armed;
-
-  assign gain_armed = live_ready & (live_count == 9'd0);
 
   sra_clkgate u_gain_gate (
     .clk       (clk),
-    .enable    (gain_armed),
+    .enable    (live_beat_valid & (live_beat_index == 9'd0)),
     .rst_n     (rst_n_core),
     .test_mode (test_mode),
     .gclk      (gain_gclk)
   );
 
   always_ff @(posedge gain_gclk) begin
-    if (live_take) begin
-      gain_snap <= gain_table;
-    end
+    gain_snap <= gain_table;
   end
 
   // ------------------------------------------------------------------

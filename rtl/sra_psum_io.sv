@@ -139,11 +139,15 @@ module sra_psum_io (
   assign out_kept = out_fill - 2'(out_take);
 
   // Shift toward the port on a take, write the new beat behind the kept ones
+  // The gates open while a beat is held or arrives, and the take selects the
+  // load. A gate enabled by the take itself would put m_psum_tready's input
+  // delay in front of a gate clocked about 100 ps ahead of the registers,
+  // which misses setup at SS.
   logic out_head_gclk;
 
   sra_clkgate u_out_head_gate (
     .clk       (clk),
-    .enable    ((acc_push & (out_kept == 2'd0)) | out_take),
+    .enable    (acc_push | out_valid),
     .rst_n     (rst_n_core),
     .test_mode (test_mode),
     .gclk      (out_head_gclk)
@@ -154,7 +158,7 @@ module sra_psum_io (
       out_data[0] <= '0;
     end else if (acc_push & (out_kept == 2'd0)) begin
       out_data[0] <= acc_data;
-    end else begin
+    end else if (out_take) begin
       out_data[0] <= out_entries[1];
     end
   end
@@ -182,7 +186,7 @@ module sra_psum_io (
 
     sra_clkgate u_gate (
       .clk       (clk),
-      .enable    (entry_write | entry_shift),
+      .enable    (acc_push | (out_valid & (entry < OUT_DEPTH - 1))),
       .rst_n     (1'b1),
       .test_mode (test_mode),
       .gclk      (entry_gclk)
@@ -191,7 +195,7 @@ module sra_psum_io (
     always_ff @(posedge entry_gclk) begin
       if (entry_write) begin
         out_data[entry] <= acc_data;
-      end else begin
+      end else if (entry_shift) begin
         out_data[entry] <= out_entries[(entry + 1) % OUT_DEPTH];
       end
     end
