@@ -66,11 +66,7 @@ reason = "each reset asserts asynchronously and is released through its two-stag
 scheme = "other"
 from = ["rst_n", "lite_rst_n"]
 to = [
-  "u_core_reset.unit_rst_n*", "u_lite_reset.unit_rst_n*",
-  "u_axis_in.live_ready", "u_axis_in.header_valid", "u_axis_in.live_beat_valid",
-  "u_axis_in.ev_live_tlast_err", "u_axis_in.first_strip", "u_axis_in.strip_bank", "u_axis_in.strip_go",
-  "u_axis_in.restart_take", "u_axis_in.u_gain_gate.u_icg",
-  "u_axis_in.u_live_count_gate.u_icg", "u_axis_in.u_ref_count_gate.u_icg", "u_axis_in.u_strip_gate.u_icg",
+  "u_core_reset.unit_rst_n*", "u_lite_reset.unit_rst_n*", "u_axis_in.u_ref_count_gate.u_icg",
   "u_axis_in.ref_ready", "u_axis_in.ref_beat_valid",
   "u_axis_in.ev_ref_tlast_err",
   "u_psum_io.in_ready", "u_psum_io.in_count", "u_psum_io.u_in_gate.u_icg",
@@ -80,7 +76,7 @@ to = [
   "u_csr.u_write_word_gate.u_icg", "u_csr.u_write_data_gate.u_icg", "u_csr.u_read_word_gate.u_icg",
 ]
 modes = ["func"]
-reason = "when a reset asserts, the synchronizer output falls through its asynchronous clear and reaches these registers at their data inputs: the unit copies directly, and the rest through the gated readies and valids (Interface, Resets) of the live, reference and partial-sum streams and the AXI4-Lite slave. The unit copies take the reset on the next edge, and the counters, flags and handshake registers among the rest are reset synchronously by their unit copy on the edge after. The address, data, strobe and strip record registers have no reset, and each is loaded again by the next transfer before it is read. The gain copy's clock gate is held open by its unit copy while the reset lasts. The other clock gates take the reset at their enable through a handshake: those of the live and reference beat counters and of the partial-sum write pointer are held open the same way, and those of the strip record and of the AXI4-Lite address and data registers can only skip a load of registers that have no reset. The reset lasts at least four edges, and a transfer in flight at that moment may be dropped"
+reason = "when a reset asserts, the synchronizer output falls through its asynchronous clear and reaches these registers at their data inputs: the unit copies directly, and the rest through the gated readies and valids (Interface, Resets) of the reference and partial-sum streams and the AXI4-Lite slave. The unit copies take the reset on the next edge, and the counters, flags and handshake registers among the rest are reset synchronously by their unit copy on the edge after. The address, data and strobe registers have no reset, and each is loaded again by the next transfer before it is read. The listed clock gates take the reset at their enable through a handshake: those of the reference beat counter and the partial-sum write pointer are held open by their unit copy while the reset lasts, and those of the AXI4-Lite address and data registers can only skip a load of registers that have no reset. The reset lasts at least four edges, and a transfer in flight at that moment may be dropped. The live stream's registers are reached the same way through its gated ready in the netlist, but from release 1.1 on the crossing search reports no crossing to them (run R19), and a name that matches nothing fails the entry, so they are not listed"
 
 # Power of release 1.1 at TT on the workload, about a third below release 1.0's 141.8 mW
 [[goal]]
