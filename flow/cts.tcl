@@ -56,7 +56,7 @@ puts "cts: [llength $macro_gates] macro clock gates taken off the tree"
 
 # Build the trees for the slow corner
 estimate_parasitics -placement
-clock_tree_synthesis -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
+clock_tree_synthesis -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 
 # Time the trees as built
 # Port budgets count from the mean clock arrival, so the SDC is read again now that the tree exists.

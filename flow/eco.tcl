@@ -67,7 +67,8 @@ proc leaf_arrival {iterms} {
 }
 
 proc output_slew {inst} {
-  return [get_property [get_pins [$inst getName]/Y] slew_max_rise]
+  set output [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  return [get_property [get_pins [$inst getName]/$output] slew_max_rise]
 }
 
 proc leaf_spread {leaves} {
@@ -83,17 +84,40 @@ proc spread_of {times} {
 }
 
 # Return the buffers from a leaf's driver up to two levels above it
+# A clock gate above a leaf counts as one of its buffers, and is resized among the gates
 proc buffers_above {net} {
   set buffers {}
   while {[llength $buffers] < 3} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
       break
     }
-    lappend buffers [$driver getInst]
-    set net [[[$driver getInst] findITerm A] getNet]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^ICG} $master] && ![dont_touch $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+    lappend buffers $inst
   }
   return $buffers
+}
+
+proc dont_touch {inst} {
+  return [$inst isDoNotTouch]
+}
+
+# Return the sizes to try for a tree buffer or a clock gate of the same flavour
+proc sizes_for {inst} {
+  global leaf_sizes
+  set master [[$inst getMaster] getName]
+  if {![regexp {^ICG.*_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+    return $leaf_sizes
+  }
+  return [lmap size [split $::env(ECO_GATE_SIZES)] {format "ICG%s_ASAP7_75t_%s" $size $flavour}]
 }
 
 set leaves [dict create]
@@ -105,53 +129,218 @@ foreach pin [all_registers -clock clk -clock_pins] {
   }
 }
 set leaf_sizes [split $::env(ECO_LEAF_SIZES)]
+
+# Return the leaf nets below a net, through repeaters and clock gates
+proc leaves_below {net} {
+  global leaves
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $leaves [$net getName]]} {
+      lappend found [$net getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Resize the branches whose leaves all arrive late or all early
+# A tenth of the leaves can sit 25 ps behind the median under a few buffers in
+# the middle of the tree, and resizing leaf drivers one at a time moves them
+# too slowly. The buffer with the most leaves below it, all of them later (or
+# earlier) than the median by the set margin, takes the size that lowers the
+# spread most, or failing that moves its own leaves toward the median, until
+# none is left.
+set branch_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    lappend branch_buffers [list [$driver getInst] [leaves_below $net]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]] && ![dont_touch $inst]} {
+    set below [leaves_below [[$inst findITerm GCLK] getNet]]
+    if {[llength $below]} {
+      lappend branch_buffers [list $inst $below]
+    }
+  }
+}
+set spread_initial [spread_of [leaf_spread $leaves]]
+set branch_done {}
+set branch_resized 0
+for {set step 0} {$step < $::env(ECO_BRANCH_STEPS)} {incr step} {
+  set times [leaf_spread $leaves]
+  set arrival_of [dict create]
+  foreach entry $times {
+    dict set arrival_of [lindex $entry 1] [lindex $entry 0]
+  }
+  set center [lindex $times [expr {[llength $times] / 2}] 0]
+  set best ""
+  set best_count 0
+  foreach entry $branch_buffers {
+    lassign $entry buffer below
+    if {[llength $below] <= $best_count || [$buffer getName] in $branch_done} {
+      continue
+    }
+    set below_times [lmap leaf $below {dict get $arrival_of $leaf}]
+    if {[tcl::mathfunc::min {*}$below_times] >= $center + $::env(ECO_BRANCH_LATE)} {
+      set best [concat $entry late]
+      set best_count [llength $below]
+    } elseif {[tcl::mathfunc::max {*}$below_times] <= $center - $::env(ECO_BRANCH_LATE)} {
+      set best [concat $entry early]
+      set best_count [llength $below]
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best buffer below side
+  lappend branch_done [$buffer getName]
+  set master [[$buffer getMaster] getName]
+  set spread [spread_of $times]
+  set own_mean [expr {[tcl::mathop::+ {*}[lmap leaf $below {dict get $arrival_of $leaf}]] / [llength $below]}]
+  set slew_limit [expr {max([output_slew $buffer], $::env(CTS_MAX_SLEW))}]
+  set choice ""
+  set choice_score 0.0
+  foreach size [sizes_for $buffer] {
+    if {$size eq $master} {
+      continue
+    }
+    replace_cell [get_cells [$buffer getName]] $size
+    set trial [leaf_spread $leaves]
+    set trial_of [dict create]
+    foreach entry $trial {
+      dict set trial_of [lindex $entry 1] [lindex $entry 0]
+    }
+    set gain [expr {$spread - [spread_of $trial]}]
+    set inward [expr {$own_mean - [tcl::mathop::+ {*}[lmap leaf $below {dict get $trial_of $leaf}]] / [llength $below]}]
+    if {$side eq "early"} {
+      set inward [expr {-$inward}]
+    }
+    set score [expr {$gain > 0.05 ? 1000.0 * $gain : ($gain > -0.05 && $inward >= 1.0 ? $inward : 0.0)}]
+    if {$score > $choice_score && [output_slew $buffer] <= $slew_limit} {
+      set choice $size
+      set choice_score $score
+    }
+  }
+  replace_cell [get_cells [$buffer getName]] [expr {$choice eq "" ? $master : $choice}]
+  if {$choice ne ""} {
+    incr branch_resized
+    puts [format "eco: %s branch %s with %d leaves from %s to %s" $side [$buffer getName] [llength $below] $master $choice]
+  }
+}
+puts "eco: $branch_resized early or late branches resized"
+
 set stuck {}
 set resized 0
 set times [leaf_spread $leaves]
-set spread_before [spread_of $times]
+
+# Time a trial from the leaves that a resized buffer can move
+# Those are the leaves below the net that drives it, its siblings' included.
+proc trial_times {times affected} {
+  global leaves
+  set known [dict create]
+  foreach entry $times {
+    dict set known [lindex $entry 1] [lindex $entry 0]
+  }
+  foreach leaf $affected {
+    dict set known $leaf [leaf_arrival [lrange [dict get $leaves $leaf] 0 3]]
+  }
+  set trial {}
+  dict for {leaf arrival} $known {
+    lappend trial [list $arrival $leaf]
+  }
+  return [lsort -real -index 0 $trial]
+}
+
+# Resize from both ends, leaf by leaf within a band of the extremes
+# Many gated leaves share an extreme within a picosecond, so a change that moves
+# one of them inward counts as progress even while the spread stays. A change
+# never widens the spread. Each trial times only the leaves that it can move,
+# and the whole spread is timed again after each change.
+set affected_of [dict create]
 for {set step 0} {$step < $::env(ECO_SKEW_STEPS)} {incr step} {
   set spread [spread_of $times]
   set moved 0
-  foreach end {end 0} {
-    set leaf [lindex $times $end 1]
-    if {$leaf in $stuck} {
-      continue
-    }
-    set best ""
-    set best_times $times
-    foreach buffer [buffers_above [$block findNet $leaf]] {
-      set master [[$buffer getMaster] getName]
-      set slew_limit [expr {max([output_slew $buffer], $::env(CTS_MAX_SLEW))}]
-      foreach size $leaf_sizes {
-        if {$size eq $master} {
-          continue
-        }
-        replace_cell [get_cells [$buffer getName]] $size
-        set trial [leaf_spread $leaves]
-        if {[spread_of $trial] < [spread_of $best_times] - 0.05 && [output_slew $buffer] <= $slew_limit} {
-          set best [list $buffer $size]
-          set best_times $trial
-        }
+  foreach end {late early} {
+    set ordered [expr {$end eq "late" ? [lreverse $times] : $times}]
+    set edge [lindex $ordered 0 0]
+    foreach entry $ordered {
+      lassign $entry arrival leaf
+      if {abs($arrival - $edge) > $::env(ECO_SKEW_BAND)} {
+        break
       }
-      replace_cell [get_cells [$buffer getName]] $master
+      if {$leaf in $stuck} {
+        continue
+      }
+      set best ""
+      set best_score 0.0
+      foreach buffer [buffers_above [$block findNet $leaf]] {
+        set master [[$buffer getMaster] getName]
+        set slew_limit [expr {max([output_slew $buffer], $::env(CTS_MAX_SLEW))}]
+        if {![dict exists $affected_of [$buffer getName]]} {
+          set input [$buffer findITerm A]
+          if {$input eq "NULL"} {
+            set input [$buffer findITerm CLK]
+          }
+          dict set affected_of [$buffer getName] [leaves_below [$input getNet]]
+        }
+        set affected [dict get $affected_of [$buffer getName]]
+        foreach size [sizes_for $buffer] {
+          if {$size eq $master} {
+            continue
+          }
+          replace_cell [get_cells [$buffer getName]] $size
+          set trial [trial_times $times $affected]
+          set gain [expr {$spread - [spread_of $trial]}]
+          set moved_to [leaf_arrival [lrange [dict get $leaves $leaf] 0 3]]
+          set inward [expr {$end eq "late" ? $arrival - $moved_to : $moved_to - $arrival}]
+          set score [expr {$gain > 0.05 ? 1000.0 * $gain : ($gain > -0.05 && $inward >= 0.5 ? $inward : 0.0)}]
+          if {$score > $best_score && [output_slew $buffer] <= $slew_limit} {
+            set best [list $buffer $size]
+            set best_score $score
+          }
+        }
+        replace_cell [get_cells [$buffer getName]] $master
+      }
+      if {$best eq ""} {
+        lappend stuck $leaf
+        continue
+      }
+      lassign $best buffer size
+      replace_cell [get_cells [$buffer getName]] $size
+      set times [leaf_spread $leaves]
+      incr resized
+      set moved 1
+      break
     }
-    if {$best eq ""} {
-      lappend stuck $leaf
-      continue
+    if {$moved} {
+      break
     }
-    lassign $best buffer size
-    replace_cell [get_cells [$buffer getName]] $size
-    set times [leaf_spread $leaves]
-    incr resized
-    set moved 1
-    break
   }
   if {!$moved} {
     break
   }
 }
-puts [format "eco: clk leaves spread over %.1f ps at SS, %.1f ps after sizing %d buffers" \
-  $spread_before [spread_of $times] $resized]
+puts [format "eco: clk leaves spread over %.1f ps at SS, %.1f ps after sizing %d branches and %d leaf drivers" \
+  $spread_initial [spread_of $times] $branch_resized $resized]
 
 # Repair hold and setup in both modes, then legalize the new cells
 # Sign-off extracts and times the layout on its own, and on run R6 its worst

@@ -66,6 +66,9 @@ PLACE_SCRIPTS := flow/place.tcl flow/clone.tcl flow/scan_stitch.tcl
 # Slews are aimed at the slow corner, so the typical corner stays well inside its limit.
 export CTS_WIRE_LAYER := M5
 export CTS_MAX_SLEW := 50
+# The tree builder spends skew on timing up to a tenth of the period unless bounded. The bound leaves
+# the design's own limit of 33.3 ps a reserve for routing.
+export CTS_MAX_SKEW := 25
 export CTS_SETUP_MARGIN := 10
 export HOLD_SLACK_MARGIN := 5
 # Hold repair keeps this much setup slack. Without it the hold buffers of the input ports took the s_psum
@@ -78,7 +81,7 @@ export CTS_MACRO_BUFFER := BUFx8_ASAP7_75t_R
 export CTS_MACRO_EARLY := 60
 export CTS_MACRO_TAP_DELAY := 100
 
-CTS_VARS := CTS_WIRE_LAYER CTS_MAX_SLEW CTS_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_SETUP_GUARD CTS_DELAY_BUFFER \
+CTS_VARS := CTS_WIRE_LAYER CTS_MAX_SLEW CTS_MAX_SKEW CTS_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_SETUP_GUARD CTS_DELAY_BUFFER \
             CTS_MATCH_TOLERANCE CTS_MACRO_GATE CTS_MACRO_BUFFER CTS_MACRO_EARLY CTS_MACRO_TAP_DELAY SCAN_CHAINS \
             MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
             FLOW_THREADS DONT_USE_CELLS
@@ -87,8 +90,12 @@ CTS_VARS := CTS_WIRE_LAYER CTS_MAX_SLEW CTS_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_
 export ROUTE_LAYER_ADJUSTMENT := 0.2
 export ROUTE_SETUP_LIMIT := 50
 export ECO_SETUP_MARGIN := 10
-export ECO_SKEW_STEPS := 80
+export ECO_SKEW_STEPS := 200
+export ECO_BRANCH_STEPS := 60
+export ECO_BRANCH_LATE := 8
+export ECO_SKEW_BAND := 6
 export ECO_LEAF_SIZES := $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_R)
+export ECO_GATE_SIZES := x1 x2 x3 x4 x5 x2p67DC x4DC x5p33DC x6p67DC x8DC
 export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 ROUTE_VARS := ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
@@ -160,7 +167,7 @@ $(FLOW_DIR)/4_route.def: $(STAMP_DIR)/route.sha
 $(STAMP_DIR)/eco.sha: $(FLOW_DIR)/4_route.def FORCE
 	$(call stamp,eco,$(FLOW_DIR)/4_route.def $(FLOW_DIR)/4_route.spef flow/eco.tcl flow/scenes.tcl $(SDC_FILES) \
 	    $(LIB_SS) $(LIB_FF) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,\
-	    $(PNR_VERSION) $(call settings,$(ROUTE_VARS) HOLD_SLACK_MARGIN ECO_SETUP_MARGIN ECO_SKEW_STEPS ECO_LEAF_SIZES CTS_MAX_SLEW))
+	    $(PNR_VERSION) $(call settings,$(ROUTE_VARS) HOLD_SLACK_MARGIN ECO_SETUP_MARGIN ECO_SKEW_STEPS ECO_SKEW_BAND ECO_BRANCH_STEPS ECO_BRANCH_LATE ECO_LEAF_SIZES ECO_GATE_SIZES CTS_MAX_SLEW))
 
 $(FLOW_DIR)/5_eco.def: $(STAMP_DIR)/eco.sha
 	@echo "eco: log in $(FLOW_DIR)/logs/5_eco.log"
