@@ -298,11 +298,11 @@ def duty(enable, activity, registers):
 def main():
     parser = argparse.ArgumentParser(description="Group the registers that hold through an enable")
     parser.add_argument("--rtl", default="rtl/files.f")
-    record = "/var/cache/sra-build/signoff-record"
-    parser.add_argument("--instances", default=f"{record}/power/instances.tsv")
-    parser.add_argument("--activity", default=f"{record}/activity/activity.tcl")
-    parser.add_argument("--record", default="/var/cache/sra-build/synth/registers.txt")
-    parser.add_argument("--clones", default="/var/cache/sra-build/flow/clone_map.csv")
+    run = "build/signoff/sra"
+    parser.add_argument("--instances", default=f"{run}/power/instances.tsv")
+    parser.add_argument("--activity", default=f"{run}/activity/activity.tcl")
+    parser.add_argument("--record", default="build/synth/registers.txt")
+    parser.add_argument("--clones", default="build/flow/clone_map.csv")
     parser.add_argument("--min-bits", type=int, default=8)
     parser.add_argument("--out", default="build/power/enable_groups.txt")
     options = parser.parse_args()
