@@ -342,6 +342,20 @@ for {set step 0} {$step < $::env(ECO_SKEW_STEPS)} {incr step} {
 puts [format "eco: clk leaves spread over %.1f ps at SS, %.1f ps after sizing %d branches and %d leaf drivers" \
   $spread_initial [spread_of $times] $branch_resized $resized]
 
+# Repair the slew of the test controls
+# Both modes hold test_mode and scan_en constant, and repair passes over a
+# constant net, while the sign-off judges its slew all the same. With 174 gates
+# and the macro gates moved to their taps, test_mode reached 0.46 ns at some
+# gates at SS (limit 0.32 ns), so the repair runs with the constants lifted.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
+set_mode func
+repair_design
+read_modes
+note_timing test_controls
+
 # Repair hold and setup in both modes, then legalize the new cells
 # Sign-off extracts and times the layout on its own, and on run R6 its worst
 # setup slack differed from the flow's by about 5 ps, so setup keeps a margin.
