@@ -3,7 +3,8 @@ Gafftopsail-SRA design review
 
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan, each
 working concrete cases through it. A second reading of the plan against the requirements added the rows
-SR-1 to SR-5. Each row gives the failing case, its severity, the fix that the plan or the specification now
+SR-1 to SR-5. The power recovery of release 1.1 was reviewed in the same way before its RTL changed, which
+added the rows PR-1 to PR-5. Each row gives the failing case, its severity, the fix that the plan or the specification now
 carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -106,3 +107,28 @@ their plusargs (``test=NAME``).
      - minor
      - Each synchronized reset goes to the other domain. The receiver's copy follows the toggle without an event during either reset and for one cycle after.
      - ``test=resets`` (odd command count, then each reset alone)
+   * - PR-1
+     - The clock tree stage takes every macro clock pin off its net and hangs it through a new buffer on an ungated tree net, following buffers and inverters alone. With a gate in ``sra_sram`` the macro lands on the ungated net, the gate drives nothing and the macros keep their 64.7 mW. Leaving the gated macros to the tree builder instead balances them with the registers, the late macro clock that cost 7,731 hold buffers before.
+     - serious
+     - The tree stage takes each macro gate's clock pin off the tree, hangs the gate at the tap whose arrival with the gate, wire and buffer delays gives the 60 ps offset, and keeps the gate and its buffer as placed.
+     - The final check ``macros clocked through their own gates`` (0 of 16 on release 1.0's layout, 16 of 16 on R21), the macro clock arrivals at SS and FF in the record of R14 to R22, and the power report's macro clock power.
+   * - PR-2
+     - An ``ICGx1`` cannot drive the macro's 25 fF clock pin over the tap wire (about 200 ps of slew at TT).
+     - serious
+     - The plan's fix, gate and buffer both at the tap, left up to 91 ps of slew at the pin at SS (76 ps at TT) in R15, because the taps early enough for the offset lie up to 80 um from the macro. The gate is sized to ``ICGx4`` at the tap and drives the wire to one buffer at the pin.
+     - Sign-off clocks and electrical checks, and the macro clock pin slews at each corner in the final checks (R21: see the record).
+   * - PR-3
+     - Gates inferred in synthesis have no test enable, so a group behind one stops shifting when its functional enable is 0, and they fall outside the clock gate wrapper that the register pairing follows.
+     - serious
+     - Every register gate is an ``sra_clkgate`` in the RTL with ``test_mode`` on its test enable. Synthesis infers none.
+     - The scan shift simulation through every chain of the final netlist, the sign-off's rtl and equiv checks, and the groups by enable in the record of R14 to R22.
+   * - PR-4
+     - The macro gates alone would take the block past release 1.0's 85,605 cells (16 gates and 16 OR terms), and new gates may add shift hold buffers between gated leaves.
+     - minor
+     - The macro gate's reset input is tied off, so no OR remains. The bound is 86,000 cells and 66.5% of the L after routing.
+     - ``make cell-classes`` before and after, with the hold buffers by class (record of R14 to R22).
+   * - PR-5
+     - A gate on a port's beat registers takes the handshake, whose ready is gated by the asynchronously falling synchronized reset, so the raw reset reaches the gate's enable and the crossing check fails on it.
+     - minor
+     - Each such gate joins the reset crossing entry with its reason. The gates of the live stream and the output buffer later moved to registered enables for setup (R19), so their registers join the entry in their place.
+     - ``signoff run --only crossings`` on the final layout, and the bench's reset runs in mid-traffic (``test=resets``).

@@ -24,23 +24,26 @@ every second rising edge of ``clk``. The block times the paths between them as s
 pin edges aligned, so you must balance the two clocks at the block's pins. Do not declare the two clocks
 asynchronous.
 
-.. table:: Insertion delay from the clock pin to the registers (ps, extracted, run R13)
+.. table:: Insertion delay from the clock pin to the registers (ps, extracted, run R21)
 
    ============ ======== ====================== ====================== ======================
    clock        sinks    SS (min, mean, max)    TT (min, mean, max)    FF (min, mean, max)
    ============ ======== ====================== ====================== ======================
-   ``clk``      19,729   278.0, 289.6, 306.6    195.7, 206.9, 220.4    146.7, 160.3, 172.7
-   ``clk``      16 mac.  201.1, 218.2, 235.4    143.8, 154.6, 163.6    110.4, 119.2, 128.4
-   ``lite_clk`` 251      289.5, 292.2, 296.2    199.8, 204.1, 207.4    149.1, 154.2, 159.6
+   ``clk``      19,341   313.0, 323.1, 344.4    221.4, 231.7, 247.2    168.9, 180.4, 193.0
+   ``clk``      16 mac.  206.5, 248.0, 269.2    146.0, 173.8, 187.6    112.0, 132.3, 143.9
+   ``lite_clk`` 249      333.0, 335.8, 338.9    232.1, 234.7, 237.3    172.4, 177.3, 179.7
    ============ ======== ====================== ====================== ======================
 
 The arrivals are the midpoints of the early and late times, so the derates drop out. The macros are
-clocked ahead of the registers on purpose (the specification's Clock trees section gives the reason).
+clocked ahead of the registers on purpose, each through a clock gate of its own (the specification's
+Clock trees section gives the reason). The registers behind the block's 158 other clock gates are among
+the sinks.
 
 The crossing paths leave this much room for skew between the pins. If ``lite_clk`` arrives later than
-``clk``, the hold slack of the paths from ``clk`` to ``lite_clk`` (29.5 ps at FF) is spent first. If it
-arrives earlier, the hold slack of the paths from ``lite_clk`` to ``clk`` (36.9 ps at FF) is. Keep the two
-pins within 20 ps of each other at every corner, which leaves about 10 ps of the block's own hold margin.
+``clk``, the hold slack of the paths from ``clk`` to ``lite_clk`` (28.4 ps at FF in R21) is spent first. If
+it arrives earlier, the hold slack of the paths from ``lite_clk`` to ``clk`` (30.8 ps at FF) is. Keep the
+two pins within 20 ps of each other at every corner, which leaves about 8 ps of the block's own hold
+margin.
 
 Port budgets
 ------------
@@ -82,64 +85,67 @@ falls, and its ready outputs rise a cycle later.
 Power
 -----
 
-The sign-off's power analysis gives 141.8 mW for run R13 at TT and 1.5 GHz in the ``func`` mode, with the
-activity of the sustained workload simulated on the final netlist. Scan shift at 250 MHz in the ``shift``
-mode takes about 56 mW on the same layout, less than half of that, so the functional figure sets your
-supply budget. Both figures count the specification's 1.6 mW that the analysis adds to each of the
-sixteen macros on top of the power tables of the memory's Liberty view.
+The sign-off's power analysis gives 86.4 mW for run R20 at TT and 1.5 GHz in the ``func`` mode, with the
+activity of the sustained workload simulated on the final netlist (release 1.0: 141.8 mW, run R13). Scan
+shift at 250 MHz in the ``shift`` mode takes about 56 mW on the same layout, less than the functional
+figure, so the functional figure sets your supply budget. Both figures count the specification's 1.6 mW
+that the analysis adds to each of the sixteen macros on top of the power tables of the memory's Liberty
+view. R21, the layout of the release, differs from R20 by the buffers of the test controls.
 
 .. table:: Power by group at TT (mW)
 
-   ==================================== ======= ====== ==============
-   group                                cells   func   shift estimate
-   ==================================== ======= ====== ==============
-   memory macros, clock pins            16      64.53  10.76
-   memory macros, other pins                    0.45   0.07
-   memory macros, leakage                       2.06   2.06
-   memory macros, added by the analysis 16      25.60  25.60
-   registers                            19,980  25.14  9.47
-   clock tree buffers and inverters     921     9.11   2.85
-   macro clock buffers                  16      0.42   0.07
-   clock gates                          72      0.15   0.29
-   logic                                        10.42  4.10
-   port buffers                         812     0.67   0.08
-   setup repair buffers                         2.06   0.75
-   slew, load and wire repair           606     0.10   0.05
-   hold buffers                                 1.00   0.20
-   total                                        141.71 56.36
-   ==================================== ======= ====== ==============
+   ==================================== ======= ====== ============== =============
+   group                                cells   func   shift estimate release 1.0
+   ==================================== ======= ====== ============== =============
+   memory macros, clock pins            16      13.88  10.76          64.53
+   memory macros, other pins                    0.31   0.08           0.45
+   memory macros, leakage                       2.06   2.06           2.06
+   memory macros, added by the analysis 16      25.60  25.60          25.60
+   registers                            19,590  21.24  9.33           25.15
+   clock tree buffers and inverters     1,530   9.36   3.64           9.11
+   macro clock buffers                  16      0.08   0.06           0.42
+   clock gates                          174     1.02   0.42           0.15
+   logic                                        9.28   3.49           10.44
+   port buffers                         855     0.67   0.08           0.67
+   setup repair buffers                         1.72   0.61           2.08
+   slew, load and wire repair           647     0.22   0.07           0.10
+   hold buffers                                 0.99   0.23           0.99
+   total                                        86.45  56.44          141.76
+   ==================================== ======= ====== ============== =============
 
-The ``func`` column is the sign-off record of release 1.0 split by ``make power-report``. Its total is
-0.05 mW below R13's own analysis, because its layout carries 50 more hold buffers (4,326 against 4,276)
-and 50 more logic and setup repair cells than R13's. The rows without a cell count differ in count between
-the two layouts. The ``shift`` column is the release 1.0 layout, shift estimate, made by
-``make shift-power`` on the layout of R13. The standard cells leak less than 0.1 mW in both modes.
+The ``func`` column is the sign-off run of R20 split by ``make power-report``, and the release 1.0 column
+that of R13's layout. The ``shift`` column is the R20 layout's shift estimate, made by ``make shift-power``.
+The rows without a cell count differ in count between the layouts. The standard cells leak less than
+0.1 mW in both modes.
 
-The macros dominate the ``func`` mode. The memory's Liberty view charges 1.345 pJ on every rise and fall of
-``clk`` whatever ``ce_in`` holds, which is 4.03 mW a macro at 1.5 GHz even while the macro is idle. In
-shift the same charge is 0.67 mW a macro, and the 1.6 mW a macro that the analysis adds is then the larger
-part. The registers take 25.1 mW in ``func``, 23.3 mW of it internal to the cells.
+Each macro is clocked only in the cycles that it serves. The memory's Liberty view charges 1.345 pJ on
+every rise and fall of its clock pin whatever ``ce_in`` holds, 4.03 mW a macro at 1.5 GHz if it were
+clocked every cycle, and the workload clocks each macro in 21.5% of the cycles on average, so the clock
+pins take 13.9 mW. In ``shift`` every gate is open, and each macro's clock costs 0.67 mW at 250 MHz. The
+registers take 21.2 mW in ``func``, 19.3 mW of it internal to the cells, because the gated groups see no
+clock edge while they hold. The accumulator and resampler lanes hold only while the output stalls, which
+the workload never does, so their gates are open throughout it.
 
 .. table:: Power by unit at TT (mW)
 
-   ===================================== ====== ==============
-   unit                                  func   shift estimate
-   ===================================== ====== ==============
-   ``u_strip_buf``, with the macros      73.31  14.34
-   ``u_rsmp``                            10.01  3.48
-   ``u_corr``                            8.58   3.31
-   ``u_acc``                             3.73   0.73
-   ``u_psum_io``                         3.20   1.50
-   ``u_fit``                             1.72   1.17
-   ``u_axis_in``                         0.81   0.24
-   ``u_bin``                             0.60   0.24
-   ``u_peak``                            0.36   1.30
-   other units                           0.42   0.45
-   clock tree, without a unit            9.52   2.92
-   repair, hold and port buffers         3.83   1.08
-   added by the analysis to the macros   25.60  25.60
-   total                                 141.71 56.36
-   ===================================== ====== ==============
+   ===================================== ====== ============== =============
+   unit                                  func   shift estimate release 1.0
+   ===================================== ====== ============== =============
+   ``u_strip_buf``, with the macros      20.61  14.29          73.31
+   ``u_rsmp``                            9.43   2.99           10.04
+   ``u_corr``                            8.30   3.40           8.58
+   ``u_acc``                             3.21   0.64           3.74
+   ``u_psum_io``                         2.94   1.48           3.19
+   ``u_fit``                             1.20   1.20           1.72
+   ``u_axis_in``                         0.79   0.26           0.81
+   ``u_bin``                             0.57   0.18           0.60
+   ``u_peak``                            0.37   1.24           0.36
+   other units                           0.40   0.46           0.42
+   clock tree, without a unit            9.44   3.71           9.53
+   repair, hold and port buffers         3.60   0.99           3.83
+   added by the analysis to the macros   25.60  25.60          25.60
+   total                                 86.45  56.44          141.76
+   ===================================== ====== ============== =============
 
 A unit holds the cells named in it, register clones with their originals. Synthesis leaves most logic
 cells without a unit name, and the report places each of them in the unit that most of its loads belong
@@ -161,10 +167,12 @@ a dump of every net, checks its clock periods against ``sra_shift.sdc`` and writ
 ``build/power/shift_power.rst``. Each report also gives every top-level unit and the cell count of each
 class, and fails when its groups do not add up to the analysis's total within 0.1 mW.
 
-The static drop of the block's own grid in R13 is 2.10% of VDD and 2.22% of VSS, with each rail fed at
-points on the M9 straps under the pads of a 50 um bump array. The specification allows 3% per rail from
-the bumps to the cells, and the drop in your grid adds to the block's, so your grid and bumps may drop at
-most 0.90% of VDD and 0.78% of VSS at the block's M9 straps.
+The static drop of the block's own grid in R13 (release 1.0, 141.8 mW) is 2.10% of VDD and 2.22% of VSS,
+with each rail fed at points on the M9 straps under the pads of a 50 um bump array. The specification
+allows 3% per rail from the bumps to the cells, and the drop in your grid adds to the block's, so your grid
+and bumps may drop at most 0.90% of VDD and 0.78% of VSS at the block's M9 straps. Release 1.1 draws less,
+and the README gives its drop from run R22, so these shares remain on the safe side. The ``shift`` mode's
+estimate is below the ``func`` mode's power, so its drop was not analysed.
 
 The memory has a typical view only. Every figure that rests on it is an estimate: the macros' power in
 both modes, the timing into and out of the macros (the SRAM stages of the stage slack table included),
@@ -210,7 +218,7 @@ derates and agree to 0.01 ps, the rounding of the Liberty values, because zero s
 table. The clock-to-output arcs carry no derate, and the derates of your top apply to them as to any cell,
 so the comparison times those paths without derates too. On the layout of R9 they were conservative by up
 to 0.94 ps at SS (the latest above flat timing, the earliest below), also at the tables' own load points, so
-2 ps leaves about twice that. On R13 the largest difference is 0.92 ps at SS, 0.70 ps at TT and 0.40 ps at
+2 ps leaves about twice that. On R21 the largest difference is 0.84 ps at SS, 0.60 ps at TT and 0.41 ps at
 FF. The setup arcs of ``rst_n`` and ``lite_rst_n`` are not compared, because flat
 timing bounds those inputs with ``set_max_delay`` rather than a clock edge.
 
@@ -253,7 +261,7 @@ timed path, or when the chain's cycles differ from the turnaround that a bench r
 the macros (the SRAM write and read) rest on the macro's typical-only view and are estimates.
 
 The tables below were generated by ``make slack-table`` (``flow/slack_table.tcl`` and
-``scripts/slack_table.py``) from the layout of run R13 and are copied here unchanged.
+``scripts/slack_table.py``) from the layout of run R21 and are copied here unchanged.
 
 Setup slack at SS and hold slack at FF in the ``func`` mode, on the final layout with its extracted parasitics and propagated clocks. Each stage is a pipeline of as many register steps as it has cycles. A step counts one path to each end-group pin that its start group reaches, and a stage adds up the paths of its steps. The worst path is the stage's worst setup path, and slack is in ps.
 
@@ -261,43 +269,43 @@ The turnaround chain adds up to 23 cycles, the turnaround that the bench reporte
 
 .. table:: Turnaround chain
 
-   ====================================================== ====== ========== ============ =============== ===== ======== ======= ==================================================================== =================================================================
-   stage                                                  cycles cumulative start group  end group       paths setup SS hold FF worst setup start                                                    worst setup end
-   ====================================================== ====== ========== ============ =============== ===== ======== ======= ==================================================================== =================================================================
-   start pulse after live beat 511                        1      1          beat_accept  start_pulse     1     228.1    57.4    ``u_axis_in.live_count[3]$_SDFFE_PP0P_/QN``                          ``u_axis_in.strip_go$_SDFF_PP0_/D``
-   active field loaded from windows 0 to 2                1      2          start_pulse  active_field    7     203.2    56.1    ``u_axis_in.strip_go$_SDFF_PP0_/QN``                                 ``u_fit.strip_start$_SDFF_PP0__clone4/D``
-   shift interpolation and phase register (replicated)    3      5          active_field row_source      425   19.6     22.6    ``u_fit.pos_value[1][10]$_SDFFE_PP0P_/QN``                           ``u_fit.row_low[20]$_SDFFE_PP0P_/D``
-   live bank address, four SRAM reads, tap select         7      12         row_source   read_data       1448  33.6     22.4    ``u_fit.row_first$_SDFFE_PP0P__clone5/QN``                           ``u_rsmp.g_column[1].fetch_next[10]$_SDFFE_PP0P_/D``
-   four-tap multiply, sum, round and clamp                6      18         read_data    sample          3727  15.0     26.2    ``u_rsmp.g_group[0].g_lane[3].u_lane.two_reg[0][3]$_SDFFE_PP0P_/QN`` ``u_rsmp.g_group[0].g_lane[3].u_lane.mid_rows[0][9]$_DFFE_PP_/D``
-   quality multiply, partial-sum add, ``m_psum`` register 5      23         sample       output_register 776   16.8     26.3    ``u_rsmp.g_group[0].g_lane[1].u_lane.sample[3]$_DFFE_PP_/QN``        ``u_acc.g_group[0].g_lane[1].a1_sum[8]$_DFFE_PP_/D``
-   ====================================================== ====== ========== ============ =============== ===== ======== ======= ==================================================================== =================================================================
+   ====================================================== ====== ========== ============ =============== ===== ======== ======= ============================================================ ===========================================================
+   stage                                                  cycles cumulative start group  end group       paths setup SS hold FF worst setup start                                            worst setup end
+   ====================================================== ====== ========== ============ =============== ===== ======== ======= ============================================================ ===========================================================
+   start pulse after live beat 511                        1      1          beat_accept  start_pulse     1     86.5     65.7    ``u_axis_in.live_count[0]$_SDFFE_PP0P_/QN``                  ``u_axis_in.strip_go$_SDFF_PP0_/D``
+   active field loaded from windows 0 to 2                1      2          start_pulse  active_field    9     182.4    82.4    ``u_axis_in.strip_go$_SDFF_PP0_/QN``                         ``u_fit.u_active_gate.u_icg/ENA``
+   shift interpolation and phase register (replicated)    3      5          active_field row_source      419   29.2     24.5    ``u_fit.depth_base[1][3]$_DFF_P_/QN``                        ``u_fit.pos_value[1][18]$_SDFF_PP0_/D``
+   live bank address, four SRAM reads, tap select         7      12         row_source   read_data       1376  12.6     22.5    ``u_fit.row_low[36]$_SDFF_PP0_/QN``                          ``u_rsmp.g_column[3].fetch_next[10]$_SDFF_PP0_/D``
+   four-tap multiply, sum, round and clamp                6      18         read_data    sample          3701  14.7     17.9    ``u_rsmp.g_group[0].g_lane[1].u_lane.sum_row[2]$_DFF_P_/QN`` ``u_rsmp.g_group[0].g_lane[1].u_lane.scaled[18]$_DFF_P_/D``
+   quality multiply, partial-sum add, ``m_psum`` register 5      23         sample       output_register 776   27.1     25.2    ``u_acc.g_group[0].g_lane[1].a2_sum[5]$_DFF_P_/QN``          ``u_acc.g_group[0].g_lane[1].a3_total[31]$_DFF_P_/D``
+   ====================================================== ====== ========== ============ =============== ===== ======== ======= ============================================================ ===========================================================
 
 .. table:: Window 3 beside the turnaround
 
-   ======================================================= ====== ========== ============ ============= ===== ======== ======= ==================================================================== ===================================================================
-   stage                                                   cycles cumulative start group  end group     paths setup SS hold FF worst setup start                                                    worst setup end
-   ======================================================= ====== ========== ============ ============= ===== ======== ======= ==================================================================== ===================================================================
-   live port register, binning, broadcast to the lag cells 4      4          live_port    broadcast     235   14.0     20.9    ``s_live_tdata[43]``                                                 ``u_axis_in.live_beat_data[43]$_DFF_P_/D``
-   lag multiply and window accumulate                      2      6          broadcast    window_sums   1580  33.5     18.4    ``u_corr.g_group[0].g_lag[10].u_lag.product_sum_part[8]$_DFF_P_/QN`` ``u_corr.g_group[0].g_lag[10].u_lag.product_sum[15]$_DFF_P_/D``
-   group sum and mean correction                           2      8          window_sums  scores        1275  10.0     17.8    ``u_corr.ref_window_sum[3][6]$_DFF_P_/QN``                           ``u_corr.window_sum[3][12]$_DFF_P_/D``
-   argmax over 17 lags, the peak and its neighbours        4      12         scores       peak          716   12.1     22.4    ``u_peak.group_min[0][0]$_DFF_P_/QN``                                ``u_peak.lower_rank[1]$_DFF_P_/D``
-   fit operands                                            2      14         peak         fit_operands  528   25.6     15.2    ``u_peak.peak_min[4]$_DFF_P_/QN``                                    ``u_peak.shape_spread[24]$_DFF_P_/D``
-   both divides in parallel (radix 4), vertex rounding     4      18         fit_operands peak_result   169   19.3     20.4    ``u_peak.fit_curvature[0][4]$_DFF_P_/QN``                            ``u_peak.u_div_frac.g_step[0].g_remainder.remainder[22]$_DFF_P_/D``
-   gain lookup, recursion multiply and add, commit record  4      22         peak_result  new_shift     259   22.1     22.7    ``u_fit.s2_diff[10]$_SDFF_PP0_/QN``                                  ``u_fit.s3_sum[13]$_SDFF_PP0_/D``
-   column anchors, written into the active field           4      26         new_shift    window3_field 372   29.6     25.0    ``u_fit.s6_part[3][0]$_SDFF_PP0_/QN``                                ``u_fit.s7_anchor[3][17]$_SDFF_PP0_/D``
-   ======================================================= ====== ========== ============ ============= ===== ======== ======= ==================================================================== ===================================================================
+   ======================================================= ====== ========== ============ ============= ===== ======== ======= ======================================================================= =====================================================================
+   stage                                                   cycles cumulative start group  end group     paths setup SS hold FF worst setup start                                                       worst setup end
+   ======================================================= ====== ========== ============ ============= ===== ======== ======= ======================================================================= =====================================================================
+   live port register, binning, broadcast to the lag cells 4      4          live_port    broadcast     236   14.4     21.3    ``s_live_tdata[32]``                                                    ``u_axis_in.live_beat_data[32]$_DFF_P_/D``
+   lag multiply and window accumulate                      2      6          broadcast    window_sums   1580  25.5     19.6    ``u_corr.g_group[0].g_lag[4].u_lag.product_sum_part[8]$_DFF_P_/QN``     ``u_corr.g_group[0].g_lag[4].u_lag.product_sum[15]$_DFF_P_/D``
+   group sum and mean correction                           2      8          window_sums  scores        1275  14.0     17.6    ``u_corr.ref_window_sum[6][6]$_DFF_P_/QN``                              ``u_corr.window_sum[6][7]$_DFF_P_/D``
+   argmax over 17 lags, the peak and its neighbours        4      12         scores       peak          716   19.1     19.6    ``u_peak.group_min[3][0]$_DFF_P_/QN``                                   ``u_peak.lower_rank[19]$_DFF_P_/D``
+   fit operands                                            2      14         peak         fit_operands  528   15.1     24.7    ``u_peak.peak_min[0]$_DFF_P_/QN``                                       ``u_peak.shape_spread[24]$_DFF_P_/D``
+   both divides in parallel (radix 4), vertex rounding     4      18         fit_operands peak_result   169   16.6     28.0    ``u_peak.u_div_quality.g_step[0].g_remainder.remainder[14]$_DFF_P_/QN`` ``u_peak.u_div_quality.g_step[1].g_remainder.remainder[6]$_DFF_P_/D``
+   gain lookup, recursion multiply and add, commit record  4      22         peak_result  new_shift     259   25.7     21.3    ``u_fit.s2_diff[7]$_SDFF_PP0_/QN``                                      ``u_fit.s3_sum[10]$_SDFF_PP0_/D``
+   column anchors, written into the active field           4      26         new_shift    window3_field 372   14.0     24.6    ``u_fit.s7_anchor[3][10]$_SDFF_PP0_/QN``                                ``u_fit.active_step2[3][17]$_SDFF_PP0_/D``
+   ======================================================= ====== ========== ============ ============= ===== ======== ======= ======================================================================= =====================================================================
 
 .. table:: Pixel path
 
-   ================================================== ====== =============== =============== ===== ======== ======= ==================================================================== =================================================================
-   stage                                              cycles start group     end group       paths setup SS hold FF worst setup start                                                    worst setup end
-   ================================================== ====== =============== =============== ===== ======== ======= ==================================================================== =================================================================
-   ``s_live`` port to the port register               1      live_port       port_register   128   14.0     20.9    ``s_live_tdata[43]``                                                 ``u_axis_in.live_beat_data[43]$_DFF_P_/D``
-   binning                                            1      port_register   binned          16    23.8     58.2    ``u_axis_in.live_beat_data[18]$_DFF_P_/QN``                          ``u_bin.x_pair[6]$_DFF_P_/D``
-   SRAM write                                         2      port_register   live_macros     1024  161.2    22.4    ``u_axis_in.live_beat_data[117]$_DFF_P_/QN``                         ``u_strip_buf.u_live_b1_m3.ram_wdata[53]$_DFF_P_/D``
-   SRAM read                                          3      read_request    read_data       1256  164.9    22.4    ``u_rsmp.live_rd_bank$_SDFF_PP0_/QN``                                ``u_strip_buf.u_live_b1_m3.ram_ce$_DFF_P_/D``
-   resampler                                          6      read_data       sample          3727  15.0     26.2    ``u_rsmp.g_group[0].g_lane[3].u_lane.two_reg[0][3]$_SDFFE_PP0P_/QN`` ``u_rsmp.g_group[0].g_lane[3].u_lane.mid_rows[0][9]$_DFFE_PP_/D``
-   accumulator                                        5      sample          output_buffer   1032  16.8     26.3    ``u_rsmp.g_group[0].g_lane[1].u_lane.sample[3]$_DFFE_PP_/QN``        ``u_acc.g_group[0].g_lane[1].a1_sum[8]$_DFFE_PP_/D``
-   ``m_psum_tdata`` port                              1      output_register m_psum_port     256   35.1     44.4    ``u_psum_io.out_data[0][79]$_SDFFE_PP0P_/QN``                        ``m_psum_tdata[79]``
-   ``s_psum`` port, input buffer, partial-sum operand 2      s_psum_port     quality_product 2176  5.4      25.2    ``s_psum_tdata[130]``                                                ``u_psum_io.g_in_entry[1].entry_data[130]$_DFF_P_/D``
-   ================================================== ====== =============== =============== ===== ======== ======= ==================================================================== =================================================================
+   ================================================== ====== =============== =============== ===== ======== ======= ============================================================ ===========================================================
+   stage                                              cycles start group     end group       paths setup SS hold FF worst setup start                                            worst setup end
+   ================================================== ====== =============== =============== ===== ======== ======= ============================================================ ===========================================================
+   ``s_live`` port to the port register               1      live_port       port_register   128   14.4     21.3    ``s_live_tdata[32]``                                         ``u_axis_in.live_beat_data[32]$_DFF_P_/D``
+   binning                                            1      port_register   binned          16    26.7     51.5    ``u_axis_in.live_beat_data[42]$_DFF_P_/QN``                  ``u_bin.x_pair[6]$_DFF_P_/D``
+   SRAM write                                         2      port_register   live_macros     1024  129.3    24.4    ``u_axis_in.live_beat_data[116]$_DFF_P_/QN``                 ``u_strip_buf.u_live_b1_m3.ram_wdata[52]$_DFF_P_/D``
+   SRAM read                                          3      read_request    read_data       1184  161.8    22.5    ``u_strip_buf.u_live_b1_m3.ram_addr[3]$_DFF_P_/QN``          ``u_strip_buf.u_live_b1_m3.u_ram/addr_in[3]``
+   resampler                                          6      read_data       sample          3701  14.7     17.9    ``u_rsmp.g_group[0].g_lane[1].u_lane.sum_row[2]$_DFF_P_/QN`` ``u_rsmp.g_group[0].g_lane[1].u_lane.scaled[18]$_DFF_P_/D``
+   accumulator                                        5      sample          output_buffer   1032  27.1     21.0    ``u_acc.g_group[0].g_lane[1].a2_sum[5]$_DFF_P_/QN``          ``u_acc.g_group[0].g_lane[1].a3_total[31]$_DFF_P_/D``
+   ``m_psum_tdata`` port                              1      output_register m_psum_port     256   35.2     36.0    ``u_psum_io.out_data[0][66]$_SDFFE_PP0P_/QN``                ``m_psum_tdata[66]``
+   ``s_psum`` port, input buffer, partial-sum operand 2      s_psum_port     quality_product 2176  13.6     21.7    ``s_psum_tdata[205]``                                        ``u_psum_io.g_in_entry[7].entry_data[205]$_DFF_P_/D``
+   ================================================== ====== =============== =============== ===== ======== ======= ============================================================ ===========================================================

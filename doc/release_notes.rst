@@ -1,6 +1,55 @@
 Gafftopsail-SRA release notes
 =============================
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's block with its clocks gated for power. Each memory macro takes its clock
+through a gate of its own, enabled by its registered request, and every register group of eight or more
+bits with one enable takes a gated clock in place of a recirculating multiplexer. Function, ports,
+registers, outline, turnaround (23 cycles) and strip period (1,047 cycles) are those of release 1.0. Its
+layout is that of run R21, rebuilt from a clean checkout of the release commit by run R22, whose record
+gives the verdict lines and the figures. The README's table gives every target.
+
+Changes
+~~~~~~~
+
+- ``sra_sram`` gates the macro clock by ``ram_ce`` and the read data register by the pending read. The
+  clock tree stage hangs each macro gate at its tap and drives the macro pin through one buffer beside it,
+  and a final check fails when a macro is not clocked through its own gate.
+- 70 register gates in the accumulator and resampler lanes, the output buffer, the correlator, the field
+  fit, the stream ports, the sequencer and the AXI4-Lite registers, each an ``sra_clkgate`` with
+  ``test_mode`` on its test enable. Synthesis gives 66,692 cells against 73,689, and the layout 79,437
+  against 85,605.
+- The gates of the live port and the output buffer open on registered conditions, and the handshake
+  selects the load. The gain table copy is taken one cycle after beat 0 instead of in the cycle of beat 0,
+  which the Interface's outcome table now states. The order of a GAIN write within one ``lite_clk`` cycle
+  of beat 0 was already free.
+- The routed repair trims the clock tree branch by branch, clock gates included, and repairs the slew of
+  the test controls.
+- The flow holds the outline frozen at RTL freeze when the netlist changes.
+- New scripted reports: ``make power-report`` (power by group, unit and cell class of a sign-off run),
+  ``make shift-power`` (an estimate of the ``shift`` mode's power) and ``scripts/enable_groups.py``.
+
+Release 1.0 stays at its commit, 1384de6, from whose clean checkout run R13 built it with ``make signoff``.
+Nothing of release 1.1 changes that commit, so a checkout of it builds release 1.0.
+
+Known limits and open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The crossing search of the sign-off no longer reports the raw reset's crossing to the live stream's
+  registers, which a trace of the netlist still finds through the gated ready. The entry leaves them out,
+  because a listed name that matches nothing fails it.
+- The mutant check keeps four survivors: the ``s3_carry`` reset bit (proved by ``make mutant-proof``), the
+  stall term of ``u_rsmp.live_rd_en`` and the column 0 reset of ``u_fit.pending_anchor0`` (argued, as in
+  release 1.0), and the reset value of ``u_corr`` ``first_copy``, new in the draw, which only clears the
+  live sum a cycle earlier during reset and is argued equivalent, not proved.
+- The lanes' stall enables are inactive for the whole workload, so the lanes' gates save no clock power
+  there. They remove the multiplexers.
+- The scan links carry 1,349 hold buffers against 631, because chains cross between gated and free leaves.
+- The ``shift`` power is an estimate from a zero-delay simulation of the scan shift test's patterns.
+- The limits of release 1.0 below still hold.
+
 Release 1.0
 -----------
 

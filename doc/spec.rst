@@ -356,6 +356,26 @@ register that still drives more than 24 loads, counted through buffers and inver
 the stall, valid and bank-select broadcasts included. Loads are grouped by location in groups of at most 20,
 because the setup repair after cloning can add a few loads to a register.
 
+Clock gating
+~~~~~~~~~~~~
+
+A register that holds its value when it is not loaded takes a gated clock instead of a recirculating
+multiplexer wherever eight or more bits share one enable. Every gate is an instance of ``sra_clkgate`` in
+the RTL, so that it has ``test_mode`` on its test enable and every chain shifts through it, and synthesis
+infers none. A group without a reset ties the gate's reset input off. A group with a synchronous reset
+gives its gate the unit's reset, so that the gate is open while the reset lasts. The block has 174 gates:
+the 16 macro clocks, the 16 read data registers, the 72 gates of release 1.0 and 70 more in the
+accumulator and resampler lanes, the output buffer, the correlator, the field fit, the stream ports, the
+sequencer and the AXI4-Lite registers. Groups of fewer than eight bits, and the ``m_psum_tlast`` flags,
+which must stay known in test mode, keep their multiplexers.
+
+A gate is clocked about 100 ps ahead of its registers, and its enable has the setup time of the gate's
+latch as well. An enable that takes a stream's handshake, whose input delay is 330 to 365 ps, would miss
+setup at SS. The gates of the live beat counter, the header, the strip record and the output buffer
+therefore open on a registered condition that covers every load (the port ready, or a beat held or
+arriving), and the handshake selects the load behind the gate. The gain table copy is taken one cycle after
+beat 0, on the registered beat, as the Interface allows.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -423,8 +443,8 @@ every pin face.
 
 The power grid has M1 and M2 rails, M5, M6 and M7 straps and an M8 and M9 mesh, each layer joined to the
 next. The plan estimated 70 mW for the block. The sign-off's power analysis with the workload's activity at
-TT gives 141.8 mW (run R13, 144 mW in R8 and R9 before the hold buffers were cut). The macros take
-92.6 mW of it: the power tables of the memory's Liberty view, and the specification's 1.6 mW that the
-analysis adds to each macro. The drop analysis carries
-the total. The static drop is analysed with each rail fed at points on the M9 straps
+TT gives 86.4 mW for release 1.1 (run R20) and gave 141.8 mW for release 1.0 (run R13). The macros take
+41.9 mW of it (92.6 mW in release 1.0): the power tables of the memory's Liberty view, 13.9 mW of them on
+the gated clock pins, and the specification's 1.6 mW that the analysis adds to each macro. The drop
+analysis carries the total. The static drop is analysed with each rail fed at points on the M9 straps
 under the pads of a 50 um bump array, against the specification's limit of 3% per rail.
