@@ -26,6 +26,14 @@ without tap cells and fill. Utilization is of the L.
    R11 flow of a587588                   1     GDS, slack    85,605  +5.6   0       +9.2    0        0   66.30%
    R12 make signoff, clean clone 03a0a45 1     GDS, release  85,605  +5.6   0       +9.2    0        0   66.30%
    R13 make signoff, clean clone dbca83c 1     GDS, release  85,605  +5.6   0       +9.2    0        0   66.30%
+   R14 commits 38d3a29 to a5d42f8        1     global route  n/a     -80.6  -7,288  n/a     0        n/a n/a
+   R15 commit 1e0794a                    1     GDS           85,765  +9.4   0       +8.7    0        0   66.37%
+   R16 commit 55918b1                    1     GDS           85,934  +7.9   0       +8.7    0        0   66.39%
+   R17 R16, gates moved at the tree      1     GDS           n/a     +6.4   0       +8.7    0        0   n/a
+   R18 commit 2c1802e                    1     global route  n/a     -63.0  -3,066  n/a     0        n/a n/a
+   R19 commit 42c3cfa                    1     GDS           n/a     +9.3   0       +10.0   0        0   n/a
+   R20 commit 7363924                    1     GDS, record   79,340  +10.2  0       +10.0   0        0   64.75%
+   R21 commit 2553606                    1     GDS           79,437  +10.2  0       +10.0   0        0   64.77%
    === ================================= ===== ============= ======= ====== ======= ======= ======== === ===========
 
 R13 is release 1.0, and its record gives the sign-off verdict and figures. R12, the same command one commit earlier, failed only the record check, because ``signoff.csv`` lacked the new goal figure ``turnaround_at_freeze``. R8 is signed off: its whole sign-off run ended in SIGNOFF PASS, with +11.8 ps setup and +9.9 ps hold
@@ -46,6 +54,7 @@ The records:
 - `Sign-off from a clean checkout <r9_clean_signoff.rst>`_ (R9)
 - `Hold buffers, macro clocks and skew <r10_r11_hold_and_clocks.rst>`_ (R10, R11)
 - `Release 1.0 from a clean checkout <r12_r13_release.rst>`_ (R12, R13)
+- `Power recovery of release 1.1 <r14_r22_power_recovery.rst>`_ (R14 to R22)
 - `CI time with the steps side by side <ci_time.rst>`_ (``make ci``, 64 minutes down to 36)
 
 R5, a first pass through clock trees, routing and GDS on R4's placement with the stages run by hand, reached
