@@ -34,9 +34,10 @@ without tap cells and fill. Utilization is of the L.
    R19 commit 42c3cfa                    1     GDS           n/a     +9.3   0       +10.0   0        0   n/a
    R20 commit 7363924                    1     GDS, record   79,340  +10.2  0       +10.0   0        0   64.75%
    R21 commit 2553606                    1     GDS           79,437  +10.2  0       +10.0   0        0   64.77%
+   R22 make signoff, clean clone b59443e 1     GDS, release  79,437  +10.2  0       +10.0   0        0   64.77%
    === ================================= ===== ============= ======= ====== ======= ======= ======== === ===========
 
-R13 is release 1.0, and its record gives the sign-off verdict and figures. R12, the same command one commit earlier, failed only the record check, because ``signoff.csv`` lacked the new goal figure ``turnaround_at_freeze``. R8 is signed off: its whole sign-off run ended in SIGNOFF PASS, with +11.8 ps setup and +9.9 ps hold
+R22 is release 1.1 and R13 release 1.0, and their records give the sign-off verdicts and figures. R12, the same command one commit earlier, failed only the record check, because ``signoff.csv`` lacked the new goal figure ``turnaround_at_freeze``. R8 is signed off: its whole sign-off run ended in SIGNOFF PASS, with +11.8 ps setup and +9.9 ps hold
 in sign-off's own timing and a static drop of 1.81% (VDD) and 2.26% (VSS). R9 rebuilt R8's layout from a
 clean checkout with one ``make signoff`` command and ended in SIGNOFF PASS with the same figures and the
 current bench. R6's slack is the flow's report with the constraints read before the extracted parasitics; sign-off's own
