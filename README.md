@@ -30,7 +30,7 @@ checks, the hand-off views, and the sign-off's whole run with its release bars, 
 | utilization of the L | 63% at the floorplan, <= 66.5% after routing (release 1.1) | 61.34% at the floorplan on the frozen L, 64.77% after routing | R21 |
 | SLVT share of cells | <= 32% | 8.51% | R21 |
 | datapath register fanout after cloning | <= 24 loads | 0 registers over, 329 clones in the clone map | R21 |
-| clock skew, clk and lite_clk, every corner | 5% of the clk period (33.3 ps) | clk 31.4 ps at SS (24.1 FF, 25.8 TT), lite_clk 7.3 ps; crossing skew at most 16.7 ps | R21 |
+| clock skew, clk and lite_clk, every corner | 5% of the clk period (33.3 ps) | clk 31.4 ps at SS (24.1 FF, 25.8 TT), lite_clk 7.3 ps; crossing skew at most 19.4 ps | R21 |
 | macros clocked through their own gates | every macro | 16 of 16; clock pin slew 35.6 to 44.4 ps at SS, 24.5 to 29.2 ps at TT | R21 |
 | static IR drop per rail | <= 3% | VDD 1.81%, VSS 1.31% at 86.5 mW | R22 |
 | router DRC, global-route overflow | 0 | 0 and 0 | R21 |
