@@ -111,7 +111,7 @@ order, and the response follows once both have been accepted.
    ============= ======== ====== ============ ==========================================================
    address       name     access reset        fields
    ============= ======== ====== ============ ==========================================================
-   0x000         ID       RO     0x5352_0101  [31:16] 0x5352, [15:8] version 1, [7:0] ``LANE_GROUPS``
+   0x000         ID       RO     0x5352_0201  [31:16] 0x5352, [15:8] version 2, [7:0] ``LANE_GROUPS``
    0x004         CTRL     WO     0            [0] RESTART, [1] CLEAR; write 1 to issue, reads 0
    0x008         STATUS   RO     0            [0] live ``tlast`` error, [1] reference ``tlast`` error,
                                               [2] partial-sum ``tlast`` error
@@ -119,20 +119,36 @@ order, and the response follows once both have been accepted.
    0x010 + 4w    FIT0-3   RO     0            window w of the last committed strip: [15:0] shift C[w]
                                               (1/1024 sample, two's complement), [23:16] quality q[w]
    0x020         OFFSET   RO     0            last committed strip: [7:0] offset, [8] started a frame
+   0x024         QFLOOR   RW     0            [7:0] quality floor: a window with q[w] below it is not
+                                              accumulated
+   0x028         REJECTS  RO     0            windows not accumulated, modulo 2^32
    0x100 + 4i    GAIN0-15 RW     16*i         [8:0] gain of quality band i, 256 = 1; writes above 256
                                               are stored as 256
    ============= ======== ====== ============ ==========================================================
 
-The ID register reads 0x5352_0102 with two lane groups and 0x5352_0101 with one.
+The ID register reads 0x5352_0202 with two lane groups and 0x5352_0201 with one. Release 1.1 and earlier
+read version 1 and have no ``QFLOOR`` or ``REJECTS``, whose addresses then read 0.
 
-``STATUS``, ``STRIPS``, ``FIT`` and ``OFFSET`` belong to the core clock and are reset by ``rst_n``. ``GAIN``
-belongs to ``lite_clk`` and is reset by ``lite_rst_n``.
+``STATUS``, ``STRIPS``, ``FIT``, ``OFFSET`` and ``REJECTS`` belong to the core clock and are reset by
+``rst_n``. ``GAIN`` and ``QFLOOR`` belong to ``lite_clk`` and are reset by ``lite_rst_n``.
+
+Quality floor
+~~~~~~~~~~~~~
+
+A window whose quality q[w] is below ``QFLOOR`` adds nothing to the partial sums of its rows in that strip,
+which leave the block as they came in (``sum_out = sum_in``). Every other window adds ``q[w] * pixel`` as
+before, so with ``QFLOOR`` at 0 every output equals that of release 1.1. The floor acts on the accumulation
+only: the field fit, its recursion and the ``FIT`` registers keep the raw quality. Each strip takes a copy of
+``QFLOOR`` together with its copy of the gain table and uses it for all four windows.
+
+``REJECTS`` adds the number of windows that a strip left out (0 to 4) in the cycle in which the strip's last
+``m_psum`` beat is accepted, the event that ``STRIPS`` counts. CLEAR sets it to zero.
 
 Commands
 ~~~~~~~~
 
 RESTART makes the next strip start a frame, as if its header had ``sof`` set. CLEAR sets the ``STATUS``
-flags and ``STRIPS`` to zero. Each command takes effect exactly once, however the two clocks are phased.
+flags, ``STRIPS`` and ``REJECTS`` to zero. Each command takes effect exactly once, however the two clocks are phased.
 
 Where requests meet
 -------------------
@@ -152,12 +168,15 @@ Where requests meet
                                             accepted after the response starts a frame, and only that
                                             strip. A RESTART given while no strip is arriving applies to
                                             the next strip.
+   QFLOOR write and a strip                 The rule of a GAIN write: the strip takes its copy of the
+                                            floor with its copy of the gain table.
    CLEAR and a flag or count event          An event in the same core cycle as the clear is counted
-                                            after it, so it stays.
+                                            after it, so it stays. A ``REJECTS`` count in that cycle
+                                            leaves the strip's left-out windows in the register.
    Read and write of one register           The read returns the value before the write when both are
    in the same ``lite_clk`` cycle           accepted in the same cycle.
-   Read of FIT, OFFSET or STRIPS during     Each register returns the old or the new value, never a mix
-   a commit or a count                      of the two. Four FIT reads may straddle a commit.
+   Read of FIT, OFFSET, STRIPS or REJECTS   Each register returns the old or the new value, never a mix
+   during a commit or a count               of the two. Four FIT reads may straddle a commit.
    Reference write and correlator read      Never in one bank at once: a reference strip is written only
                                             into the bank that the correlator has released.
    Live write and resampler read            Never in one bank at once: live strip n+1 is written only
@@ -178,11 +197,12 @@ leaves reset.
 The core reset alone drops every strip in flight, on all four streams, and empties the partial-sum buffer.
 After it, the block expects beat 0 of a new reference strip, a new live strip and a new strip of partial
 sums, and the first live strip starts a frame. The AXI4-Lite slave keeps running, and the gain table keeps
-its contents. The core registers (``STATUS``, ``STRIPS``, ``FIT``, ``OFFSET``) read as 0.
+its contents. The core registers (``STATUS``, ``STRIPS``, ``FIT``, ``OFFSET``, ``REJECTS``) read as 0.
 
-The AXI4-Lite reset alone ends any transaction in flight without a response, returns the gain table to its
-reset values. A command whose response was given at least two ``lite_clk`` cycles before the reset is
+The AXI4-Lite reset alone ends any transaction in flight without a response, and returns the gain table and
+``QFLOOR`` to their reset values. A command whose response was given at least two ``lite_clk`` cycles before the reset is
 carried out, and one given later may be dropped. Strips keep flowing, and each strip whose
-beat 0 is accepted after the reset ends uses the reset table.
+beat 0 is accepted after the reset ends uses the reset table and a floor of 0. The strips already
+arriving keep the copies that they took.
 
 Neither reset alone creates a command in the other domain.
