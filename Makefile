@@ -77,7 +77,7 @@ endef
 
 .DEFAULT_GOAL := help
 FORCE:
-.PHONY: FORCE help model model-test lists bench synth equiv early check layout-signoff signoff ci
+.PHONY: FORCE help model model-test lists bench synth equiv early check layout-signoff signoff signoff-base ci
 
 include tools/tools.mk
 include formal/formal.mk
@@ -86,6 +86,7 @@ include formal/formal.mk
 -include flow/views.mk
 -include flow/slack.mk
 -include flow/power.mk
+-include eco/eco.mk
 
 help:
 	@echo "targets: model model-test lists bench xsim synth equiv sim floorplan place cts route eco final check"
@@ -148,7 +149,10 @@ OWN_CHECKS := check final-checks scan-sim xsim equiv-final views cell-classes
 # The release bars hold every check of the whole run, so the whole run is made with them.
 SIGNOFF_RELEASE := --release
 
-signoff: final
+# Release 1.2 is release 1.1's routed database with the quality floor ECO, so its sign-off is the ECO's.
+signoff: qfloor-signoff
+
+signoff-base: final
 	@failed=""; \
 	for step in $(OWN_CHECKS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RELEASE) -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
@@ -157,8 +161,9 @@ signoff: final
 # Continuous integration
 # Every step runs and reports, with its own log in build/ci/. A step whose inputs failed is counted as
 # failed without running.
-CI_STEPS := lists bench mutant-proof model-test xsim synth equiv floorplan place early check final scan-sim final-checks \
-            equiv-final views layout-signoff
+CI_STEPS := lists bench mutant-proof model-test xsim synth equiv floorplan place early check final \
+            qfloor-synth qfloor-equiv qfloor-model-test qfloor-xsim qfloor-mutant-proof qfloor-bench qfloor qfloor-final \
+            qfloor-scan-sim qfloor-final-checks qfloor-equiv-final qfloor-views qfloor-layout-signoff
 CI_DIR := build/ci
 CI_RESULTS := $(CI_DIR)/results.txt
 
@@ -169,25 +174,33 @@ ci_needs.place := floorplan
 ci_needs.early := place
 ci_needs.check := place
 ci_needs.final := place
-ci_needs.scan-sim := final
-ci_needs.final-checks := final
-ci_needs.equiv-final := final
-ci_needs.views := final
-ci_needs.layout-signoff := final
+ci_needs.qfloor-equiv := qfloor-synth
+ci_needs.qfloor := final qfloor-synth
+ci_needs.qfloor-final := qfloor
+ci_needs.qfloor-scan-sim := qfloor-final
+ci_needs.qfloor-final-checks := qfloor-final
+ci_needs.qfloor-equiv-final := qfloor-final
+ci_needs.qfloor-views := qfloor-final
+ci_needs.qfloor-layout-signoff := qfloor-final
 
 # Tracks
 # The steps of a track run one after another and the tracks side by side. The layout track holds the
-# longest chain. The flow stages take 8 threads, sign-off and equivalence 4 and the simulator 2, so the
-# three tracks ask for at most 16 at once.
+# longest chain: release 1.1's layout up to its routed repair, the ECO and the ECO's layout sign-off.
+# The flow stages take 8 threads, sign-off and equivalence 4 and the simulator 2, so the three tracks
+# ask for at most 16 at once.
 CI_TRACKS := checks layout side
-ci_track.checks := lists model-test xsim bench mutant-proof
-ci_track.layout := synth floorplan place final layout-signoff
-ci_track.side := equiv check early scan-sim final-checks equiv-final views
+ci_track.checks := lists model-test xsim bench mutant-proof qfloor-model-test qfloor-xsim qfloor-mutant-proof qfloor-bench
+ci_track.layout := synth floorplan place final qfloor qfloor-final qfloor-layout-signoff
+ci_track.side := equiv check early qfloor-synth qfloor-equiv qfloor-scan-sim qfloor-final-checks qfloor-equiv-final \
+                 qfloor-views
 
 # The layout sign-off takes 6 threads, so that its six timing sessions (two modes at three corners) start
 # together. Its constraint audits wait for all six and take about 20 minutes, so they start 4 minutes
 # sooner than with 4 threads. The side track's steps beside it take at most 8.
-ci_vars.layout-signoff := SIGNOFF_THREADS=6
+ci_vars.qfloor-layout-signoff := SIGNOFF_THREADS=6
+
+# Release 1.1's own bench runs here for the lock, and the ECO's bench takes the mutants and coverage
+ci_vars.bench := BENCH_CHECKS=lock,design,bench
 
 ci_tracked := $(foreach track,$(CI_TRACKS),$(ci_track.$(track)))
 ifneq ($(sort $(ci_tracked)),$(sort $(CI_STEPS)))

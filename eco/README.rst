@@ -1,0 +1,98 @@
+Functional patch
+================
+
+A functional ECO adds a small change to a routed database without running the flow again. The patch
+tool compares a newly synthesized netlist with the netlist of the database, copies the logic that feeds
+each new or changed register from the new netlist into the database, and removes the cells of the
+database that the copy replaces. It writes the edits as a script of OpenROAD odb commands and proves the
+patched database equal to the new netlist.
+
+Running the patch
+-----------------
+
+Run the driver from the top of the checkout with the new netlist and an output folder::
+
+   tools/eco_patch.sh build/real/sra.v build/real
+
+The driver copies the routed database of release 1.1 (``5_eco.odb`` and ``clone_map.csv``, from
+``BASE_FLOW``) into ``build/base``, dumps its netlist with ``eco/dump_db.tcl``, runs
+``eco/netlist_patch.py`` and then the check below. Add ``--no-check`` to write the patch alone, which
+takes a few seconds. Name a register whose next state changed without a new register in its fan-in, for
+example one whose cone only changed by a constant, with ``--changed GLOB``; the pattern is matched
+against the register name without the type suffix, with plain brackets::
+
+   tools/eco_patch.sh build/mock/sra.v build/mock --changed 'u_csr.read_data?[89]?*'
+
+The exit status is 0 when the patch is written and proved, 1 when the proof fails or gives no answer,
+and 2 when the tool refuses its inputs.
+
+.. table:: Files in the output folder
+
+   ====================== ===================================================================
+   file                   contents
+   ====================== ===================================================================
+   ``patch.tcl``          the edits, to source on an open database; it places nothing
+   ``manifest.json``      sinks, new and removed cells and nets, moved pins, clock sources
+   ``summary.txt``        the sinks with their reasons, the clock sources, counts, the proof
+   ``check_hookup.tcl``   clock and scan pins of the new cells, for the check copy only
+   ``check/``             the patched copy (``patched.odb``, ``patched.v``), the proof jobs
+   ====================== ===================================================================
+
+What the patch does
+-------------------
+
+Registers are matched by their instance name without the type suffix that synthesis adds
+(``$_SDFF_PP0_`` and the like), clock gates and macros by their full name. The sinks are the registers
+and clock gates of the new netlist that the database lacks, the registers and gates whose fan-in reaches
+the output of a new register through logic, and those named with ``--changed``. The tool refuses a new
+netlist that lacks a register, gate or macro of the database, has other ports, moves a register or gate
+of the database to another clock source (a port or a clock gate, traced through the clock tree of the
+database), or lets a new register reach an output port, a macro pin or a clock pin through logic.
+
+The data cone of each sink (``ENA`` for a clock gate) is copied from the new netlist once, whatever the
+number of sinks it serves. The copy stops at register outputs, which map to the register in the database
+or, where the register has clones, to the copy whose output has the fewest loads. It stops at input
+ports, which map to the net after the port buffer, and at constants, where each pin gets a tie cell of
+its own. New logic cells and nets are named after their originals with the prefix ``qfloor_``
+(``_123_`` becomes ``qfloor_123``, and ``qfloor_n123`` for a net). New registers and clock gates keep the
+names of the new netlist, and each new register takes the scan master of the same drive and Vt
+(``SDFHx1_ASAP7_75t_R`` for ``DFFHQNx1_ASAP7_75t_R``).
+
+The data pin of each changed register and of each of its clones moves to the output of its new cone.
+The clock, scan enable and scan input of the new registers stay open, except that a new clock gate
+drives the new registers that the new netlist puts on it. The manifest records the clock source of every
+new register and gate, so that the clock tree step can connect them. The scan enable of a new clock gate
+reads ``test_mode`` after its buffer.
+
+Cells that drive nothing once the pins have moved are then removed, and so are their drivers in turn.
+Registers, clock gates, macros, taps, port buffers and cells on a clock net stay. Nets left without pins
+are removed with them.
+
+Names
+-----
+
+The script and the manifest spell names as the database stores them: an escaped Verilog name such as
+``\u_csr.rejects[3]$_SDFF_PP0_`` is stored as ``u_csr.rejects\[3\]$_SDFF_PP0_``, while a bit of a
+port stays ``s_axil_wdata[3]``. Every name in ``patch.tcl`` is a braced Tcl word, so that neither the
+brackets nor the ``$`` are substituted, and the edits use the odb calls (``dbInst_create``,
+``dbNet_create``, ``connect``, ``disconnect``, ``dbInst_destroy``), which store the name unchanged. The
+check reads the written database back and looks up every new instance by name, and ``write_verilog``
+writes them back with their escaped names.
+
+Proof
+-----
+
+The check sources ``patch.tcl`` on a copy of the database, writes the database and its Verilog, and
+reads the copy back. It then connects, in that copy only, the clock of each new register and gate to its
+source and the scan pins of the new registers to a tie-low cell. The proof follows the routed proof of
+the flow: ``scan_out`` is taken off both sides, one job compares the new netlist with the patched netlist
+with each clone folded into its source, and a second job compares the patched netlist with that folded
+copy, with ``scan_en`` and ``test_mode`` held at 0. A job that ends in anything but a pass fails the
+check.
+
+``eco/test_netlist_patch.py`` makes four bad copies of a new netlist (a register of the database left
+out, a port added, a port left out, a gated register put on the ``clk`` port) and checks that the tool
+refuses each::
+
+   python3 eco/test_netlist_patch.py --new build/real/sra.v --dump build/base/base.dump \
+       --clones build/base/clone_map.csv --out build/refusals
