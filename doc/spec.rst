@@ -169,11 +169,28 @@ computes the table, and the RTL's ROM is generated from it.
 Accumulation
 ~~~~~~~~~~~~
 
-Each output row uses the quality of its own depth window in its own strip, ``q[d >> 6]``::
+Each output row uses the quality of its own depth window in its own strip, ``q[d >> 6]``, and that window's
+keep bit, which the quality floor ``QFLOOR`` sets (release 1.2)::
 
-    sum_out = (sum_in + q[d >> 6] * out) mod 2^32
+    k[w]    = 1 if q[w] >= QFLOOR, else 0
+    sum_out = (sum_in + k[d >> 6] * q[d >> 6] * out) mod 2^32
 
-The product needs 24 bits. Sums wrap, because the memory fabric sizes its repeat count.
+The product needs 24 bits. Sums wrap, because the memory fabric sizes its repeat count. A window with
+``k[w] = 0`` passes the partial sums of its rows through unchanged, and counts once in ``REJECTS``. The field
+fit, its recursion and ``FIT`` keep the raw quality, because the gain table already lets a poor window keep
+its shift. With ``QFLOOR`` at 0 every keep bit is 1 and the outputs are those of release 1.1.
+
+Each strip copies ``QFLOOR`` with its gain table, in the cycle after its beat 0 is accepted. The keep bit is
+made where the window's quality is written, from the quality and that copy: windows 0 to 2 at the end of
+the fit pipeline, beside the pending field's qualities, and window 3 with its peak, beside the last
+quality. It is held wherever the quality is held, through the same pending and active buffering between
+strips, under the same clock gates. The accumulator's lane quality registers take ``k ? q : 0``, so no
+multiplier or adder changes. The keep bit of window 3 is written at T+18, as its quality is, and is first
+used by output row 192, so it adds no stage to the turnaround chain, whose 23 cycles stay as they are.
+
+``REJECTS`` counts the zero keep bits of the strip whose last ``m_psum`` beat is accepted, in the cycle that
+``STRIPS`` counts. The next strip loads its keep bits only after its own beat 511, which waits for that
+beat, so the four bits still belong to the leaving strip at the count.
 
 Strip sequencing
 ----------------

@@ -1,0 +1,10 @@
+# Gafftopsail-SRA sign-off of release 1.2, the quality floor ECO
+# It is run from the root of the patched copy (make qfloor-signoff), whose design files, bench and layout
+# are those of the ECO, and it judges the ECO's database against release 1.1's routed database.
+include = ["signoff/sra.toml", "signoff/sra_qfloor_frozen.toml"]
+name = "sra-qfloor"
+
+# Bounds of the change, near what the ECO measured (run records, Release 1.2)
+[[goal]]
+figure = "cells_moved"
+max = 0
