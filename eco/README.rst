@@ -17,7 +17,7 @@ Run the driver from the top of the checkout with the new netlist and an output f
 The driver copies the routed database of release 1.1 (``5_eco.odb`` and ``clone_map.csv``, from
 ``BASE_FLOW``) into ``build/base``, dumps its netlist with ``eco/dump_db.tcl``, runs
 ``eco/netlist_patch.py`` and then the check below. Add ``--no-check`` to write the patch alone, which
-takes a few seconds. Name a register whose next state changed without a new register in its fan-in, for
+takes about 10 s. Name a register whose next state changed without a new register in its fan-in, for
 example one whose cone only changed by a constant, with ``--changed GLOB``; the pattern is matched
 against the register name without the type suffix, with plain brackets::
 
@@ -67,6 +67,30 @@ reads ``test_mode`` after its buffer.
 Cells that drive nothing once the pins have moved are then removed, and so are their drivers in turn.
 Registers, clock gates, macros, taps, port buffers and cells on a clock net stay. Nets left without pins
 are removed with them.
+
+Reuse of existing logic
+-----------------------
+
+Before the copy, both netlists are simulated over the boundary they share: the outputs of the registers
+that both hold (the clones of a register share its value), the input ports, the macro outputs and the
+constants. Every cell is evaluated from the ``function`` of its Liberty file (``LIB_SS`` of the
+Makefile), with 1024 random bits per variable. Outputs of new registers, clock gates and anything else
+get values of their own, and nets that depend on them are never reused. The registers outside the sinks
+must have the same simulated next state on both sides, or the tool refuses the new netlist and asks for
+``--changed``.
+
+The copy stops at a net of the new netlist whose simulated value equals that of a database net, or its
+complement (through a new ``INVx1_ASAP7_75t_R``), and reads that net instead. Random values cannot tell
+address decodes apart, so each match is also simulated exhaustively over the boundary variables of both
+cones and is kept only when they number at most 20 and agree. Nets on a clock network and nets that
+only feed scan inputs are never reused. When several nets match, the tool takes, in this order:
+
+#. the old data net of the register that the copy serves,
+#. the net nearest its data pin in its old cone, counted in cells,
+#. the net with the fewest loads, then by name.
+
+The manifest lists each reused net under ``reused_nets`` and counts them under ``reuse_counts``, and
+the summary gives the new cells in front of each moved data pin.
 
 Names
 -----
