@@ -20,7 +20,7 @@ export QFLOOR_ROUTE_ROUNDS := 3
 
 QFLOOR_VARS := QFLOOR_HOOK_TRIALS QFLOOR_GATE_GROUP QFLOOR_GATE_BUFFER QFLOOR_SETUP_MARGIN QFLOOR_ROUTE_ROUNDS \
                HOLD_SLACK_MARGIN HOLD_SETUP_GUARD ECO_BRANCH_STEPS ECO_BRANCH_LATE ECO_SKEW_STEPS ECO_SKEW_BAND \
-               ECO_LEAF_SIZES ECO_GATE_SIZES CTS_MAX_SLEW MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+               ECO_LEAF_SIZES ECO_GATE_SIZES CTS_MAX_SLEW CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
                ROUTE_LAYER_ADJUSTMENT FLOW_THREADS DONT_USE_CELLS
 
 .PHONY: qfloor-source qfloor-synth qfloor qfloor-final qfloor-bench qfloor-model-test qfloor-xsim qfloor-equiv \
@@ -78,11 +78,24 @@ $(QFLOOR_FLOW)/5_1_qfloor.def: $(STAMP_DIR)/qfloor.sha
 	    $(TIME_LOG) $(PNR) eco/qfloor.tcl > $(QFLOOR_FLOW)/logs/5_1_qfloor.log 2>&1 \
 	    || { tail -40 $(QFLOOR_FLOW)/logs/5_1_qfloor.log; exit 1; }
 	@grep -E "^qfloor:" $(QFLOOR_FLOW)/logs/5_1_qfloor.log || true
-	@cp $(QFLOOR_START)/clone_map.csv $(QFLOOR_FLOW)/clone_map.csv
-	@ln -sf 5_1_qfloor.odb $(QFLOOR_FLOW)/5_eco.odb
-	@ln -sf 5_1_qfloor.def $(QFLOOR_FLOW)/5_eco.def
 
-qfloor: $(QFLOOR_FLOW)/5_1_qfloor.def
+# Repair on the extracted wires of the first pass
+$(STAMP_DIR)/qfloor_repair.sha: $(QFLOOR_FLOW)/5_1_qfloor.def FORCE
+	$(call stamp,qfloor_repair,$(QFLOOR_FLOW)/5_1_qfloor.def $(QFLOOR_FLOW)/5_1_qfloor.spef eco/qfloor_repair.tcl \
+	    eco/qfloor_lib.tcl flow/scenes.tcl $(SDC_FILES) $(LIB_SS) $(LIB_FF) $(PLATFORM_DIR)/setRC.tcl \
+	    $(PLATFORM_DIR)/rcx_patterns.rules,$(PNR_VERSION) $(call settings,$(QFLOOR_VARS)))
+
+$(QFLOOR_FLOW)/5_2_qfloor.def: $(STAMP_DIR)/qfloor_repair.sha
+	@rm -f $(QFLOOR_FLOW)/5_eco.odb $(QFLOOR_FLOW)/5_eco.def
+	@echo "qfloor: repair on the extracted wires, log in $(QFLOOR_FLOW)/logs/5_2_qfloor.log"
+	@QFLOOR_FLOW=$(QFLOOR_FLOW) $(TIME_LOG) $(PNR) eco/qfloor_repair.tcl > $(QFLOOR_FLOW)/logs/5_2_qfloor.log 2>&1 \
+	    || { tail -40 $(QFLOOR_FLOW)/logs/5_2_qfloor.log; exit 1; }
+	@grep -E "^qfloor:" $(QFLOOR_FLOW)/logs/5_2_qfloor.log || true
+	@cp $(QFLOOR_START)/clone_map.csv $(QFLOOR_FLOW)/clone_map.csv
+	@ln -sf 5_2_qfloor.odb $(QFLOOR_FLOW)/5_eco.odb
+	@ln -sf 5_2_qfloor.def $(QFLOOR_FLOW)/5_eco.def
+
+qfloor: $(QFLOOR_FLOW)/5_2_qfloor.def
 
 # Fill, GDS and the checks of the ECO's database, made by the copy's own make
 qfloor-final: qfloor

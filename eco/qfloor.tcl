@@ -14,6 +14,7 @@ set stage qfloor
 set ::clock_tree_built 1
 source flow/scenes.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -33,6 +34,11 @@ foreach inst [$block getInsts] {
     [$inst getPlacementStatus]]
 }
 puts "qfloor: [dict size $base_cells] cells in the start database"
+set file [open $out/start_cells.txt w]
+dict for {name record} $base_cells {
+  puts $file [list $name {*}$record]
+}
+close $file
 
 # Time the base on its extracted wires
 read_routed_parasitics $start_dir/5_eco.spef
@@ -276,7 +282,10 @@ puts "qfloor: end skew [format_skew $skew_end]"
 report_new_paths $out/reports/qfloor_paths.rpt $new_insts "after repair and routing"
 
 # Report the change
-write_change_report $out/reports/qfloor_changes.rpt $rerouted
+set file [open $out/qfloor_rerouted.txt w]
+puts $file [join $rerouted "\n"]
+close $file
+write_change_report $out/reports/qfloor_first_changes.rpt $rerouted
 set report [open $out/reports/qfloor_timing.rpt w]
 puts $report "Timing of sra through the quality floor ECO, propagated clocks"
 puts $report ""
