@@ -4,7 +4,7 @@ Gafftopsail-SRA design review
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan, each
 working concrete cases through it. A second reading of the plan against the requirements added the rows
 SR-1 to SR-5. The power recovery of release 1.1 was reviewed in the same way before its RTL changed, which
-added the rows PR-1 to PR-5. Each row gives the failing case, its severity, the fix that the plan or the specification now
+added the rows PR-1 to PR-5, and the quality floor ECO of release 1.2 added the rows QF-1 to QF-3. Each row gives the failing case, its severity, the fix that the plan or the specification now
 carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -132,3 +132,18 @@ their plusargs (``test=NAME``).
      - minor
      - Each such gate joins the reset crossing entry with its reason. The gates of the live stream and the output buffer later moved to registered enables for setup (R19), so their registers join the entry in their place.
      - ``signoff run --only crossings`` on the final layout, and the bench's reset runs in mid-traffic (``test=resets``).
+   * - QF-1
+     - The ECO and its frozen table start from the final database, in which fill occupies every free site. The 32 ``REJECTS`` flops and their adder beside ``u_csr`` then find no site, and removing fill makes each filler a removed start cell, which the frozen check's ``placement`` item fails.
+     - serious
+     - The ECO starts from the routed repair's database before fill (``5_eco.odb``), and so does the frozen table. Fill, GDS, extraction, the final checks and the views are made again from the ECO's database.
+     - The sign-off's frozen check with ``placement`` kept on the ECO configuration, and its placement check (RUN_QF1).
+   * - QF-2
+     - The clk skew keeps 1.9 ps to its 33.3 ps limit. New sinks hung on the nearest leaf driver delay every sink of that leaf, and a late leaf then breaks the limit, while a repair that may only touch new cells cannot pull it back.
+     - serious
+     - Each new flop or gate is hung on the tree net that brings its registers nearest the register median at SS, timed at the registers with the gate and its wires. New gates with more than eight registers drive them through clock buffers. The routed branch trim runs again on the base tree, resizing buffers and gates only where they fit in place.
+     - The final checks' skew at SS, FF and TT and the sign-off's clocks check on the ECO's layout (RUN_QF2).
+   * - QF-3
+     - Routing only new and changed nets leaves the router stopping on untouched nets with a pin without an access point (DRT-1231), more likely here with new cells beside existing wires.
+     - minor
+     - The ECO's route removes the wires of any untouched net that the router names so and routes it again, up to three rounds, and counts it in ``nets_rerouted``.
+     - Router DRC 0 and the sign-off's routing check on the ECO's layout, with ``nets_rerouted`` in the record (RUN_QF3).

@@ -74,6 +74,19 @@ strip's partial sums as soon as the block accepts them.
 After ``rst_n`` every stream starts again at beat 0 of a strip. Reset the stream sources together with the
 block.
 
+Software and release 1.2
+------------------------
+
+Release 1.2 adds two registers, ``QFLOOR`` at 0x024 and ``REJECTS`` at 0x028, and reads version 2 in ``ID``
+(0x5352_0201). The interface document gives their fields and rules. With ``QFLOOR`` at its reset value of 0
+the block's outputs are those of release 1.1, so software that does not know the floor sees no change.
+Read ``ID`` to find out whether the floor is there: release 1.1 reads version 1, and 0 at both new
+addresses. A floor takes effect from the next strip whose beat 0 follows the write's response, as a
+``GAIN`` write does.
+
+Ports, pins, outline and clocks are those of release 1.1. The views of release 1.2 are made from the ECO's
+database, so their timing and power figures differ slightly from release 1.1's. The README gives them.
+
 Test
 ----
 

@@ -16,9 +16,13 @@ export QFLOOR_HOOK_TRIALS := 12
 export QFLOOR_GATE_GROUP := 8
 export QFLOOR_GATE_BUFFER := BUFx6f_ASAP7_75t_R
 export QFLOOR_SETUP_MARGIN := 10
+# The routed pass aims lower, because a margin of 10 ps made it buffer 894 base nets whose slack the
+# clock trim had moved a few picoseconds (trial on the routed layout of R27).
+export QFLOOR_ROUTED_MARGIN := 2
+export QFLOOR_AREA_PER_PERIOD := 30
 export QFLOOR_ROUTE_ROUNDS := 3
 
-QFLOOR_VARS := QFLOOR_HOOK_TRIALS QFLOOR_GATE_GROUP QFLOOR_GATE_BUFFER QFLOOR_SETUP_MARGIN QFLOOR_ROUTE_ROUNDS \
+QFLOOR_VARS := QFLOOR_AREA_PER_PERIOD QFLOOR_HOOK_TRIALS QFLOOR_GATE_GROUP QFLOOR_GATE_BUFFER QFLOOR_SETUP_MARGIN QFLOOR_ROUTED_MARGIN QFLOOR_ROUTE_ROUNDS \
                HOLD_SLACK_MARGIN HOLD_SETUP_GUARD ECO_BRANCH_STEPS ECO_BRANCH_LATE ECO_SKEW_STEPS ECO_SKEW_BAND \
                ECO_LEAF_SIZES ECO_GATE_SIZES CTS_MAX_SLEW CTS_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
                ROUTE_LAYER_ADJUSTMENT FLOW_THREADS DONT_USE_CELLS

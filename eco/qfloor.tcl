@@ -16,6 +16,11 @@ source flow/scenes.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Let the repair spend area on the few new cells
+# With the stock trade of area for slack, setup repair left an inverter of
+# the copied lane quality logic at x1 with 200 ps of slew (trial R27).
+set_opt_config -area_per_period $::env(QFLOOR_AREA_PER_PERIOD) -effort high
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -240,7 +245,7 @@ report_new_paths $out/reports/qfloor_paths.rpt $new_insts
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_GUARD) \
   -skip_cell_moves
-repair_timing -setup -setup_margin $::env(QFLOOR_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+repair_timing -setup -setup_margin $::env(QFLOOR_SETUP_MARGIN) -skip_pin_swap \
   -skip_buffer_removal -skip_last_gasp -copy_registers off
 set restored [restore_misfits]
 puts "qfloor: $restored resized base cells taken back, they no longer fit in place"

@@ -9,6 +9,11 @@ set ::clock_tree_built 1
 source flow/scenes.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Let the repair spend area on the few new cells
+# With the stock trade of area for slack, setup repair left an inverter of
+# the copied lane quality logic at x1 with 200 ps of slew (trial R27).
+set_opt_config -area_per_period $::env(QFLOOR_AREA_PER_PERIOD) -effort high
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -45,9 +50,11 @@ puts [format "qfloor: routed setup %.1f ps, hold %.1f ps" $setup $hold]
 # Repair what the extracted wires left, and route the changed nets again
 if {$setup < 0 || $hold < 0} {
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_GUARD) \
-    -skip_cell_moves
-  repair_timing -setup -setup_margin $::env(QFLOOR_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_GUARD) \
+      -skip_cell_moves
+  }
+  repair_timing -setup -setup_margin $::env(QFLOOR_ROUTED_MARGIN) -skip_pin_swap \
     -skip_buffer_removal -skip_last_gasp -copy_registers off
   set base_cells $start_cells
   set restored [restore_misfits]
