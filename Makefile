@@ -168,6 +168,8 @@ CI_DIR := build/ci
 CI_RESULTS := $(CI_DIR)/results.txt
 
 # Inputs of each step
+# The ECO's checks of the patched sources wait for qfloor-synth, which makes the patched copy that they
+# read, so that no two steps write the copy at once.
 ci_needs.equiv := synth
 ci_needs.floorplan := synth
 ci_needs.place := floorplan
@@ -175,6 +177,10 @@ ci_needs.early := place
 ci_needs.check := place
 ci_needs.final := place
 ci_needs.qfloor-equiv := qfloor-synth
+ci_needs.qfloor-model-test := qfloor-synth
+ci_needs.qfloor-xsim := qfloor-synth
+ci_needs.qfloor-mutant-proof := qfloor-synth
+ci_needs.qfloor-bench := qfloor-synth
 ci_needs.qfloor := final qfloor-synth
 ci_needs.qfloor-final := qfloor
 ci_needs.qfloor-scan-sim := qfloor-final
@@ -191,7 +197,7 @@ ci_needs.qfloor-layout-signoff := qfloor-final
 CI_TRACKS := checks layout side
 ci_track.checks := lists model-test xsim bench mutant-proof qfloor-model-test qfloor-xsim qfloor-mutant-proof qfloor-bench
 ci_track.layout := synth floorplan place final qfloor qfloor-final qfloor-layout-signoff
-ci_track.side := equiv check early qfloor-synth qfloor-equiv qfloor-scan-sim qfloor-final-checks qfloor-equiv-final \
+ci_track.side := qfloor-synth equiv check early qfloor-equiv qfloor-scan-sim qfloor-final-checks qfloor-equiv-final \
                  qfloor-views
 
 # The layout sign-off takes 6 threads, so that its six timing sessions (two modes at three corners) start

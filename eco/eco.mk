@@ -58,7 +58,7 @@ qfloor-synth: $(QFLOOR_DIR)/.patched
 $(QFLOOR_NETLIST): qfloor-synth ;
 
 # Start of the ECO: the routed database of release 1.1 before fill
-QFLOOR_START_FILES := 5_eco.odb 5_eco.def 5_eco.spef scan_chains.csv clone_map.csv
+QFLOOR_START_FILES := 5_eco.odb 5_eco.def 5_eco.spef scan_chains.csv clone_map.csv regions.tsv
 
 $(STAMP_DIR)/qfloor_start.sha: $(FLOW_DIR)/5_eco.def FORCE
 	$(call stamp,qfloor_start,$(addprefix $(FLOW_DIR)/,$(QFLOOR_START_FILES)),)
@@ -95,7 +95,7 @@ $(QFLOOR_FLOW)/5_2_qfloor.def: $(STAMP_DIR)/qfloor_repair.sha
 	@QFLOOR_FLOW=$(QFLOOR_FLOW) $(TIME_LOG) $(PNR) eco/qfloor_repair.tcl > $(QFLOOR_FLOW)/logs/5_2_qfloor.log 2>&1 \
 	    || { tail -40 $(QFLOOR_FLOW)/logs/5_2_qfloor.log; exit 1; }
 	@grep -E "^qfloor:" $(QFLOOR_FLOW)/logs/5_2_qfloor.log || true
-	@cp $(QFLOOR_START)/clone_map.csv $(QFLOOR_FLOW)/clone_map.csv
+	@cp $(QFLOOR_START)/clone_map.csv $(QFLOOR_START)/regions.tsv $(QFLOOR_FLOW)/
 	@ln -sf 5_2_qfloor.odb $(QFLOOR_FLOW)/5_eco.odb
 	@ln -sf 5_2_qfloor.def $(QFLOOR_FLOW)/5_eco.def
 
@@ -140,3 +140,14 @@ qfloor-frozen-table: qfloor
 	    --out signoff/sra_qfloor_frozen.toml
 
 .PHONY: qfloor-frozen-table
+
+# Pictures of the ECO: the block and the region of the added cells
+QFLOOR_PICTURES := $(QFLOOR_FLOW)/qfloor_block.png $(QFLOOR_FLOW)/qfloor_region.png
+
+$(QFLOOR_PICTURES): $(QFLOOR_FLOW)/5_2_qfloor.def eco/picture.py
+	$(KLAYOUT) -zz -r eco/picture.py -rd design=$< -rd changes=$(QFLOOR_FLOW)/reports/qfloor_changes.rpt \
+	    -rd lefs="$(SC_LEF) $(MACRO_LEF)" -rd out=$@ -rd width=1200 $(if $(findstring region,$@),-rd region=1)
+
+qfloor-pictures: $(QFLOOR_PICTURES)
+
+.PHONY: qfloor-pictures

@@ -18,8 +18,6 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Let the repair spend area on the few new cells
-# With the stock trade of area for slack, setup repair left an inverter of
-# the copied lane quality logic at x1 with 200 ps of slew (trial R27).
 set_opt_config -area_per_period $::env(QFLOOR_AREA_PER_PERIOD) -effort high
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -11,8 +11,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Let the repair spend area on the few new cells
-# With the stock trade of area for slack, setup repair left an inverter of
-# the copied lane quality logic at x1 with 200 ps of slew (trial R27).
 set_opt_config -area_per_period $::env(QFLOOR_AREA_PER_PERIOD) -effort high
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -48,6 +46,10 @@ set hold [worst_slack -min]
 puts [format "qfloor: routed setup %.1f ps, hold %.1f ps" $setup $hold]
 
 # Repair what the extracted wires left, and route the changed nets again
+# On the first pass's estimated wires the setup repair set the copied lane
+# quality ends apart, 300 ps behind the rest, and left them (R27). On the
+# extracted wires it closes them. Hold is repaired only where it misses,
+# because with its margin it buffered scan links that met it already.
 if {$setup < 0 || $hold < 0} {
   global_route -start_incremental
   if {$hold < 0} {
@@ -85,6 +87,13 @@ read_routed_parasitics $out/5_2_qfloor.spef
 note_timing extracted
 set skew_end [skew_by_corner]
 puts "qfloor: end skew [format_skew $skew_end]"
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+report_new_paths $out/reports/qfloor_paths.rpt $new_insts "after the repair on extracted wires"
 
 # Report the change against the start database
 set base_cells $start_cells
