@@ -18,3 +18,22 @@ sra,synth_cells,66676
 sra,timed_endpoints,60004
 sra,turnaround_at_freeze,23
 sra,wire_length_um,558339
+sra-qfloor,ascans_per_us,22.9226
+sra-qfloor,bench_lane_groups,1
+sra-qfloor,bench_strip_cycles,1047
+sra-qfloor,bench_turnaround_cycles,23
+sra-qfloor,cell_area_um2,13775.5
+sra-qfloor,core_area_um2,48466.6
+sra-qfloor,die_area_um2,50395.6
+sra-qfloor,excepted_endpoints,352
+sra-qfloor,exceptions,9
+sra-qfloor,hold_slack_ns,0.007566
+sra-qfloor,max_delays_ns,4.66667
+sra-qfloor,period_ns,0.666667
+sra-qfloor,power_mw,86.476
+sra-qfloor,setup_slack_ns,0.003678
+sra-qfloor,strip_cycles_over_plan,-15
+sra-qfloor,synth_cells,67041
+sra-qfloor,timed_endpoints,60182
+sra-qfloor,turnaround_at_freeze,23
+sra-qfloor,wire_length_um,565473

@@ -4,7 +4,23 @@
 include = ["signoff/sra.toml", "signoff/sra_qfloor_frozen.toml"]
 name = "sra-qfloor"
 
-# Bounds of the change, near what the ECO measured (run records, Release 1.2)
+# Bounds of the change, about a tenth above what run R29 measured on the layout of R28
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1150
+
+[[goal]]
+figure = "cells_removed"
+max = 240
+
+[[goal]]
+figure = "cells_resized"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2300
