@@ -146,7 +146,7 @@ QFLOOR_PICTURES := $(QFLOOR_FLOW)/qfloor_block.png $(QFLOOR_FLOW)/qfloor_region.
 
 $(QFLOOR_PICTURES): $(QFLOOR_FLOW)/5_2_qfloor.def eco/picture.py
 	$(KLAYOUT) -zz -r eco/picture.py -rd design=$< -rd changes=$(QFLOOR_FLOW)/reports/qfloor_changes.rpt \
-	    -rd lefs="$(SC_LEF) $(MACRO_LEF)" -rd out=$@ -rd width=1200 $(if $(findstring region,$@),-rd region=1)
+	    -rd lefs="$(SC_LEF) $(MACRO_LEF)" -rd out=$@ -rd width=1200 $(if $(findstring region,$@),-rd region=1 -rd focus=u_csr.)
 
 qfloor-pictures: $(QFLOOR_PICTURES)
 

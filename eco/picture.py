@@ -1,6 +1,6 @@
 # Picture of the cells that the ECO added
 # Run in KLayout: klayout -zz -r eco/picture.py -rd design=DEF -rd changes=REPORT -rd lefs="LEF ..."
-#   -rd out=PNG -rd width=PIXELS [-rd region=1]
+#   -rd out=PNG -rd width=PIXELS [-rd region=1 [-rd focus=NAME_PREFIX]]
 
 import re
 
@@ -67,7 +67,8 @@ with open(design) as source:
         if name in added:
             kind = "added"
             found += 1
-            boxes.append(box)
+            if name.startswith(globals().get("focus", "")):
+                boxes.append(box)
         elif master.startswith("fakeram"):
             kind = "macro"
         else:
