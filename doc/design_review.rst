@@ -136,14 +136,14 @@ their plusargs (``test=NAME``).
      - The ECO and its frozen table start from the final database, in which fill occupies every free site. The 32 ``REJECTS`` flops and their adder beside ``u_csr`` then find no site, and removing fill makes each filler a removed start cell, which the frozen check's ``placement`` item fails.
      - serious
      - The ECO starts from the routed repair's database before fill (``5_eco.odb``), and so does the frozen table. Fill, GDS, extraction, the final checks and the views are made again from the ECO's database.
-     - The sign-off's frozen check with ``placement`` kept on the ECO configuration, and its placement check (RUN_QF1).
+     - The sign-off's frozen check with ``placement`` kept on the ECO configuration, and its placement check. R29: frozen 6 of 6 items with ``placement`` kept, 221 removed cells listed, 0 moved; placement 4 of 4.
    * - QF-2
      - The clk skew keeps 1.9 ps to its 33.3 ps limit. New sinks hung on the nearest leaf driver delay every sink of that leaf, and a late leaf then breaks the limit, while a repair that may only touch new cells cannot pull it back.
      - serious
      - Each new flop or gate is hung on the tree net that brings its registers nearest the register median at SS, timed at the registers with the gate and its wires. New gates with more than eight registers drive them through clock buffers. The routed branch trim runs again on the base tree, resizing buffers and gates only where they fit in place.
-     - The final checks' skew at SS, FF and TT and the sign-off's clocks check on the ECO's layout (RUN_QF2).
+     - The final checks' skew at SS, FF and TT and the sign-off's clocks check on the ECO's layout. R28: clk 30.2, 24.2 and 26.1 ps at SS, FF and TT (31.4 ps at SS before the ECO), ``lite_clk`` 5.8, 8.2 and 5.2 ps; R29: clocks 16 of 16.
    * - QF-3
      - Routing only new and changed nets leaves the router stopping on untouched nets with a pin without an access point (DRT-1231), more likely here with new cells beside existing wires.
      - minor
      - The ECO's route removes the wires of any untouched net that the router names so and routes it again, up to three rounds, and counts it in ``nets_rerouted``.
-     - Router DRC 0 and the sign-off's routing check on the ECO's layout, with ``nets_rerouted`` in the record (RUN_QF3).
+     - Router DRC 0 and the sign-off's routing check on the ECO's layout, with ``nets_rerouted`` in the record. R28: router DRC 0, no untouched net named by the router; R29: routing 6 of 6, ``nets_rerouted`` 2,095.

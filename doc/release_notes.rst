@@ -1,6 +1,61 @@
 Gafftopsail-SRA release notes
 =============================
 
+Release 1.2
+-----------
+
+Release 1.2 adds a quality floor to the accumulation and a counter of the windows that it leaves out. A
+window whose quality is below ``QFLOOR`` adds nothing to the partial sums of its rows, ``REJECTS`` counts
+such windows, and ``ID`` reads version 2. With ``QFLOOR`` at 0 every output is release 1.1's. The
+interface document and the specification's Accumulation section give the rules.
+
+The change was made as a functional ECO on release 1.1's routed database, whose RTL, scripts and flow stay
+as they were, so make still rebuilds release 1.1's layout. ``eco/qfloor.patch`` holds the changes of the RTL,
+the formal scripts, the model, the bench and a new case, and make applies it to a copy of the project in
+``build/qfloor``. The ECO stage (``make qfloor``) patches the routed database before fill, and fill, GDS,
+extraction, the final checks and the views are made again from it. Its sign-off configuration is
+``signoff/sra_qfloor.toml``, which includes the locked limits, judges the frozen base with its own table,
+and is run from the copy's root by ``make signoff``. Ports, pins, outline, turnaround (23 cycles) and strip
+period (1,047 cycles) are those of release 1.1.
+
+Changes
+~~~~~~~
+
+- RTL: ``QFLOOR`` in ``sra_csr`` (``lite_clk``, gated), a floor copy beside the gain table copy in
+  ``sra_axis_in``, one keep bit per window beside each held quality in ``sra_fit``, the lane quality
+  registers of ``sra_acc`` loaded with ``keep ? q : 0``, and ``REJECTS`` in ``sra_csr`` (gated), which adds
+  the leaving strip's count, registered a cycle ahead, as a 3-bit sum whose carry selects the incremented
+  upper bits. 58 new flops and 2 new clock gates.
+- ECO stage: the functional patch (``eco/netlist_patch.py``) copies the fan-in cones of the new and changed
+  registers from the patched netlist into the database, reusing the database's nets of equal function, and
+  removes the cells that they replace. New cells are placed among their loads with every base cell locked.
+  New flops and gates hang on the tree net that brings their registers nearest the register median, new
+  gates with more than eight registers drive them through clock buffers, and new flops join the nearest scan
+  chain of their clock. The routed branch trim of release 1.1 runs again, resizing only where a cell fits in
+  place. A second pass repairs on the first pass's extracted wires.
+- Bench: ``ID`` expects version 2, and the runs ``gains``, ``stalls`` (seed 2), ``commands`` and ``resets``
+  gain phases for the floor, ``REJECTS``, the floor copy around beat 0, CLEAR with a count, a read during a
+  count and ``lite_rst_n`` alone in mid-traffic. The case ``floors`` and its model are new.
+
+Release 1.1 stays at its commit, b59443e, and release 1.0 at 1384de6.
+
+Known limits and open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Setup keeps 3.7 ps in the sign-off (11.3 ps in release 1.1). The worst paths are base paths of
+  ``u_psum_io`` whose capture clock moved with the clock trim.
+- The clock slew at the registers reaches 59.8 ps at SS in the flow's final report, against the design's own
+  limit of 60 ps (50.9 ps in release 1.1). The sign-off's clocks check passes.
+- The patch copies the logic of each changed register's D function as synthesized, and reuses database nets
+  only where a whole function matches. The lane quality registers take 40 new cells where an AND with the
+  keep bit would do. Of the 543 buffers that the ECO added, 366 are driven by 352 nets of the start
+  database. The repairs worked only on ends of new or changed registers, but the stage does not check that
+  each such net is one that the change altered.
+- A bench run cannot reach stuck-at-0 faults on ``REJECTS`` bits 8 to 31, which would need 256 left-out
+  windows. The mutant draw has none there.
+- The open items of release 1.1 below still hold. Its four mutant survivors are the survivors of release
+  1.2's draw too.
+
 Release 1.1
 -----------
 
