@@ -35,9 +35,19 @@ without tap cells and fill. Utilization is of the L.
    R20 commit 7363924                    1     GDS, record   79,340  +10.2  0       +10.0   0        0   64.75%
    R21 commit 2553606                    1     GDS           79,437  +10.2  0       +10.0   0        0   64.77%
    R22 make signoff, clean clone b59443e 1     GDS, release  79,437  +10.2  0       +10.0   0        0   64.77%
+   R23 ECO stage before 7cd209d          1     ECO route     n/a     -280.9 n/a     n/a     0        0   n/a
+   R24 ECO of 7cd209d                    1     ECO route     n/a     -51.2  n/a     n/a     0        0   n/a
+   R25 ECO of 8e9bb21                    1     ECO route     n/a     -115.6 n/a     n/a     0        0   n/a
+   R26 ECO of d9cfae9                    1     ECO route     n/a     -39.9  n/a     n/a     0        0   n/a
+   R27 ECO of d9cfae9, carry select      1     ECO route     n/a     -230.6 n/a     n/a     0        0   n/a
+   R28 ECO of fea7daf                    1     GDS           80,271  +3.0   0       +8.6    0        0   65.00%
+   R29 sign-off of R28's layout          1     record        80,271  +3.0   0       +8.6    0        0   65.00%
+   R30 make signoff, clean clone 708885d 1     GDS, release  80,271  +3.0   0       +8.6    0        0   65.00%
    === ================================= ===== ============= ======= ====== ======= ======= ======== === ===========
 
-R22 is release 1.1 and R13 release 1.0, and their records give the sign-off verdicts and figures. R12, the same command one commit earlier, failed only the record check, because ``signoff.csv`` lacked the new goal figure ``turnaround_at_freeze``. R8 is signed off: its whole sign-off run ended in SIGNOFF PASS, with +11.8 ps setup and +9.9 ps hold
+R30 is release 1.2, R22 release 1.1 and R13 release 1.0, and their records give the sign-off verdicts and
+figures. R23 to R30 are the quality floor ECO on R21's routed database before fill (record of R23 to R30):
+their slack is the ECO's extracted slack after its route, and R28's is its flow's final report. R12, the same command one commit earlier, failed only the record check, because ``signoff.csv`` lacked the new goal figure ``turnaround_at_freeze``. R8 is signed off: its whole sign-off run ended in SIGNOFF PASS, with +11.8 ps setup and +9.9 ps hold
 in sign-off's own timing and a static drop of 1.81% (VDD) and 2.26% (VSS). R9 rebuilt R8's layout from a
 clean checkout with one ``make signoff`` command and ended in SIGNOFF PASS with the same figures and the
 current bench. R6's slack is the flow's report with the constraints read before the extracted parasitics; sign-off's own
@@ -63,7 +73,8 @@ R5, a first pass through clock trees, routing and GDS on R4's placement with the
 and +12.0 ps hold at FF in the func mode. A partial sign-off run on it failed electrical (76 ports without a
 buffer) and slack in shift mode (scan_in hold, up to -82 ps at SS). R5 has no record of its own.
 
-``signoff.csv`` holds the figures that the sign-off command wrote (``signoff run signoff/sra.toml
+The rows named ``sra-qfloor`` in ``signoff.csv`` are those of R29, the ECO's whole sign-off on R28's layout
+with ``--record``, which R30 compared with. ``signoff.csv`` holds the figures that the sign-off command wrote (``signoff run signoff/sra.toml
 --record``): those of R8's whole run, with the placement, routing, power and slack figures renewed on R11's
 layout (``--only placement,routing,power,slack --record``), because the changes of R10 and R11 moved the
 cell area, wire length, power and setup slack past the record's 2%. A later whole run compares its figures

@@ -6,40 +6,46 @@ strip back with four-tap cubic convolution to 1/32 sample, and adds it, weighted
 measurement, into 32-bit partial sums. It is one flat ASAP7 block at 1.5 GHz with sixteen
 `fakeram_256x64` macros on an L-shaped outline, built with one lane group.
 
-<img src="runs/img/r22_final_small.png" width="420" alt="Routed layout of sra, release 1.1: the L outline, the live bank row across the notch corner and the two reference stacks">
+<img src="runs/img/r28_qfloor_small.png" width="420" alt="Layout of sra, release 1.2: the L outline with its sixteen macros in blue and the cells that the quality floor ECO added in red">
 
-**Status: release 1.1, signed off.** The figures below come from commit b59443e, the release commit, and
-release 1.0 stays at commit 1384de6. Release 1.1 gates the clock of each memory macro by its registered
-request and of every register group of eight or more bits with one enable, which takes the block from
-141.8 mW to 86.5 mW at TT on the workload. Run R22 rebuilt the block from a clean checkout of the
-release commit with one `make signoff` command: synthesis, every layout stage to GDS, the design's own
-checks, the hand-off views, and the sign-off's whole run with its release bars, which ended in
-`SIGNOFF PASS sra: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`. [signoff/pending](signoff/pending) is empty. The lock check had nothing to compare in that clone, which has no lock folder beside it, and `signoff run signoff/sra.toml --only lock` passed on the same commit where the lock is present. What is still open is listed in the [release notes](doc/release_notes.rst).
+**Status: release 1.2, signed off.** Release 1.2 adds a quality floor (`QFLOOR`) and a counter of the
+windows that it leaves out (`REJECTS`) to release 1.1, as a functional ECO on release 1.1's routed
+database. A window whose quality is below the floor adds nothing to the partial sums, and with the floor at
+0 every output equals release 1.1's. The figures below come from commit 708885d, the release commit,
+through run R30, which built release 1.1's database and then the ECO from a clean checkout with one
+`make signoff` command and ended in `SIGNOFF PASS sra-qfloor: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults`. Run R29 gave the same verdict on the same layout
+before, and R30's final DEF is byte for byte that of R28. The lock check had nothing to compare in
+the clone, which has no lock folder beside it, and passed in the project checkout. [signoff/pending](signoff/pending) is empty. Release 1.1 stays buildable from commit b59443e and
+release 1.0 from 1384de6, and their figures are in their records. What is still open is listed in the
+[release notes](doc/release_notes.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power at TT on the workload (release 1.1) | <= 95 mW | 86.5 mW (macros 41.9 mW with the 25.6 mW that the sign-off adds; 141.8 mW in release 1.0) | R22 |
-| clock | 1.5 GHz (0.666667 ns) | setup WNS +11.3 ps in sign-off (+10.2 ps in the flow's final report) | R22 |
-| setup and hold in func and shift at SS, FF and TT with OCV, extracted | slack >= 0 | met: sign-off slack 39 of 39 items, setup +11.3 ps, hold +9.9 ps | R22 |
-| fit turnaround, constant | <= 37 cycles, 23 at RTL freeze | 23 cycles on every strip of every bench run; the stage slack table sums to 23 | bench, R21 |
-| strip period | <= 1,062 cycles (one group) | 1,047 cycles | bench |
-| throughput | >= 20 M A-scans/s | 22.9 M A-scans/s | bench |
+| sign-off of the ECO configuration with the release bars | SIGNOFF PASS, frozen judged | SIGNOFF PASS sra-qfloor: 29 passed (frozen, record and goals among them) | R30 |
+| base frozen around the ECO | no base cell moved; cells added, removed, resized and nets rerouted within the goals | 0 moved; 1,055 added (at most 1,150), 221 removed (240), 28 resized (40), 2,095 nets rerouted (2,300) | R29 |
+| function of release 1.2 | `QFLOOR`, `REJECTS`, `ID` 0x5352_0201, outputs of release 1.1 with the floor at 0 | bench 16 of 16 with the new phases; equivalence of the final netlist with the patched RTL | R29 |
+| power at TT on the workload, `QFLOOR` at 0 | <= 95 mW | 86.5 mW (86.5 mW in release 1.1) | R29 |
+| clock | 1.5 GHz (0.666667 ns) | setup WNS +3.7 ps in sign-off (+3.0 ps in the flow's final report) | R29 |
+| setup and hold in func and shift at SS, FF and TT with OCV, extracted | slack >= 0 | met: sign-off slack 39 of 39 items, setup +3.7 ps, hold +7.6 ps | R29 |
+| fit turnaround, constant | <= 37 cycles, 23 at RTL freeze | 23 cycles on every strip of every bench run; the stage slack table sums to 23 | R29 |
+| strip period | <= 1,062 cycles (one group) | 1,047 cycles | R29 |
+| throughput | >= 20 M A-scans/s | 22.9 M A-scans/s | R29 |
 | lane groups | 1 or 2, nearest 86,000 placed cells | 1 (78,463 placed in R4; 104,889 with two) | R3, R4 |
-| cells after routing (release 1.1) | <= 86,000 | 79,437 (85,605 in release 1.0) | R21 |
-| outline at RTL freeze | 50,395 to 50,396 um2 | 50,395.6 um2 (245.916 by 204.930 um) | R21 |
-| utilization of the L | 63% at the floorplan, <= 66.5% after routing (release 1.1) | 61.34% at the floorplan on the frozen L, 64.77% after routing | R21 |
-| SLVT share of cells | <= 32% | 8.51% | R21 |
-| datapath register fanout after cloning | <= 24 loads | 0 registers over, 329 clones in the clone map | R21 |
-| clock skew, clk and lite_clk, every corner | 5% of the clk period (33.3 ps) | clk 31.4 ps at SS (24.1 FF, 25.8 TT), lite_clk 7.3 ps; crossing skew at most 19.4 ps | R21 |
-| macros clocked through their own gates | every macro | 16 of 16; clock pin slew 35.6 to 44.4 ps at SS, 24.5 to 29.2 ps at TT | R21 |
-| static IR drop per rail | <= 3% | VDD 1.81%, VSS 1.31% at 86.5 mW | R22 |
-| router DRC, global-route overflow | 0 | 0 and 0 | R21 |
-| DRC and LVS of the GDS | pass | pass (DRC on the windows that sign-off samples) | R22 |
-| bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass; lines 99.8%, branches 99.7%; mutants 29 of 30 and 17 of 20; of the four survivors one is proved equivalent at the unit level (`make mutant-proof`), two are argued equivalent in the records of R8 and R9, and one is argued in the record of R14 to R22 | R22 |
-| equivalence | proved | synthesized and final netlists with the RTL (equivalence checker, `make equiv`, `make equiv-final`); final with synthesized and the RTL (sign-off) | R22 |
-| scan shift through every chain, then leave test mode | pass | 16 of 16 chains (19,586 flops with the clones), in reset after test mode | R21, R22 |
-| four-state reset simulation | no control output unknown | pass, from a functional start and from test mode | R21, CI |
-| whole sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS sra: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults | R22 |
+| cells after routing | <= 86,000 | 80,271 (79,437 in release 1.1) | R28 |
+| outline | 50,395 to 50,396 um2, unchanged | 50,395.6 um2 (245.916 by 204.930 um), the frozen check's outline unchanged | R29 |
+| utilization of the L after routing | <= 66.5% | 65.00% (64.77% in release 1.1) | R28 |
+| SLVT share of cells | <= 32% | 8.74% | R28 |
+| datapath register fanout after cloning | <= 24 loads | 0 registers over, 329 clones in the clone map | R28 |
+| clock skew, clk and lite_clk, every corner | 5% of the clk period (33.3 ps) | clk 30.2 ps at SS (24.2 FF, 26.1 TT), lite_clk 5.8 ps; crossing skew at most 18.9 ps | R28 |
+| macros clocked through their own gates | every macro | 16 of 16 | R28 |
+| static IR drop per rail | <= 3% | VDD 1.78%, VSS 1.31% at 86.5 mW | R29 |
+| router DRC, global-route overflow | 0 | 0 and 0 | R28 |
+| DRC and LVS of the GDS | pass | pass (DRC on the windows that sign-off samples) | R29 |
+| bench, coverage, mutants of the patched RTL | pass, 90%, 26 of 30 and 14 of 20 | pass; lines 99.8%, branches 99.7%; mutants 29 of 30 and 17 of 20, with release 1.1's four survivors and none in the new logic | R29 |
+| locked bench on release 1.1's design | pass | lock 3 of 3, bench 16 of 16 | R29 |
+| equivalence | proved | patched synthesized and final netlists with the patched RTL (equivalence checker); final with synthesized and the RTL (sign-off) | R29 |
+| scan shift through every chain, then leave test mode | pass | 16 of 16 chains, the 58 new flops on them | R28 |
+| four-state reset simulation | no control output unknown | pass, from a functional start and from test mode, on the patched RTL | R28 |
 
 The runs and their records are in [runs/](runs/README.rst). The hand-off (`make views`) holds the GDS,
 netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, the SDC of each mode, the clone map and the stage
@@ -63,34 +69,45 @@ the L gives on the netlist of the freeze as placed with scan flops, and the flow
 | macro area | 11,235.8 um2 (16 macros) |
 | notch corner | (147.528, 101.520) um |
 
+## Release 1.2: the quality floor ECO
+
+Release 1.1's RTL, scripts and flow stay as they are, so `make eco` still builds its routed database. The
+ECO lives in `eco/`. `eco/qfloor.patch` changes the RTL, the formal scripts, the model and the bench and adds
+the case `floors`, and make applies it to a copy of the project in `build/qfloor`, which synthesizes the
+patched RTL. `make qfloor` then patches release 1.1's routed database before fill in two passes
+(`eco/qfloor.tcl`, `eco/qfloor_repair.tcl`): the functional patch of `eco/netlist_patch.py`, placement of the
+new cells with every base cell locked, clock hookup, scan stitching, repair, the clock trim and routing of
+the changed nets, then a repair on the extracted wires. The copy's own make fills, streams, extracts,
+checks and writes the views from the ECO's database, and its sign-off configuration,
+`signoff/sra_qfloor.toml`, judges the frozen base with the table that `make qfloor-frozen-table` generates.
+The run record of R23 to R30 gives the trials and figures.
+
 ## Documents
 
 - [Specification](doc/spec.rst): the plan, with the arithmetic, strip sequencing, clocks, resets,
   implementation and floorplan.
 - [Interface](doc/interface.rst): ports, stream formats, register map, resets, and the outcome where requests meet.
 - [Integration notes](doc/integration.rst) and the [design review](doc/design_review.rst).
-- [Release notes](doc/release_notes.rst): the content of release 1.0, its known limits and open items.
+- [Release notes](doc/release_notes.rst): the content of each release, its known limits and open items.
 - [Tools](tools/README.rst): which tool runs each step, with versions.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench,
-mutant and coverage checks, the proof of a surviving mutant, the model's self-test, the four-state reset simulation, synthesis, the
-equivalence proof, the floorplan and placement at full size, the early sign-off run on the placed design,
-the layout check, the flow through clock trees, routing, the routed repair, fill and GDS, the scan shift
-simulation of the final netlist, the design's final checks, the proof of the final netlist against the RTL, the
-hand-off views with their check, and the sign-off's layout and timing checks on
-the routed layout (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted
-nets, DRC of the router and negative slack), and prints `N passed, N failed`.
+The test command is `make ci`, which `.ci/run` calls. For release 1.1's database it runs the lock and the
+locked bench on release 1.1's design, the proof of a surviving mutant, the model's self-test, the four-state
+reset simulation, synthesis and its equivalence proof, the floorplan and placement at full size, the early
+sign-off run on the placed design, the layout check and the flow through the routed repair to GDS. For the
+ECO it runs the patched copy's synthesis and its equivalence proof, the model's self-test, the four-state
+reset simulation and the mutant proof of the patched RTL, the sign-off's design, bench, mutant and coverage
+checks on the patched bench, the ECO stage, fill and GDS of the ECO's database, the scan shift simulation,
+the final checks, the proof of the ECO's final netlist against the patched RTL, the hand-off views, and the
+sign-off's layout, timing and frozen checks on the ECO's layout. It prints `N passed, N failed`.
 
-The steps run in three tracks side by side: the bench checks with the mutant proof, the layout flow with
-the layout sign-off, and the proofs, checks and views beside the flow. A step starts once the steps whose
-results it reads have passed, and a step whose inputs failed is counted as failed without running. Each
-step writes its own log in `build/ci/`, which `make ci` prints when the step ends, and a table of every
-step's result and time closes the run. From a clean checkout `.ci/run` took about 36 minutes at release
-1.0, against 64 with the steps in sequence, and the layout sign-off 27 of them, most of it in its
-constraint audits ([CI time with the steps side by side](runs/ci_time.rst)). The routed repair of release
-1.1 trims the clock tree branch by branch and takes 502 s in R21, against 78 s in R13.
+The steps run in three tracks side by side: the bench checks with the mutant proofs, the layout flow with
+the ECO and its layout sign-off, and the proofs, checks and views beside the flow. A step starts once the
+steps whose results it reads have passed, and a step whose inputs failed is counted as failed without
+running. Each step writes its own log in `build/ci/`, which `make ci` prints when the step ends, and a table
+of every step's result and time closes the run.
 
 | command | result |
 |---|---|
@@ -109,15 +126,20 @@ constraint audits ([CI time with the steps side by side](runs/ci_time.rst)). The
 | `make power-report POWER_RUN=FOLDER` | the power of a sign-off run folder by group, unit and cell class (`build/power/power_report.rst`) |
 | `make shift-power` | estimate of the `shift` mode's power at 250 MHz from the scan shift simulation's activity (`build/power/shift_power.rst`) |
 | `python3 scripts/enable_groups.py` | the enabled register groups of the RTL by enable, with their power in a sign-off run |
-| `make signoff` | rebuilds everything to GDS, runs the design's own checks and the views, then the whole sign-off with its release bars |
+| `make qfloor-synth`, `make qfloor` | the patched copy in `build/qfloor` and its synthesis; the ECO stage on release 1.1's routed database (`build/qfloor/build/flow/`) |
+| `make qfloor-final`, `make qfloor-final-checks`, `make qfloor-scan-sim`, `make qfloor-equiv-final`, `make qfloor-views` | fill, GDS and the design's own checks and views on the ECO's database |
+| `make qfloor-bench`, `make qfloor-layout-signoff` | the sign-off's bench, mutant and coverage checks on the patched copy; its layout, timing and frozen checks on the ECO's layout |
+| `make qfloor-frozen-table`, `make qfloor-pictures` | the frozen table of the ECO's sign-off (`signoff/sra_qfloor_frozen.toml`, generated); pictures of the added cells |
+| `make signoff` | rebuilds release 1.1's database and the ECO, runs the design's own checks and the views on the ECO's database, then the ECO's whole sign-off with its release bars |
+| `make signoff-base` | the same for release 1.1's database and `signoff/sra.toml` |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and is not
-committed. `make signoff` from a clean checkout took 65 minutes on R22 (62 on R13), about 18 of them for synthesis, the layout stages, the GDS and the design's own checks and 47 for the sign-off at `-j 4`.
+committed. `make signoff` from a clean checkout took 67 minutes on R30 (65 on R22 for release 1.1).
 
 The project needs the installed sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), Verilator, OpenROAD (pictures), KLayout,
-the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, GNU make and Python 3 (standard library
-only). The sign-off command is the project's sign-off; the project writes no copy of its checks.
+the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, GNU make, git, patch, rsync and Python 3
+(standard library only). The sign-off command is the project's sign-off; the project writes no copy of its checks.
 
 ## Repository
 
@@ -128,7 +150,8 @@ only). The sign-off command is the project's sign-off; the project writes no cop
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | generated cases (`tests/cases/`), the four-state reset and scan shift benches |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, fill, view, check and picture scripts |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, routed repair, fill, view, check and picture scripts |
+| `eco/` | the quality floor ECO of release 1.2: the patch, the functional patch tool, the ECO stage scripts and their make include |
 | `formal/` | the unit-level proof of a surviving mutant, with its miter and clock gate model |
 | `scripts/` | layout check, scan chain tracer, ROM generator, view check |
 | `signoff/` | sign-off configuration, locked limits, pending items |
