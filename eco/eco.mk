@@ -71,7 +71,7 @@ $(QFLOOR_START)/5_eco.def: $(STAMP_DIR)/qfloor_start.sha
 # Functional patch of the database
 $(STAMP_DIR)/qfloor.sha: $(QFLOOR_START)/5_eco.def qfloor-synth FORCE
 	$(call stamp,qfloor,$(addprefix $(QFLOOR_START)/,$(QFLOOR_START_FILES)) $(QFLOOR_NETLIST) \
-	    eco/netlist_patch.py eco/dump_db.tcl eco/qfloor.tcl eco/qfloor_lib.tcl flow/scenes.tcl $(SDC_FILES) $(LIB_SS) $(LIB_FF) \
+	    eco/netlist_patch.py eco/dump_db.tcl eco/tcl_packages.tcl eco/qfloor.tcl eco/qfloor_lib.tcl flow/scenes.tcl $(SDC_FILES) $(LIB_SS) $(LIB_FF) \
 	    $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(PNR_VERSION) $(call settings,$(QFLOOR_VARS)))
 
 $(QFLOOR_FLOW)/5_1_qfloor.def: $(STAMP_DIR)/qfloor.sha
@@ -79,7 +79,7 @@ $(QFLOOR_FLOW)/5_1_qfloor.def: $(STAMP_DIR)/qfloor.sha
 	@rm -f $(QFLOOR_FLOW)/5_eco.odb $(QFLOOR_FLOW)/5_eco.def
 	@echo "qfloor: functional patch against $(QFLOOR_START)/5_eco.odb, log in $(QFLOOR_FLOW)/logs/5_1_qfloor.log"
 	@QFLOOR_FLOW=$(QFLOOR_FLOW) QFLOOR_START=$(QFLOOR_START) QFLOOR_NETLIST=$(QFLOOR_NETLIST) \
-	    $(TIME_LOG) $(PNR) eco/qfloor.tcl > $(QFLOOR_FLOW)/logs/5_1_qfloor.log 2>&1 \
+	    ECO_SCRIPT=eco/qfloor.tcl $(TIME_LOG) $(PNR) eco/tcl_packages.tcl > $(QFLOOR_FLOW)/logs/5_1_qfloor.log 2>&1 \
 	    || { tail -40 $(QFLOOR_FLOW)/logs/5_1_qfloor.log; exit 1; }
 	@grep -E "^qfloor:" $(QFLOOR_FLOW)/logs/5_1_qfloor.log || true
 
