@@ -87,6 +87,7 @@ include formal/formal.mk
 -include flow/slack.mk
 -include flow/power.mk
 -include eco/eco.mk
+-include eco/spares.mk
 
 help:
 	@echo "targets: model model-test lists bench xsim synth equiv sim floorplan place cts route eco final check"
@@ -149,8 +150,8 @@ OWN_CHECKS := check final-checks scan-sim xsim equiv-final views cell-classes
 # The release bars hold every check of the whole run, so the whole run is made with them.
 SIGNOFF_RELEASE := --release
 
-# Release 1.2 is release 1.1's routed database with the quality floor ECO, so its sign-off is the ECO's.
-signoff: qfloor-signoff
+# Release 1.3 is release 1.2's ECO database with spare cells, so its sign-off is that of the spare cells.
+signoff: spares-signoff
 
 signoff-base: final
 	@failed=""; \
@@ -162,14 +163,16 @@ signoff-base: final
 # Every step runs and reports, with its own log in build/ci/. A step whose inputs failed is counted as
 # failed without running.
 CI_STEPS := lists bench mutant-proof model-test xsim synth equiv floorplan place early check final \
-            qfloor-synth qfloor-equiv qfloor-model-test qfloor-xsim qfloor-mutant-proof qfloor-bench qfloor qfloor-final \
-            qfloor-scan-sim qfloor-final-checks qfloor-equiv-final qfloor-views qfloor-layout-signoff
+            qfloor-synth qfloor-equiv qfloor-model-test qfloor-xsim qfloor-mutant-proof qfloor-bench qfloor \
+            spares-synth spares spares-final spares-scan-sim spares-final-checks spares-equiv-final spares-views \
+            spares-check spares-check-test spares-layout-signoff
 CI_DIR := build/ci
 CI_RESULTS := $(CI_DIR)/results.txt
 
 # Inputs of each step
 # The ECO's checks of the patched sources wait for qfloor-synth, which makes the patched copy that they
-# read, so that no two steps write the copy at once.
+# read, so that no two steps write the copy at once. The spare cells' copy is made by spares-synth in the
+# same way.
 ci_needs.equiv := synth
 ci_needs.floorplan := synth
 ci_needs.place := floorplan
@@ -182,28 +185,33 @@ ci_needs.qfloor-xsim := qfloor-synth
 ci_needs.qfloor-mutant-proof := qfloor-synth
 ci_needs.qfloor-bench := qfloor-synth
 ci_needs.qfloor := final qfloor-synth
-ci_needs.qfloor-final := qfloor
-ci_needs.qfloor-scan-sim := qfloor-final
-ci_needs.qfloor-final-checks := qfloor-final
-ci_needs.qfloor-equiv-final := qfloor-final
-ci_needs.qfloor-views := qfloor-final
-ci_needs.qfloor-layout-signoff := qfloor-final
+ci_needs.spares := qfloor spares-synth
+ci_needs.spares-final := spares
+ci_needs.spares-scan-sim := spares-final
+ci_needs.spares-final-checks := spares-final
+ci_needs.spares-equiv-final := spares-final
+ci_needs.spares-views := spares-final
+ci_needs.spares-check := spares-final
+ci_needs.spares-check-test := spares-final
+ci_needs.spares-layout-signoff := spares-final
 
 # Tracks
 # The steps of a track run one after another and the tracks side by side. The layout track holds the
-# longest chain: release 1.1's layout up to its routed repair, the ECO and the ECO's layout sign-off.
+# longest chain: release 1.1's layout up to its routed repair, release 1.2's ECO, the spare cells and their
+# layout sign-off, which is the only layout sign-off that CI runs. Release 1.2's ECO database is checked
+# through the spare cells' stage, which starts from it.
 # The flow stages take 8 threads, sign-off and equivalence 4 and the simulator 2, so the three tracks
 # ask for at most 16 at once.
 CI_TRACKS := checks layout side
 ci_track.checks := lists model-test xsim bench mutant-proof qfloor-model-test qfloor-xsim qfloor-mutant-proof qfloor-bench
-ci_track.layout := synth floorplan place final qfloor qfloor-final qfloor-layout-signoff
-ci_track.side := qfloor-synth equiv check early qfloor-equiv qfloor-scan-sim qfloor-final-checks qfloor-equiv-final \
-                 qfloor-views
+ci_track.layout := synth floorplan place final qfloor spares spares-final spares-layout-signoff
+ci_track.side := qfloor-synth spares-synth equiv check early qfloor-equiv spares-scan-sim spares-final-checks \
+                 spares-equiv-final spares-views spares-check spares-check-test
 
 # The layout sign-off takes 6 threads, so that its six timing sessions (two modes at three corners) start
 # together. Its constraint audits wait for all six and take about 20 minutes, so they start 4 minutes
 # sooner than with 4 threads. The side track's steps beside it take at most 8.
-ci_vars.qfloor-layout-signoff := SIGNOFF_THREADS=6
+ci_vars.spares-layout-signoff := SIGNOFF_THREADS=6
 
 # Release 1.1's own bench runs here for the lock, and the ECO's bench takes the mutants and coverage
 ci_vars.bench := BENCH_CHECKS=lock,design,bench
