@@ -80,7 +80,7 @@ SPARES_START_FILES := 5_2_qfloor.odb 5_2_qfloor.def 5_2_qfloor.spef scan_chains.
 $(STAMP_DIR)/spares_start.sha: $(QFLOOR_FLOW)/5_2_qfloor.def FORCE
 	$(call stamp,spares_start,$(addprefix $(QFLOOR_FLOW)/,$(SPARES_START_FILES)),)
 
-$(SPARES_START)/5_eco.def: $(STAMP_DIR)/spares_start.sha $(SPARES_DIR)/.patched
+$(SPARES_START)/5_eco.def: $(STAMP_DIR)/spares_start.sha
 	@mkdir -p $(SPARES_START)
 	@for file in $(SPARES_START_FILES); do cp $(QFLOOR_FLOW)/$$file $(SPARES_START)/$${file/5_2_qfloor/5_eco}; done
 	@echo "spares: start database copied from $(QFLOOR_FLOW)/5_2_qfloor"
@@ -147,8 +147,10 @@ spares-check-test: spares-final
 	    $(PNR) eco/spares_check.tcl > $(SPARES_FLOW)/logs/spares_check_test.log 2>&1; then \
 	    echo "spares check test: the final check passed with a clock slew limit of 20 ps"; exit 1; \
 	fi
-	@grep -q "^spares check: MISS .*clock slew" $(SPARES_FLOW)/logs/spares_check_test.log \
-	    || { echo "spares check test: the final check failed without a clock slew miss"; exit 1; }
+	@grep -q "^spares check: MISS leaf .*: clock slew" $(SPARES_FLOW)/logs/spares_check_test.log \
+	    && grep -q "^spares check: MISS clk clock slew" $(SPARES_FLOW)/logs/spares_check_test.log \
+	    && grep -q "^spares check: .* misses, list in" $(SPARES_FLOW)/logs/spares_check_test.log \
+	    || { echo "spares check test: the final check did not end with a leaf and a tree clock slew miss"; exit 1; }
 	@echo "spares check test: the final check fails with a clock slew limit of 20 ps ($$(grep -c '^spares check: MISS' \
 	    $(SPARES_FLOW)/logs/spares_check_test.log) misses)"
 	@SPARES_START=$(SPARES_START) $(PNR) eco/test_spares_buffers.tcl > $(SPARES_FLOW)/logs/spares_buffers_test.log 2>&1 \

@@ -267,7 +267,7 @@ if {$changed} {
 
 # The rules once more on the final wires of the stage
 set misses {}
-set file [open $out/spares_leaves.tsv w]
+set file [open $out/reports/spares_leaves.tsv w]
 puts $file "leaf\tclock\tverdict\tspare\tbefore\twith load\textracted\treason"
 dict for {name row} $leaf_rows {
   lassign $row clock verdict spare before loaded reason
@@ -303,7 +303,7 @@ leaf_paths $paths_report "After the spare cell stage, extracted" [dict keys $tak
 report_new_paths $paths_report [lmap name [dict keys [dict filter $pass_cells script {name record} {
   expr {![dict exists $start_cells $name]}}]] {$block findInst $name}] "through the spare cells"
 
-set file [open $out/spares_rerouted.txt w]
+set file [open $out/reports/spares_rerouted.txt w]
 puts $file [join [lsort -unique $rerouted] "\n"]
 close $file
 set base_cells $start_cells
