@@ -180,3 +180,12 @@ $(SPARES_PICTURES): $(SPARES_FLOW)/5_4_spares.def eco/spares_picture.py
 	    -rd lefs="$(SC_LEF) $(MACRO_LEF)" -rd out=$@ -rd width=$(if $(findstring small,$@),420,1200)
 
 spares-pictures: $(SPARES_PICTURES)
+
+# Frozen table of the sign-off, from the chains before and after the stage
+# The committed table names the base flops behind the spare flops, so a changed stitch shows up in the
+# sign-off's frozen check.
+spares-frozen-table: spares
+	python3 eco/spares_frozen.py --start $(SPARES_START)/scan_chains.csv --end $(SPARES_FLOW)/scan_chains.csv \
+	    --out signoff/sra_spares_frozen.toml
+
+.PHONY: spares-frozen-table

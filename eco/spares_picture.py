@@ -44,12 +44,12 @@ with open(design) as source:
         if not match:
             continue
         name, master, x, y, orient = match.groups()
-        width, height = sizes.get(master, (0.0, 0.0))
+        cell_width, cell_height = sizes.get(master, (0.0, 0.0))
         if orient in ("E", "W", "FE", "FW"):
-            width, height = height, width
+            cell_width, cell_height = cell_height, cell_width
         x0 = int(x) * 1000 // units
         y0 = int(y) * 1000 // units
-        box = pya.Box(x0, y0, x0 + int(width * 1000), y0 + int(height * 1000))
+        box = pya.Box(x0, y0, x0 + int(cell_width * 1000), y0 + int(cell_height * 1000))
         spare = re.match(r"^spare_(.+)_[a-z0-9]+_\d+$", name)
         if spare:
             kind = "spare"
