@@ -37,3 +37,22 @@ sra-qfloor,synth_cells,67041
 sra-qfloor,timed_endpoints,60182
 sra-qfloor,turnaround_at_freeze,23
 sra-qfloor,wire_length_um,565473
+sra-spares,ascans_per_us,22.9226
+sra-spares,bench_lane_groups,1
+sra-spares,bench_strip_cycles,1047
+sra-spares,bench_turnaround_cycles,23
+sra-spares,cell_area_um2,13897.9
+sra-spares,core_area_um2,48466.6
+sra-spares,die_area_um2,50395.6
+sra-spares,excepted_endpoints,352
+sra-spares,exceptions,9
+sra-spares,hold_slack_ns,0.006726
+sra-spares,max_delays_ns,4.66667
+sra-spares,period_ns,0.666667
+sra-spares,power_mw,86.8615
+sra-spares,setup_slack_ns,0.002303
+sra-spares,strip_cycles_over_plan,-15
+sra-spares,synth_cells,67041
+sra-spares,timed_endpoints,60286
+sra-spares,turnaround_at_freeze,23
+sra-spares,wire_length_um,568437
