@@ -4,7 +4,7 @@ Gafftopsail-SRA design review
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan, each
 working concrete cases through it. A second reading of the plan against the requirements added the rows
 SR-1 to SR-5. The power recovery of release 1.1 was reviewed in the same way before its RTL changed, which
-added the rows PR-1 to PR-5, and the quality floor ECO of release 1.2 added the rows QF-1 to QF-3. Each row gives the failing case, its severity, the fix that the plan or the specification now
+added the rows PR-1 to PR-5, the quality floor ECO of release 1.2 added the rows QF-1 to QF-3, and the spare cells of release 1.3 the rows SP-1 and SP-2. Each row gives the failing case, its severity, the fix that the plan or the specification now
 carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -147,3 +147,13 @@ their plusargs (``test=NAME``).
      - minor
      - The ECO's route removes the wires of any untouched net that the router names so and routes it again, up to three rounds, and counts it in ``nets_rerouted``.
      - Router DRC 0 and the sign-off's routing check on the ECO's layout, with ``nets_rerouted`` in the record. R28: router DRC 0, no untouched net named by the router; R29: routing 6 of 6, ``nets_rerouted`` 2,095.
+   * - SP-1
+     - The worst register clock slew is 59.8 ps at SS against the design's own 60 ps. A spare flop adds its clock pin and a wire to a leaf, about a sixth more load on a small leaf, so that leaf's slew rises by several picoseconds, worst at the spare's own pin. Choosing leaves by arrival and setup slack alone can break the limit.
+     - serious
+     - A leaf takes a spare flop only where every clock pin on it, the spare's included, stays at or under 57 ps of slew at SS with the added load: before routing with the timer's estimate of the pin and wire taken 1.5 times, after routing on the extracted wires, where a leaf that misses gives its spares to another.
+     - The stage's check of every taken leaf on the extracted wires, the final layout's spare check (every taken leaf and every register and macro clock pin in every scene), the final checks and the sign-off's clocks check. R32: 58 leaves taken, 0 missing on the extracted wires, worst slew on a taken leaf 52.3 ps at SS; the worst register clock pin 59.9 ps at SS on a leaf without spares; clocks 16 of 16 (TT slew 38.3 ps at the worst of 19,752 pins); spare check 0 misses.
+   * - SP-2
+     - The setup rule protected the wrong paths. A later leaf loses setup on the paths that it launches and hold on the paths that it captures. A register with 25 ps at its own input can launch the block's worst path, and hold keeps 7.6 ps. The ``lite_clk`` spares at ``u_csr`` move the capture of the core to ``lite_clk`` reads in the same way, and the hold buffers that this forces were not in the cell bound.
+     - serious
+     - A leaf takes a spare flop only where the paths launched from its registers keep 20 ps of setup and the paths captured at them 5 ps of hold in both modes at every corner, for both clocks, checked before routing with the load and again on the extracted wires. A spare is stitched only behind a flop whose launched paths keep 22 ps, because its scan input loads that flop's output. Hold on the new scan links is repaired with buffers on those links alone, counted in ``cells_added``.
+     - The stage's and the final layout's checks of every taken leaf, the sign-off's slack check in both modes at SS, FF and TT, and the worst paths launched and captured at the taken leaves before and after in the run record. R32: 0 of 58 leaves missing; worst launched setup on a taken leaf 22.4 ps, worst captured hold 8.5 ps; 155 hold buffers on new scan links in ``cells_added`` (1,054); slack 39 of 39 (setup +2.3 ps, hold +6.7 ps).

@@ -87,12 +87,35 @@ addresses. A floor takes effect from the next strip whose beat 0 follows the wri
 Ports, pins, outline and clocks are those of release 1.1. The views of release 1.2 are made from the ECO's
 database, so their timing and power figures differ slightly from release 1.1's. The README gives them.
 
+Spare cells and release 1.3
+---------------------------
+
+Release 1.3 adds 899 spare cells in 53 clusters to release 1.2's layout and changes nothing else that a
+user of the block sees: ports, pins, outline, clocks, registers and software are release 1.2's. The views of
+release 1.3 are made from its database, so their timing and power figures differ slightly from release
+1.2's, and the README gives them. The specification's Spare cells section says where the clusters stand and
+what each holds.
+
+- Every spare input is tied low by its cluster's ``TIELOx1`` on the net ``spare_CLUSTER_tie``, and no spare
+  output drives anything but, for a spare flop, the next flop's scan input.
+- Each spare flop (``spare_*_sdf_*`` on ``clk``, ``spare_csr_lsdf_*`` on ``lite_clk``) is clocked by a leaf
+  of its clock's ungated tree, has its data input tied low and sits in a scan chain of its clock. In shift
+  it carries the chain like any other flop; in functional mode it holds 0.
+- The spare cells and tie nets are don't-touch in the database. A tool that optimizes the block at the top
+  must keep them too, or a later change in metal has nothing to use.
+- A change in metal alone cuts a spare's inputs from its tie net and wires them to the new logic; for a
+  flop, its data input. Its clock, scan input, scan output and scan enable stay, so the chain order and the
+  scan patterns stay valid, and its leaf was checked with the flop's load. The list
+  ``sra_spares.csv`` gives each spare's name, master, place, cluster, type, clock, leaf, chain and position.
+
 Test
 ----
 
 Scan uses 16 chains, shifted at 250 MHz with ``test_mode`` and ``scan_en`` at 1. Chain 15 holds the
 ``lite_clk`` registers and the others the ``clk`` registers, so both clock pins must be pulsed together in
-shift. The block leaves test mode in reset. Its logic comes out of reset three ``clk`` cycles after ``test_mode``
+shift. From release 1.3 the chains hold the 104 spare flops as well, so each chain is longer by the spares
+in it. The layout's chain list (``scan_chains.csv`` beside the final database) gives every chain's order,
+and the spare list gives each spare flop's chain and position. The block leaves test mode in reset. Its logic comes out of reset three ``clk`` cycles after ``test_mode``
 falls, and its ready outputs rise a cycle later.
 
 Power
@@ -213,6 +236,9 @@ a summary and keeps it in ``views.txt``, with the worst arcs of each port group 
    ``sra_func.sdc``, ``sra_shift.sdc``   constraints of each mode as plain SDC
    ``sra_clones.csv``                    register clones of the placement: original, clone, loads of
                                          the clone, scan chain and position in it
+   ``sra_spares.csv``                    from release 1.3, the spare cells: name, master, place,
+                                         orientation, cluster, type, clock, leaf, chain and position
+                                         (``make spares-check``)
    ===================================== ==============================================================
 
 Each corner's Liberty is written in a session of its own, with only that corner's standard-cell

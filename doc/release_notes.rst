@@ -1,6 +1,73 @@
 Gafftopsail-SRA release notes
 =============================
 
+Release 1.3
+-----------
+
+Release 1.3 places spare cells into release 1.2's layout, so that a later fix can be made in the metal
+layers alone, and changes no function: ports, pins, outline, registers, ``ID`` (0x5352_0201), the turnaround
+(23 cycles) and the strip period (1,047 cycles) are release 1.2's. The specification's Spare cells section
+says where the 53 clusters stand, what each holds and how the spare flops are clocked and chained, and the
+integration notes say how a change in metal uses them.
+
+The spares were added as a stage on release 1.2's ECO database before fill (``make spares``), whose
+scripts stay as they were, so make still rebuilds release 1.1's and release 1.2's layouts. The stage works in
+a copy of its own, patched as release 1.2's (``build/spares``), in two passes: ``eco/spares.tcl`` places the
+clusters, hangs the spare flops on their leaves, stitches them and routes the changed nets, and
+``eco/spares_repair.tcl`` checks the leaves on the extracted wires and repairs hold on the new scan links.
+Fill, GDS, extraction, the final checks and the views are made again from its database. Its sign-off
+configuration is ``signoff/sra_spares.toml``, run from the copy's root by ``make signoff``.
+
+Changes
+~~~~~~~
+
+- Spare cells: 899 in 53 clusters, 17 cells each (two ``SDFHx1`` scan flops, two each of ``NAND2x1``,
+  ``NOR2x1`` and ``INVx1``, one each of ``AOI22x1``, ``OAI22x1``, ``AND2x2``, ``OR2x2`` and ``XOR2x2``, two
+  ``BUFx2``, one ``BUFx4``, one ``TIELOx1``) at RVT, two more ``lite_clk`` flops at ``u_csr``, and four
+  ``clk`` flops left out where no leaf met the rules (clusters ``r7c9`` and ``psum``). 104 spare flops are
+  clocked and on the scan chains; 155 hold buffers sit on their scan links.
+- The stage's own checks: every taken leaf meets the rules of review rows SP-1 and SP-2 on the extracted
+  wires, and every buffer that the stage adds stands on a net that the change created or altered (the walk
+  goes up through the added buffers to the net that their driver drove before the repair). The final
+  layout's spare check (``make spares-check``) checks ties, don't-touch marks, clocks, chains, the leaves'
+  rules and the clock slew at every register and macro clock pin in both modes at SS, FF and TT, and writes
+  the hand-off list ``sra_spares.csv``. ``make spares-check-test`` shows both checks failing on bad input.
+- The ECO stage of release 1.2 now finds tcllib's json package through the system Tcl shell's package path
+  (``eco/tcl_packages.tcl``), and ``.ci/run`` installs ``tcl`` and ``tcllib`` where the package is missing.
+- CI runs the stage, its final layout, checks and layout sign-off in place of release 1.2's layout sign-off,
+  and release 1.2's stage as the start of release 1.3's.
+
+Release 1.2 stays at its commit, 708885d, release 1.1 at b59443e and release 1.0 at 1384de6.
+
+Known limits and open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Setup keeps 2.3 ps in the sign-off (3.7 ps in release 1.2). The worst path is still ``m_psum_tready`` to
+  ``u_psum_io.out_data``, whose input budget counts from the mean clock arrival at the registers; the spare
+  flops' own clock pins, late at the ends of their wires, moved that mean, and extraction around the new
+  wires did the rest. No path launched from a leaf that took spares is under 20 ps.
+- Hold keeps 6.7 ps in the sign-off (7.6 ps), on the scan input of ``u_fit.s7_quality[5]`` in shift at FF,
+  captured at a leaf that took spares; the rule keeps 5 ps there.
+- The ``lite_clk`` skew is 12.6 ps at SS (5.8 ps in release 1.2), because ``spare_csr_lsdf_0`` is a sink
+  that arrives late at the end of its wire; the limit is 33.3 ps.
+- The design's 60 ps clock slew limit holds at every register and macro clock pin in both modes at SS, FF
+  and TT (59.9 ps at SS, on a leaf without spares). The inputs of trunk buffers and clock gates inside the
+  ``clk`` tree reach 82.0 ps at SS, 67.2 ps at FF and 70.9 ps at TT, as in release 1.2; the stage did not
+  change them, and no check of the design's own judges them.
+- Four spare flops are left out, in the north-east corner (clusters ``r7c9`` and ``psum``), where no ungated
+  ``clk`` leaf within reach meets the rules, and two stand up to 20 um from their cluster, beside their
+  leaf's registers. A change in metal there needs a flop from a neighbouring cluster.
+- Before routing, the stage takes the timer's estimate of a spare pin's change 1.5 times. The estimate is
+  large for long wires (87.9 ps of slew for a pin 26.6 um from its leaf), so some leaves may have been
+  refused that would have met the rules once routed.
+- The frozen check's ``logic`` item excepts the spare cells and the 82 base flops whose scan input now
+  comes from a spare flop (``signoff/sra_spares_frozen.toml``, generated). Their next states in functional
+  mode are proved equal to the synthesized netlist by the sign-off's equiv check (all 20,922 registers), the
+  rtl check passes against the RTL (20,785 of 20,850 registers proved, the rest in 64 random runs), and the
+  scan shift simulation passes through their chains.
+- The open items of release 1.2 below still hold, among them the untested stuck-at-0 faults on ``REJECTS``
+  bits 8 to 31.
+
 Release 1.2
 -----------
 

@@ -465,3 +465,59 @@ TT gives 86.4 mW for release 1.1 (run R20) and gave 141.8 mW for release 1.0 (ru
 the gated clock pins, and the specification's 1.6 mW that the analysis adds to each macro. The drop
 analysis carries the total. The static drop is analysed with each rail fed at points on the M9 straps
 under the pads of a 50 um bump array, against the specification's limit of 3% per rail.
+
+Spare cells
+-----------
+
+Release 1.3 places spare cells into release 1.2's routed database, so that a later fix can be made in the
+metal layers alone. They change no function: every spare input is tied low, no spare output drives logic,
+and the spare flops only pass the scan chain through in shift.
+
+Each cluster holds two scan flops (``SDFHx1``), two each of ``NAND2x1``, ``NOR2x1`` and ``INVx1``, one each
+of ``AOI22x1``, ``OAI22x1``, ``AND2x2``, ``OR2x2`` and ``XOR2x2``, two ``BUFx2``, one ``BUFx4`` and one
+``TIELOx1`` that holds every spare input of the cluster. The cells take the regular threshold (RVT), which
+58,188 of the 79,211 flavoured cells of release 1.2's layout use. The mix is the plan's: the block's control
+logic is registers with an enable or a clear in front (a flop with AOI22 or OAI22, or NAND and NOR pairs),
+compares and counters (XOR2, AND2, OR2) and read-data multiplexers (AOI22, NAND2), and the buffers drive a
+rewired net across a cluster's reach. The cluster at the AXI4-Lite registers (``u_csr``) holds two
+``lite_clk`` scan flops beside its two ``clk`` flops, because the register reads capture there.
+
+Clusters stand in tiles of about 25 um (24.16 by 25.08 um, 10 by 8 over the rows' bounding box). A tile
+takes a cluster if at least 5% of it is open to one: on the rows and at least 3 um from the rows' ends, the
+macros with their 2.16 um halos, the 10 um pin channels in front of every macro's pin face and the notch.
+The cluster stands at the open point nearest the tile's centre. 48 of the 80 tiles qualify; the others lie
+in the notch, under the macro rows or in their channels. One more cluster stands at each of ``u_csr``,
+``u_fit``, the live port registers (``u_axis_in.live_*``), the reference port registers
+(``u_axis_in.ref_*``) and the partial-sum buffer (``u_psum_io``), at the register of the group nearest the
+group's centre. The stage finds every place by querying the floorplan and the netlist, and its cells take
+free sites next to their point with every base cell locked.
+
+A spare cell is named ``spare_CLUSTER_TYPE_INDEX``: ``CLUSTER`` is ``rRcC`` for the tile in row R and column
+C from the south-west, or ``csr``, ``fit``, ``live``, ``ref`` or ``psum``; ``TYPE`` is ``sdf`` (``clk`` flop),
+``lsdf`` (``lite_clk`` flop), ``nand2``, ``nor2``, ``inv``, ``aoi22``, ``oai22``, ``and2``, ``or2``, ``xor2``,
+``bufx2``, ``bufx4`` or ``tielo``. The tie net of a cluster is ``spare_CLUSTER_tie``. Every spare cell and
+tie net is marked don't-touch in the database, so no later repair or optimization changes them.
+
+Each spare flop hangs on a leaf of its own clock's ungated tree, chosen among the 24 leaves nearest it,
+with at most three spare flops on a leaf, by the SS arrival nearest the register median. A leaf is taken
+only if, with the added pin and wire, every clock pin on it stays at or under 57 ps of slew at SS (3 ps under
+the design's 60 ps), every path launched from its registers keeps at least 20 ps of setup slack and every
+path captured at them at least 5 ps of hold slack in both modes (design review SP-1 and SP-2). Before
+routing, the change that the pin makes to a leaf's figures is the timer's estimate taken 1.5 times, and a
+leaf whose figures before the change miss a rule by less than 2 ps is not tried. After routing, the rules
+are checked again on the extracted wires, and a leaf that misses gives its spares to other leaves. A flop
+whose cluster point has no such leaf may stand beside the registers of a leaf up to 20 um away; where none
+is within reach, the cluster goes without that flop. The north-east corner, where ``u_psum_io``'s
+registers sit behind clock gates, has no ungated ``clk`` leaf that meets the rules, so the clusters
+``r7c9`` and ``psum`` have no flops.
+
+Each spare flop joins the scan chain of its clock after a flop whose launched paths keep 22 ps of setup,
+because its scan input loads that flop's output. It takes the nearest such flop on its own leaf within 8 um,
+so that neither scan link sees clock skew, and otherwise the nearest of its clock. The flop that followed
+moves behind the spare, which shares that flop's scan enable, and the spare's data input is tied low. Hold
+on the new scan links is repaired with buffers on those links alone.
+
+A metal-only change uses a spare by cutting its inputs from the tie net and wiring them to the new
+function, and a spare flop by rewiring its data input: its clock and scan connections already stand. A
+used flop keeps its place in the chain, so the chains' lengths and order stay, and its scan output keeps
+driving the next flop's scan input as well as the new loads.

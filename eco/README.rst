@@ -120,3 +120,33 @@ refuses each::
 
    python3 eco/test_netlist_patch.py --new build/real/sra.v --dump build/base/base.dump \
        --clones build/base/clone_map.csv --out build/refusals
+
+Spare cell stage
+----------------
+
+Release 1.3's stage (``make spares``, ``eco/spares.mk``) adds spare cells to release 1.2's ECO database
+before fill. Its scripts source release 1.2's procedures (``eco/qfloor_lib.tcl``) and add their own
+(``eco/spares_lib.tcl``).
+
+.. table:: Files of the spare cell stage
+
+   =============================== ==========================================================================
+   file                            contents
+   =============================== ==========================================================================
+   ``eco/spares.tcl``              first pass: clusters, ties, leaf choice, scan stitch, routing
+   ``eco/spares_repair.tcl``       second pass: the leaves' rules on the extracted wires, hold on the new
+                                   scan links, the check of added buffers
+   ``eco/spares_check.tcl``        the spare cells on the final layout, and their hand-off list
+   ``eco/test_spares_buffers.tcl`` puts a buffer on an untouched net and expects the buffer check to name it
+   ``eco/spares_frozen.py``        writes the frozen table of the sign-off from the chains before and after
+   ``eco/spares_picture.py``       draws the clusters over the L
+   ``eco/tcl_packages.tcl``        runs a stage script with the system Tcl shell's package path
+   =============================== ==========================================================================
+
+The stage writes into ``build/spares/build/flow``: ``5_3_spares`` and ``5_4_spares`` (database, DEF,
+SPEF), ``scan_chains.csv``, ``spares_clusters.tsv`` (the cluster points), ``spares_left_out.txt`` (flops
+that no leaf took, with each leaf's reason), ``spares_beside.tsv`` (flops that stand beside a leaf's
+registers), and in ``reports/``: ``spares_leaves.tsv`` (every leaf tried, taken or refused, with its
+figures before, with the load and extracted), ``spares_corners.rpt`` (setup, hold, clock slew and skew
+before and after at every corner and mode), ``spares_leaf_paths.rpt`` (the worst paths at the taken
+leaves before and after) and ``spares_changes.rpt`` (cells added, removed, resized and moved).

@@ -6,46 +6,50 @@ strip back with four-tap cubic convolution to 1/32 sample, and adds it, weighted
 measurement, into 32-bit partial sums. It is one flat ASAP7 block at 1.5 GHz with sixteen
 `fakeram_256x64` macros on an L-shaped outline, built with one lane group.
 
-<img src="runs/img/r28_qfloor_small.png" width="420" alt="Layout of sra, release 1.2: the L outline with its sixteen macros in blue and the cells that the quality floor ECO added in red">
+<img src="runs/img/r32_spares_small.png" width="420" alt="Layout of sra, release 1.3: the L outline with its sixteen macros in blue and the 53 clusters of spare cells in red frames">
 
-**Status: release 1.2, signed off.** Release 1.2 adds a quality floor (`QFLOOR`) and a counter of the
-windows that it leaves out (`REJECTS`) to release 1.1, as a functional ECO on release 1.1's routed
-database. A window whose quality is below the floor adds nothing to the partial sums, and with the floor at
-0 every output equals release 1.1's. The figures below come from commit 708885d, the release commit,
-through run R30, which built release 1.1's database and then the ECO from a clean checkout with one
-`make signoff` command and ended in `SIGNOFF PASS sra-qfloor: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults`. Run R29 gave the same verdict on the same layout
-before, and R30's final DEF is byte for byte that of R28. The lock check had nothing to compare in
-the clone, which has no lock folder beside it, and passed in the project checkout. [signoff/pending](signoff/pending) is empty. Release 1.1 stays buildable from commit b59443e and
-release 1.0 from 1384de6, and their figures are in their records. What is still open is listed in the
+**Status: release 1.3, signed off.** Release 1.3 places 899 spare cells in 53 clusters into release 1.2's
+layout, tied off, powered, clocked and on the scan chains, so that a later fix can be made in the metal
+layers alone. It changes no function: ports, pins, outline, registers and `ID` (0x5352_0201) are release
+1.2's. The figures below come from run R32, the spare cells' whole sign-off with `--record` on the layout
+of commit 8cf07fa, whose build steps equal those of the release commit 44d7e31, and ended in
+`SIGNOFF PASS sra-spares: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record`. The
+release run R33 from a clean checkout of 44d7e31 had not ended when this was written. The lock check had nothing to compare in the clone, which has no lock folder beside it, and
+passed in the project checkout (`signoff run signoff/sra.toml --only lock`: 3 of 3). [signoff/pending](signoff/pending) is
+empty. Release 1.2 stays buildable from commit 708885d, release 1.1 from b59443e and release 1.0 from 1384de6,
+and their figures are in their records. What is still open is listed in the
 [release notes](doc/release_notes.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off of the ECO configuration with the release bars | SIGNOFF PASS, frozen judged | SIGNOFF PASS sra-qfloor: 29 passed (frozen, record and goals among them) | R30 |
-| base frozen around the ECO | no base cell moved; cells added, removed, resized and nets rerouted within the goals | 0 moved; 1,055 added (at most 1,150), 221 removed (240), 28 resized (40), 2,095 nets rerouted (2,300) | R29 |
-| function of release 1.2 | `QFLOOR`, `REJECTS`, `ID` 0x5352_0201, outputs of release 1.1 with the floor at 0 | bench 16 of 16 with the new phases; equivalence of the final netlist with the patched RTL | R29 |
-| power at TT on the workload, `QFLOOR` at 0 | <= 95 mW | 86.5 mW (86.5 mW in release 1.1) | R29 |
-| clock | 1.5 GHz (0.666667 ns) | setup WNS +3.7 ps in sign-off (+3.0 ps in the flow's final report) | R29 |
-| setup and hold in func and shift at SS, FF and TT with OCV, extracted | slack >= 0 | met: sign-off slack 39 of 39 items, setup +3.7 ps, hold +7.6 ps | R29 |
-| fit turnaround, constant | <= 37 cycles, 23 at RTL freeze | 23 cycles on every strip of every bench run; the stage slack table sums to 23 | R29 |
-| strip period | <= 1,062 cycles (one group) | 1,047 cycles | R29 |
-| throughput | >= 20 M A-scans/s | 22.9 M A-scans/s | R29 |
+| sign-off of the spare cells' configuration with the release bars | SIGNOFF PASS, frozen judged | SIGNOFF PASS sra-spares: 28 passed (frozen, slack, clocks and goals among them) | R32 |
+| base frozen around the spare cells | ports, pins, pin order, outline, placement and logic kept; nothing moved, removed or resized; cells added and nets rerouted within the goals | frozen 7 of 7; 0 moved, removed and resized; 1,054 added (at most 1,100: 899 spares, 155 hold buffers), 592 nets rerouted (650) | R32 |
+| spare cells | the plan's mix at the design's main threshold, on a grid of about 25 um and at five register groups, clocked within review rows SP-1 and SP-2, on the scan chains, listed | 899 cells (RVT) in 53 clusters; 104 flops on 58 leaves, 0 leaves over the rules on the extracted wires (worst 52.3 ps slew, 22.4 ps launched setup, 8.5 ps captured hold); 4 flops left out in the north-east corner; list `sra_spares.csv` | R32 |
+| function of release 1.2 | `QFLOOR`, `REJECTS`, `ID` 0x5352_0201 | bench 16 of 16; equivalence of the final netlist with the patched RTL, spare cells in | R32 |
+| power at TT on the workload, `QFLOOR` at 0 | <= 95 mW | 86.9 mW (86.5 mW in release 1.2) | R32 |
+| clock | 1.5 GHz (0.666667 ns) | setup WNS +2.3 ps in sign-off (+2.1 ps in the stage's extracted timing) | R32 |
+| setup and hold in func and shift at SS, FF and TT with OCV, extracted | slack >= 0 | met: sign-off slack 39 of 39 items, setup +2.3 ps, hold +6.7 ps | R32 |
+| fit turnaround, constant | <= 37 cycles, 23 at RTL freeze | 23 cycles on every strip of every bench run; the stage slack table sums to 23 | R32 |
+| strip period | <= 1,062 cycles (one group) | 1,047 cycles | R32 |
+| throughput | >= 20 M A-scans/s | 22.9 M A-scans/s | R32 |
 | lane groups | 1 or 2, nearest 86,000 placed cells | 1 (78,463 placed in R4; 104,889 with two) | R3, R4 |
-| cells after routing | <= 86,000 | 80,271 (79,437 in release 1.1) | R28 |
-| outline | 50,395 to 50,396 um2, unchanged | 50,395.6 um2 (245.916 by 204.930 um), the frozen check's outline unchanged | R29 |
-| utilization of the L after routing | <= 66.5% | 65.00% (64.77% in release 1.1) | R28 |
-| SLVT share of cells | <= 32% | 8.74% | R28 |
-| datapath register fanout after cloning | <= 24 loads | 0 registers over, 329 clones in the clone map | R28 |
-| clock skew, clk and lite_clk, every corner | 5% of the clk period (33.3 ps) | clk 30.2 ps at SS (24.2 FF, 26.1 TT), lite_clk 5.8 ps; crossing skew at most 18.9 ps | R28 |
-| macros clocked through their own gates | every macro | 16 of 16 | R28 |
-| static IR drop per rail | <= 3% | VDD 1.78%, VSS 1.31% at 86.5 mW | R29 |
-| router DRC, global-route overflow | 0 | 0 and 0 | R28 |
-| DRC and LVS of the GDS | pass | pass (DRC on the windows that sign-off samples) | R29 |
-| bench, coverage, mutants of the patched RTL | pass, 90%, 26 of 30 and 14 of 20 | pass; lines 99.8%, branches 99.7%; mutants 29 of 30 and 17 of 20, with release 1.1's four survivors and none in the new logic | R29 |
-| locked bench on release 1.1's design | pass | lock 3 of 3, bench 16 of 16 | R29 |
-| equivalence | proved | patched synthesized and final netlists with the patched RTL (equivalence checker); final with synthesized and the RTL (sign-off) | R29 |
-| scan shift through every chain, then leave test mode | pass | 16 of 16 chains, the 58 new flops on them | R28 |
-| four-state reset simulation | no control output unknown | pass, from a functional start and from test mode, on the patched RTL | R28 |
+| cells after routing | <= 86,000 | 81,325 (80,271 in release 1.2) | R32 |
+| outline | 50,395 to 50,396 um2, unchanged | 50,395.6 um2 (245.916 by 204.930 um), the frozen check's outline unchanged | R32 |
+| utilization of the L after routing | <= 66.5% | 65.32% (65.00% in release 1.2) | R32 |
+| SLVT share of cells | <= 32% | 8.63% | R32 |
+| datapath register fanout after cloning | <= 24 loads | 0 registers over, 329 clones in the clone map | R32 |
+| clock skew, clk and lite_clk, every corner | 5% of the clk period (33.3 ps) | clk 30.1 ps at SS (23.8 FF, 25.4 TT), lite_clk 12.6 ps at SS; crossing skew at most 18.9 ps | R32 |
+| clock slew at the register and macro clock pins, every corner and mode | 60 ps (the design's own limit) | 59.9 ps at SS, 28.1 FF, 38.5 TT, in func and shift; the inputs of trunk buffers and gates reach 82.0 ps at SS, as in release 1.2 (open) | R32 |
+| macros clocked through their own gates | every macro | 16 of 16 | R32 |
+| static IR drop per rail | <= 3% | VDD 1.79%, VSS 1.31% at 86.9 mW | R32 |
+| router DRC, global-route overflow | 0 | router DRC 0 after the stage's route; the incremental global route reported no congestion; sign-off routing 6 of 6 | R32 |
+| DRC and LVS of the GDS | pass | pass (DRC on the windows that sign-off samples) | R32 |
+| bench, coverage, mutants of the patched RTL | pass, 90%, 26 of 30 and 14 of 20 | pass; lines 99.8%, branches 99.7%; mutants 29 of 30 and 17 of 20, release 1.1's four survivors | R32 |
+| locked bench on release 1.1's design | pass | lock 3 of 3 in the project checkout; lock, design and bench on release 1.1's design pass in `.ci/run` of 8cf07fa | CI |
+| equivalence | proved | final netlist with the spare cells against the patched RTL (equivalence checker, both jobs) and against the synthesized netlist, all 20,922 registers (sign-off); rtl check passes | R32 |
+| scan shift through every chain, then leave test mode | pass | 16 of 16 chains, the 104 spare flops on them | R32 |
+| four-state reset simulation | no control output unknown | pass, from a functional start and from test mode, on the patched RTL | R32 |
+| gate-level simulation | pass | 24 of 24 runs from four starts, synthesized and final netlists | R32 |
 
 The runs and their records are in [runs/](runs/README.rst). The hand-off (`make views`) holds the GDS,
 netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, the SDC of each mode, the clone map and the stage
@@ -82,6 +86,20 @@ checks and writes the views from the ECO's database, and its sign-off configurat
 `signoff/sra_qfloor.toml`, judges the frozen base with the table that `make qfloor-frozen-table` generates.
 The run record of R23 to R30 gives the trials and figures.
 
+## Release 1.3: spare cells
+
+Release 1.2's scripts stay as they are, so `make qfloor` still builds its ECO database. `make spares` works in
+a copy of its own, `build/spares`, patched as release 1.2's, on release 1.2's ECO database before fill, in two
+passes (`eco/spares.tcl`, `eco/spares_repair.tcl`): clusters of spare cells on free sites with every base cell
+locked, found by querying the floorplan and the netlist; every spare input tied low; each spare flop hung on a
+leaf of its clock's ungated tree that keeps the rules of review rows SP-1 and SP-2 with its load, and stitched
+into a scan chain; the changed nets routed; then the rules checked again on the extracted wires, hold repaired
+on the new scan links alone, and every added buffer checked to stand on a net that the change created or
+altered. The copy's own make fills, streams, extracts, checks and writes the views from the stage's database;
+`make spares-check` checks the spares on the final layout and writes the hand-off list `sra_spares.csv`, and
+`signoff/sra_spares.toml` judges the frozen base with the table that `make spares-frozen-table` generates.
+The specification's Spare cells section and the run record of R31 to R33 give the rules and figures.
+
 ## Documents
 
 - [Specification](doc/spec.rst): the plan, with the arithmetic, strip sequencing, clocks, resets,
@@ -96,15 +114,17 @@ The run record of R23 to R30 gives the trials and figures.
 The test command is `make ci`, which `.ci/run` calls. For release 1.1's database it runs the lock and the
 locked bench on release 1.1's design, the proof of a surviving mutant, the model's self-test, the four-state
 reset simulation, synthesis and its equivalence proof, the floorplan and placement at full size, the early
-sign-off run on the placed design, the layout check and the flow through the routed repair to GDS. For the
-ECO it runs the patched copy's synthesis and its equivalence proof, the model's self-test, the four-state
-reset simulation and the mutant proof of the patched RTL, the sign-off's design, bench, mutant and coverage
-checks on the patched bench, the ECO stage, fill and GDS of the ECO's database, the scan shift simulation,
-the final checks, the proof of the ECO's final netlist against the patched RTL, the hand-off views, and the
-sign-off's layout, timing and frozen checks on the ECO's layout. It prints `N passed, N failed`.
+sign-off run on the placed design, the layout check and the flow through the routed repair to GDS. For
+release 1.2's ECO it runs the patched copy's synthesis and its equivalence proof, the model's self-test, the
+four-state reset simulation and the mutant proof of the patched RTL, the sign-off's design, bench, mutant
+and coverage checks on the patched bench, and the ECO stage. For release 1.3 it runs the spare cells' copy's
+synthesis, the spare cell stage on the ECO's database, fill and GDS of the stage's database, the scan shift
+simulation, the final checks, the proof of the final netlist against the patched RTL, the hand-off views,
+the spare check and its test, and the sign-off's layout, timing and frozen checks on the spare cells'
+layout, the only layout sign-off that CI runs. It prints `N passed, N failed`.
 
 The steps run in three tracks side by side: the bench checks with the mutant proofs, the layout flow with
-the ECO and its layout sign-off, and the proofs, checks and views beside the flow. A step starts once the
+the ECO, the spare cells and their layout sign-off, and the proofs, checks and views beside the flow. A step starts once the
 steps whose results it reads have passed, and a step whose inputs failed is counted as failed without
 running. Each step writes its own log in `build/ci/`, which `make ci` prints when the step ends, and a table
 of every step's result and time closes the run.
@@ -130,7 +150,11 @@ of every step's result and time closes the run.
 | `make qfloor-final`, `make qfloor-final-checks`, `make qfloor-scan-sim`, `make qfloor-equiv-final`, `make qfloor-views` | fill, GDS and the design's own checks and views on the ECO's database |
 | `make qfloor-bench`, `make qfloor-layout-signoff` | the sign-off's bench, mutant and coverage checks on the patched copy; its layout, timing and frozen checks on the ECO's layout |
 | `make qfloor-frozen-table`, `make qfloor-pictures` | the frozen table of the ECO's sign-off (`signoff/sra_qfloor_frozen.toml`, generated); pictures of the added cells |
-| `make signoff` | rebuilds release 1.1's database and the ECO, runs the design's own checks and the views on the ECO's database, then the ECO's whole sign-off with its release bars |
+| `make spares`, `make spares-final`, `make spares-final-checks`, `make spares-scan-sim`, `make spares-equiv-final`, `make spares-views` | the spare cell stage on release 1.2's ECO database (`build/spares/build/flow/`), fill, GDS and the design's own checks and views on its database |
+| `make spares-check`, `make spares-check-test` | the spare cells on the final layout and their hand-off list (`build/spares/build/views/sra_spares.csv`); the same check with a 20 ps slew limit and the added-buffer check with a buffer on an untouched net, each of which must fail |
+| `make spares-layout-signoff`, `make spares-frozen-table`, `make spares-pictures` | the sign-off's layout, timing and frozen checks on the spare cells' layout; the frozen table of its sign-off (`signoff/sra_spares_frozen.toml`, generated); pictures of the clusters |
+| `make signoff` | rebuilds release 1.1's database, release 1.2's ECO and the spare cells, runs the design's own checks, the views and the spare check on the spare cells' database, then their whole sign-off with its release bars |
+| `make qfloor-signoff` | the same for release 1.2's ECO database and `signoff/sra_qfloor.toml` |
 | `make signoff-base` | the same for release 1.1's database and `signoff/sra.toml` |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and is not
@@ -138,8 +162,8 @@ committed. `make signoff` from a clean checkout took 67 minutes on R30 (65 on R2
 
 The project needs the installed sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), Verilator, OpenROAD (pictures), KLayout,
-the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, GNU make, git, patch, rsync and Python 3
-(standard library only). The sign-off command is the project's sign-off; the project writes no copy of its checks.
+the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, GNU make, git, patch, rsync, Python 3
+(standard library only) and the Tcl shell with tcllib's json package. The sign-off command is the project's sign-off; the project writes no copy of its checks.
 
 ## Repository
 
@@ -151,7 +175,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, GNU make, git, patc
 | `tests/` | generated cases (`tests/cases/`), the four-state reset and scan shift benches |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, routed repair, fill, view, check and picture scripts |
-| `eco/` | the quality floor ECO of release 1.2: the patch, the functional patch tool, the ECO stage scripts and their make include |
+| `eco/` | the quality floor ECO of release 1.2 (the patch, the functional patch tool, the ECO stage scripts) and the spare cell stage of release 1.3 (its scripts, check, frozen table generator and picture), with their make includes |
 | `formal/` | the unit-level proof of a surviving mutant, with its miter and clock gate model |
 | `scripts/` | layout check, scan chain tracer, ROM generator, view check |
 | `signoff/` | sign-off configuration, locked limits, pending items |
