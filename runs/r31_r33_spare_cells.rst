@@ -63,6 +63,32 @@ Stage (``build/spares/build/flow/logs/5_3_spares.log`` and ``5_4_spares.log``):
   (899 spares, 155 buffers); 0 removed, resized or moved; 0 untouched nets rerouted by the router's access
   faults.
 
+The 21 leaves that no spare took, each with its figures before the change (slew, setup and hold in ps, and
+the mean SS arrival) and the reason of its last refusal (``reports/spares_leaves.tsv``; the wire is the
+distance to the nearest pin of the leaf at the clock wire's 0.172 fF/um, for the record only):
+
+- ``clknet_leaf_190_clk`` (before: slew 29.2, setup 16.6, hold 15.4, arrival 348.2): before the change, with a guard of 2 ps: setup 16.6 ps under 22.0 ps
+- ``clknet_leaf_130_clk`` (before: slew 43.9, setup 64.7, hold 14.6, arrival 347.1): with the spare's pin and 7.52 fF of wire: clock slew 81.6 ps over 57.0 ps
+- ``clknet_leaf_96_clk`` (before: slew 36.8, setup 66.3, hold 18.1, arrival 350.8): with the spare's pin and 7.64 fF of wire: clock slew 74.4 ps over 57.0 ps
+- ``clknet_leaf_70_clk`` (before: slew 29.8, setup 21.2, hold 22.7, arrival 361.1): before the change, with a guard of 2 ps: setup 21.2 ps under 22.0 ps
+- ``clknet_leaf_76_clk`` (before: slew 31.5, setup 15.9, hold 18.6, arrival 349.7): before the change, with a guard of 2 ps: setup 15.9 ps under 22.0 ps
+- ``clknet_leaf_223_clk`` (before: slew 31.1, setup 18.6, hold 22.3, arrival 358.5): before the change, with a guard of 2 ps: setup 18.6 ps under 22.0 ps
+- ``clknet_leaf_181_clk`` (before: slew 37.8, setup 148.4, hold 19.0, arrival 351.7): with the spare's pin and 11.60 fF of wire: clock slew 103.9 ps over 57.0 ps
+- ``clknet_leaf_86_clk`` (before: slew 31.6, setup 22.1, hold 21.4, arrival 350.1): with the spare's pin and 5.12 fF of wire: setup 19.1 ps under 20.0 ps
+- ``clknet_leaf_239_clk`` (before: slew 25.2, setup 273.2, hold 21.2, arrival 356.5): with the spare's pin and 16.12 fF of wire: clock slew 145.4 ps over 57.0 ps; hold 4.0 ps under 5.0 ps
+- ``clknet_leaf_214_clk`` (before: slew 30.3, setup 24.8, hold 22.0, arrival 356.7): with the spare's pin and 16.32 fF of wire: clock slew 118.5 ps over 57.0 ps; setup 4.6 ps under 20.0 ps
+- ``clknet_leaf_234_clk`` (before: slew 29.0, setup 64.5, hold 18.8, arrival 356.9): with the spare's pin and 15.20 fF of wire: clock slew 124.5 ps over 57.0 ps
+- ``clknet_leaf_222_clk`` (before: slew 29.1, setup 76.3, hold 21.2, arrival 357.2): with the spare's pin and 11.96 fF of wire: clock slew 90.8 ps over 57.0 ps
+- ``clknet_leaf_217_clk`` (before: slew 29.6, setup 33.9, hold 23.0, arrival 357.8): with the spare's pin and 13.87 fF of wire: clock slew 102.4 ps over 57.0 ps; setup 13.8 ps under 20.0 ps
+- ``clknet_leaf_221_clk`` (before: slew 30.9, setup 68.1, hold 21.3, arrival 358.2): with the spare's pin and 13.79 fF of wire: clock slew 106.0 ps over 57.0 ps
+- ``clknet_leaf_236_clk`` (before: slew 29.2, setup 48.3, hold 21.2, arrival 358.3): with the spare's pin and 14.19 fF of wire: clock slew 117.3 ps over 57.0 ps
+- ``clknet_leaf_245_clk`` (before: slew 38.8, setup 274.0, hold 21.9, arrival 360.6): with the spare's pin and 6.58 fF of wire: clock slew 62.8 ps over 57.0 ps
+- ``clknet_leaf_188_clk`` (before: slew 24.7, setup 87.2, hold 22.9, arrival 345.4): with the spare's pin and 12.87 fF of wire: clock slew 108.1 ps over 57.0 ps
+- ``clknet_leaf_159_clk`` (before: slew 30.2, setup 29.7, hold 21.0, arrival 350.5): with the spare's pin and 10.44 fF of wire: clock slew 76.2 ps over 57.0 ps
+- ``clknet_leaf_157_clk`` (before: slew 29.8, setup 72.3, hold 20.8, arrival 350.6): with the spare's pin and 10.26 fF of wire: clock slew 79.1 ps over 57.0 ps
+- ``clknet_leaf_128_clk`` (before: slew 29.2, setup 71.4, hold 21.6, arrival 350.7): with the spare's pin and 11.54 fF of wire: clock slew 82.2 ps over 57.0 ps
+- ``clknet_leaf_6_lite_clk`` (before: slew 21.9, setup 616.7, hold 16.9, arrival 360.9): with the spare's pin and 3.70 fF of wire: hold 4.7 ps under 5.0 ps
+
 .. table:: Spare cells by type (``sra_spares.csv``)
 
    ====== ===== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
