@@ -1,4 +1,4 @@
-Spare cells of release 1.3 (R31 to R33)
+Spare cells of release 1.3 (R31 to R34)
 =======================================
 
 Release 1.3 places spare cells into release 1.2's ECO database before fill (R28's layout, rebuilt by
@@ -6,8 +6,8 @@ Release 1.3 places spare cells into release 1.2's ECO database before fill (R28'
 and skew 30.2 ps at SS; the files were not compared byte for byte).
 The stage is ``make spares`` (``eco/spares.tcl``, then ``eco/spares_repair.tcl``) in the copy
 ``build/spares``. R31 are the trials of the stage up to commit 0c9cea4, R32 the stage, final layout, own checks
-and whole sign-off with ``--record`` of commit 8cf07fa, and R33 the release run from a clean clone of the
-release commit 44d7e31.
+and whole sign-off with ``--record`` of commit 8cf07fa, R33 a clean-clone ``make signoff`` of 44d7e31 that
+stopped at the copy's fill, and R34 the release run from a clean clone of the release commit 8b3305f.
 
 R31: trials of the stage
 ------------------------
@@ -210,8 +210,17 @@ fail with a 20 ps slew limit (60 misses) and the buffer check name a buffer put 
 environment) in 2,572 s while R32's sign-off ran beside it; the spare stage took 186 s, its final layout
 181 s and its layout sign-off 1,224 s.
 
-R33: release run
+R33: a clean clone that stopped
+-------------------------------
+
+R33 cloned 44d7e31 into an empty folder with an empty build folder and home and ran ``make signoff``. It
+rebuilt release 1.1's layout, release 1.2's ECO and the spare cell stage in 18 minutes, with the stage's
+database byte for byte R32's (``5_4_spares.def``, sha256 ade29168...; release 1.2's ``5_2_qfloor.def``
+1becebf5... in both), and then stopped: the copy's own make had no ``final`` target, because the copy had
+not been made. Only ``make spares-synth`` made it, and CI runs that step before the stage, so CI passed.
+Commit 8b3305f makes the copy a prerequisite of the copy's fill.
+
+R34: release run
 ----------------
 
-R33, a clean clone of the release commit 44d7e31 with an empty build folder and home running ``make signoff``,
-had not ended when this record was written.
+R34_TEXT
