@@ -121,7 +121,8 @@ $(SPARES_FLOW)/5_4_spares.def: $(STAMP_DIR)/spares_repair.sha
 spares: $(SPARES_FLOW)/5_4_spares.def
 
 # Fill, GDS and the checks of the stage's database, made by the copy's own make
-spares-final: spares $(SPARES_DIR)/.patched
+# The copy's synthesis comes first: its proof of the final netlist and the sign-off read its netlist and stages.
+spares-final: spares $(SPARES_DIR)/.patched spares-synth
 	@$(SPARES_MAKE) final
 
 spares-scan-sim spares-final-checks spares-equiv-final spares-views spares-cell-classes spares-xsim: spares-%: spares-final
