@@ -1,4 +1,4 @@
-Spare cells of release 1.3 (R31 to R34)
+Spare cells of release 1.3 (R31 to R35)
 =======================================
 
 Release 1.3 places spare cells into release 1.2's ECO database before fill (R28's layout, rebuilt by
@@ -6,8 +6,9 @@ Release 1.3 places spare cells into release 1.2's ECO database before fill (R28'
 and skew 30.2 ps at SS; the files were not compared byte for byte).
 The stage is ``make spares`` (``eco/spares.tcl``, then ``eco/spares_repair.tcl``) in the copy
 ``build/spares``. R31 are the trials of the stage up to commit 0c9cea4, R32 the stage, final layout, own checks
-and whole sign-off with ``--record`` of commit 8cf07fa, R33 a clean-clone ``make signoff`` of 44d7e31 that
-stopped at the copy's fill, and R34 the release run from a clean clone of the release commit 8b3305f.
+and whole sign-off with ``--record`` of commit 8cf07fa, R33 and R34 clean-clone ``make signoff`` runs of 44d7e31
+and 8b3305f that stopped on a missing step of the copy, and R35 the release run from a clean clone of the
+release commit 1622685.
 
 R31: trials of the stage
 ------------------------
@@ -220,7 +221,17 @@ database byte for byte R32's (``5_4_spares.def``, sha256 ade29168...; release 1.
 not been made. Only ``make spares-synth`` made it, and CI runs that step before the stage, so CI passed.
 Commit 8b3305f makes the copy a prerequisite of the copy's fill.
 
-R34: release run
+R34: a clean clone without the copy's synthesis
+-----------------------------------------------
+
+R34 cloned 8b3305f the same way. It built the spare cells' final layout and passed the final checks (22
+rows, 0 failed), the scan shift through 16 chains, the four-state reset simulation, the views, the cell
+classes (81,325 cells) and the spare check (899 cells, 58 leaves, 0 misses), and then found no synthesized
+netlist in the copy: the proof of the final netlist and the sign-off's size and equiv checks failed for want
+of it, and the run was stopped. Only ``make spares-synth`` made the copy's netlist, and CI runs that step
+first. Commit 1622685 makes the copy's synthesis a prerequisite of its final layout.
+
+R35: release run
 ----------------
 
-R34_TEXT
+R35_TEXT

@@ -12,9 +12,9 @@ measurement, into 32-bit partial sums. It is one flat ASAP7 block at 1.5 GHz wit
 layout, tied off, powered, clocked and on the scan chains, so that a later fix can be made in the metal
 layers alone. It changes no function: ports, pins, outline, registers and `ID` (0x5352_0201) are release
 1.2's. The figures below come from run R32, the spare cells' whole sign-off with `--record` on the layout
-of commit 8cf07fa, whose stage scripts and settings equal those of the release commit 8b3305f, and ended in
+of commit 8cf07fa, whose stage scripts and settings equal those of the release commit 1622685, and ended in
 `SIGNOFF PASS sra-spares: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record`. The
-release run R34 from a clean checkout of 8b3305f had not ended when this was written. The lock check had nothing to compare in the clone, which has no lock folder beside it, and
+release run R35 from a clean checkout of 1622685 had not ended when this was written. The lock check had nothing to compare in the clone, which has no lock folder beside it, and
 passed in the project checkout (`signoff run signoff/sra.toml --only lock`: 3 of 3). [signoff/pending](signoff/pending) is
 empty. Release 1.2 stays buildable from commit 708885d, release 1.1 from b59443e and release 1.0 from 1384de6,
 and their figures are in their records. What is still open is listed in the
@@ -98,7 +98,7 @@ on the new scan links alone, and every added buffer checked to stand on a net th
 altered. The copy's own make fills, streams, extracts, checks and writes the views from the stage's database;
 `make spares-check` checks the spares on the final layout and writes the hand-off list `sra_spares.csv`, and
 `signoff/sra_spares.toml` judges the frozen base with the table that `make spares-frozen-table` generates.
-The specification's Spare cells section and the run record of R31 to R34 give the rules and figures.
+The specification's Spare cells section and the run record of R31 to R35 give the rules and figures.
 
 ## Documents
 
