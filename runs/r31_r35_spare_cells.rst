@@ -234,4 +234,21 @@ first. Commit 1622685 makes the copy's synthesis a prerequisite of its final lay
 R35: release run
 ----------------
 
-R35_TEXT
+R35 cloned the release commit 1622685 into an empty folder with an empty build folder and home, and ran
+``make signoff``: release 1.1's layout, release 1.2's ECO, the spare cell stage, the copy's fill, the design's
+own checks, the views and the spare check, then the whole sign-off with the release bars. It took 83
+minutes, with ``.ci/run`` of 82ceb0f beside it for most of that time (30 of 30 in 2,969 s). Its final DEF is
+byte for byte R32's (sha256 064611ac...), and every figure of the record check matched::
+
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  goals        13 of 13 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS sra-spares: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The design's own checks in R35: final checks 22 rows, 0 failed; scan shift 16 of 16 chains; reset
+simulation 100 and 62 checks, 0 failed; equivalence of the final netlist with the patched RTL; views
+checked; spare check 899 cells, 58 leaves, 0 misses.

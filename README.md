@@ -11,10 +11,11 @@ measurement, into 32-bit partial sums. It is one flat ASAP7 block at 1.5 GHz wit
 **Status: release 1.3, signed off.** Release 1.3 places 899 spare cells in 53 clusters into release 1.2's
 layout, tied off, powered, clocked and on the scan chains, so that a later fix can be made in the metal
 layers alone. It changes no function: ports, pins, outline, registers and `ID` (0x5352_0201) are release
-1.2's. The figures below come from run R32, the spare cells' whole sign-off with `--record` on the layout
-of commit 8cf07fa, whose stage scripts and settings equal those of the release commit 1622685, and ended in
-`SIGNOFF PASS sra-spares: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record`. The
-release run R35 from a clean checkout of 1622685 had not ended when this was written. The lock check had nothing to compare in the clone, which has no lock folder beside it, and
+1.2's. The figures below come from commit 1622685, the release commit, through run R35, which built release
+1.1's database, release 1.2's ECO and then the spare cells from a clean checkout with one `make signoff`
+command and ended in `SIGNOFF PASS sra-spares: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults`.
+Run R32 gave the same verdict on the same layout before, with `--record`, and R35's final DEF is byte for
+byte that of R32. The lock check had nothing to compare in the clone, which has no lock folder beside it, and
 passed in the project checkout (`signoff run signoff/sra.toml --only lock`: 3 of 3). [signoff/pending](signoff/pending) is
 empty. Release 1.2 stays buildable from commit 708885d, release 1.1 from b59443e and release 1.0 from 1384de6,
 and their figures are in their records. What is still open is listed in the
@@ -22,7 +23,7 @@ and their figures are in their records. What is still open is listed in the
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off of the spare cells' configuration with the release bars | SIGNOFF PASS, frozen judged | SIGNOFF PASS sra-spares: 28 passed (frozen, slack, clocks and goals among them) | R32 |
+| sign-off of the spare cells' configuration with the release bars | SIGNOFF PASS, frozen judged | SIGNOFF PASS sra-spares: 29 passed (frozen, slack, clocks, goals and record among them) | R35 |
 | base frozen around the spare cells | ports, pins, pin order, outline, placement and logic kept; nothing moved, removed or resized; cells added and nets rerouted within the goals | frozen 7 of 7; 0 moved, removed and resized; 1,054 added (at most 1,100: 899 spares, 155 hold buffers), 592 nets rerouted (650) | R32 |
 | spare cells | the plan's mix at the design's main threshold, on a grid of about 25 um and at five register groups, clocked within review rows SP-1 and SP-2, on the scan chains, listed | 899 cells (RVT) in 53 clusters; 104 flops on 58 leaves, 0 leaves over the rules on the extracted wires (worst 52.3 ps slew, 22.4 ps launched setup, 8.5 ps captured hold); 4 flops left out in the north-east corner; list `sra_spares.csv` | R32 |
 | function of release 1.2 | `QFLOOR`, `REJECTS`, `ID` 0x5352_0201 | bench 16 of 16; equivalence of the final netlist with the patched RTL, spare cells in | R32 |
@@ -158,7 +159,8 @@ of every step's result and time closes the run.
 | `make signoff-base` | the same for release 1.1's database and `signoff/sra.toml` |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and is not
-committed. `make signoff` from a clean checkout took 67 minutes on R30 (65 on R22 for release 1.1).
+committed. `make signoff` from a clean checkout took 83 minutes on R35, with a CI run beside it for most of
+that time (67 on R30 for release 1.2, 65 on R22 for release 1.1).
 
 The project needs the installed sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), Verilator, OpenROAD (pictures), KLayout,
