@@ -111,10 +111,11 @@ order, and the response follows once both have been accepted.
    ============= ======== ====== ============ ==========================================================
    address       name     access reset        fields
    ============= ======== ====== ============ ==========================================================
-   0x000         ID       RO     0x5352_0201  [31:16] 0x5352, [15:8] version 2, [7:0] ``LANE_GROUPS``
+   0x000         ID       RO     0x5352_0301  [31:16] 0x5352, [15:8] version 3, [7:0] ``LANE_GROUPS``
    0x004         CTRL     WO     0            [0] RESTART, [1] CLEAR; write 1 to issue, reads 0
    0x008         STATUS   RO     0            [0] live ``tlast`` error, [1] reference ``tlast`` error,
-                                              [2] partial-sum ``tlast`` error
+                                              [2] partial-sum ``tlast`` error, [3] LOST: the last strip
+                                              counted in ``STRIPS`` left out all four windows
    0x00C         STRIPS   RO     0            strips whose last ``m_psum`` beat was accepted, modulo 2^32
    0x010 + 4w    FIT0-3   RO     0            window w of the last committed strip: [15:0] shift C[w]
                                               (1/1024 sample, two's complement), [23:16] quality q[w]
@@ -126,8 +127,9 @@ order, and the response follows once both have been accepted.
                                               are stored as 256
    ============= ======== ====== ============ ==========================================================
 
-The ID register reads 0x5352_0202 with two lane groups and 0x5352_0201 with one. Release 1.1 and earlier
-read version 1 and have no ``QFLOOR`` or ``REJECTS``, whose addresses then read 0.
+The ID register reads 0x5352_0302 with two lane groups and 0x5352_0301 with one. Release 1.4 reads
+version 3. Releases 1.2 and 1.3 read version 2 and have no ``LOST`` (``STATUS[3]`` reads 0). Release 1.1
+and earlier read version 1 and have no ``QFLOOR`` or ``REJECTS``, whose addresses then read 0.
 
 ``STATUS``, ``STRIPS``, ``FIT``, ``OFFSET`` and ``REJECTS`` belong to the core clock and are reset by
 ``rst_n``. ``GAIN`` and ``QFLOOR`` belong to ``lite_clk`` and are reset by ``lite_rst_n``.
@@ -144,11 +146,22 @@ only: the field fit, its recursion and the ``FIT`` registers keep the raw qualit
 ``REJECTS`` adds the number of windows that a strip left out (0 to 4) in the cycle in which the strip's last
 ``m_psum`` beat is accepted, the event that ``STRIPS`` counts. CLEAR sets it to zero.
 
+Lost strip
+~~~~~~~~~~
+
+``STATUS[3]`` ``LOST`` (release 1.4) belongs to the core clock and is reset by ``rst_n``. Unlike the sticky
+error flags in bits 2 to 0, it describes one strip: it is loaded in the cycle in which a strip's last
+``m_psum`` beat is accepted, the event that counts ``STRIPS`` and ``REJECTS``, with whether that strip left
+out all four windows. A ``STATUS`` read within each strip period therefore names the strip without a CLEAR.
+A strip with fewer than four windows left out sets it to 0. CLEAR sets it to 0 as it does the other flags,
+and an event in the cycle of the CLEAR is counted after it, so ``LOST`` then takes that strip's value. With
+``QFLOOR`` at 0 no window is left out and ``LOST`` stays 0, and every other output equals release 1.2's.
+
 Commands
 ~~~~~~~~
 
 RESTART makes the next strip start a frame, as if its header had ``sof`` set. CLEAR sets the ``STATUS``
-flags, ``STRIPS`` and ``REJECTS`` to zero. Each command takes effect exactly once, however the two clocks are phased.
+flags (``LOST`` too), ``STRIPS`` and ``REJECTS`` to zero. Each command takes effect exactly once, however the two clocks are phased.
 
 Where requests meet
 -------------------
@@ -173,6 +186,13 @@ Where requests meet
    CLEAR and a flag or count event          An event in the same core cycle as the clear is counted
                                             after it, so it stays. A ``REJECTS`` count in that cycle
                                             leaves the strip's left-out windows in the register.
+   CLEAR and a LOST event in one cycle      The event is counted after the clear: ``LOST`` takes that
+                                            strip's value (1 if it left out all four windows, else 0).
+   STATUS read in the cycle of a LOST event The read returns ``LOST`` of the strip before or of the
+                                            strip just counted, with the error flags of the same cycle,
+                                            never a mix.
+   ``rst_n`` alone during traffic           ``LOST`` reads 0 from the reset on until the next strip is
+                                            counted, as the other core registers do.
    Read and write of one register           The read returns the value before the write when both are
    in the same ``lite_clk`` cycle           accepted in the same cycle.
    Read of FIT, OFFSET, STRIPS or REJECTS   Each register returns the old or the new value, never a mix

@@ -192,6 +192,21 @@ used by output row 192, so it adds no stage to the turnaround chain, whose 23 cy
 ``STRIPS`` counts. The next strip loads its keep bits only after its own beat 511, which waits for that
 beat, so the four bits still belong to the leaving strip at the count.
 
+``STATUS[3]`` ``LOST`` (release 1.4) tells whether the strip last counted in ``STRIPS`` left out all four
+windows. The strip's left-out count (0 to 4) is already registered a cycle ahead of the ``REJECTS`` add, so
+its bit 2 is 1 only for four, and ``LOST`` loads that bit in the cycle of the count::
+
+    LOST <= 0                  while rst_n is low
+    LOST <= left_out[2]        in the cycle of a count, whether or not CLEAR comes in it
+    LOST <= 0                  in the cycle of a CLEAR with no count
+    LOST <= LOST               otherwise
+
+One flop, a few gates for its next state and one term in each of read data bits 3 (``STATUS``) and 8 (the
+``ID`` version) make the change. The flop and its next state read registers that are there already, and its
+output reaches only the read data register, so no stage of the turnaround chain changes, and its 23
+cycles and the strip period stay as they are. With ``QFLOOR`` at 0 no window is left out, ``LOST`` stays 0
+and every other output equals that of release 1.2.
+
 Strip sequencing
 ----------------
 
