@@ -88,6 +88,7 @@ include formal/formal.mk
 -include flow/power.mk
 -include eco/eco.mk
 -include eco/spares.mk
+-include eco/lost.mk
 
 help:
 	@echo "targets: model model-test lists bench xsim synth equiv sim floorplan place cts route eco final check"
@@ -150,8 +151,8 @@ OWN_CHECKS := check final-checks scan-sim xsim equiv-final views cell-classes
 # The release bars hold every check of the whole run, so the whole run is made with them.
 SIGNOFF_RELEASE := --release
 
-# Release 1.3 is release 1.2's ECO database with spare cells, so its sign-off is that of the spare cells.
-signoff: spares-signoff
+# Release 1.4 is release 1.3's final database changed in metal, so its sign-off is that of the change.
+signoff: lost-signoff
 
 signoff-base: final
 	@failed=""; \
@@ -165,7 +166,10 @@ signoff-base: final
 CI_STEPS := lists bench mutant-proof model-test xsim synth equiv floorplan place early check final \
             qfloor-synth qfloor-equiv qfloor-model-test qfloor-xsim qfloor-mutant-proof qfloor-bench qfloor \
             spares-synth spares spares-final spares-scan-sim spares-final-checks spares-equiv-final spares-views \
-            spares-check spares-check-test spares-layout-signoff
+            spares-check spares-check-test spares-layout-signoff \
+            lost-synth lost-model-test lost-xsim lost-rejects-proof lost-bench lost-change lost lost-final \
+            lost-change-test lost-spares-list lost-scan-sim lost-final-checks lost-equiv-final lost-views \
+            lost-layout-signoff
 CI_DIR := build/ci
 CI_RESULTS := $(CI_DIR)/results.txt
 
@@ -194,24 +198,42 @@ ci_needs.spares-views := spares-final
 ci_needs.spares-check := spares-final
 ci_needs.spares-check-test := spares-final
 ci_needs.spares-layout-signoff := spares-final
+ci_needs.lost-model-test := lost-synth
+ci_needs.lost-xsim := lost-synth
+ci_needs.lost-rejects-proof := lost-synth
+ci_needs.lost-bench := lost-synth
+ci_needs.lost-change := spares-final spares-check lost-synth
+ci_needs.lost := lost-change
+ci_needs.lost-final := lost
+ci_needs.lost-change-test := lost
+ci_needs.lost-spares-list := lost
+ci_needs.lost-scan-sim := lost-final
+ci_needs.lost-final-checks := lost-final
+ci_needs.lost-equiv-final := lost-final
+ci_needs.lost-views := lost-final
+ci_needs.lost-layout-signoff := lost-final
 
 # Tracks
 # The steps of a track run one after another and the tracks side by side. The layout track holds the
-# longest chain: release 1.1's layout up to its routed repair, release 1.2's ECO, the spare cells and their
-# layout sign-off, which is the only layout sign-off that CI runs. Release 1.2's ECO database is checked
-# through the spare cells' stage, which starts from it.
+# longest chain: release 1.1's layout up to its routed repair, release 1.2's ECO, the spare cells, release
+# 1.4's change in metal and the layout sign-offs of releases 1.4 and 1.3. Release 1.2's ECO database is
+# checked through the spare cells' stage, which starts from it.
 # The flow stages take 8 threads, sign-off and equivalence 4 and the simulator 2, so the three tracks
 # ask for at most 16 at once.
 CI_TRACKS := checks layout side
-ci_track.checks := lists model-test xsim bench mutant-proof qfloor-model-test qfloor-xsim qfloor-mutant-proof qfloor-bench
-ci_track.layout := synth floorplan place final qfloor spares spares-final spares-layout-signoff
-ci_track.side := qfloor-synth spares-synth equiv check early qfloor-equiv spares-scan-sim spares-final-checks \
-                 spares-equiv-final spares-views spares-check spares-check-test
+ci_track.checks := lists model-test xsim bench mutant-proof qfloor-model-test qfloor-xsim qfloor-mutant-proof qfloor-bench \
+                   lost-model-test lost-xsim lost-rejects-proof lost-bench
+ci_track.layout := synth floorplan place final qfloor spares spares-final lost-change lost lost-final \
+                   lost-layout-signoff spares-layout-signoff
+ci_track.side := qfloor-synth spares-synth lost-synth equiv check early qfloor-equiv spares-check spares-check-test \
+                 spares-scan-sim spares-final-checks spares-equiv-final spares-views lost-change-test lost-spares-list \
+                 lost-scan-sim lost-final-checks lost-equiv-final lost-views
 
 # The layout sign-off takes 6 threads, so that its six timing sessions (two modes at three corners) start
 # together. Its constraint audits wait for all six and take about 20 minutes, so they start 4 minutes
 # sooner than with 4 threads. The side track's steps beside it take at most 8.
 ci_vars.spares-layout-signoff := SIGNOFF_THREADS=6
+ci_vars.lost-layout-signoff := SIGNOFF_THREADS=6
 
 # Release 1.1's own bench runs here for the lock, and the ECO's bench takes the mutants and coverage
 ci_vars.bench := BENCH_CHECKS=lock,design,bench
