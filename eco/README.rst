@@ -150,3 +150,53 @@ registers), and in ``reports/``: ``spares_leaves.tsv`` (every leaf tried, taken 
 figures before, with the load and extracted), ``spares_corners.rpt`` (setup, hold, clock slew and skew
 before and after at every corner and mode), ``spares_leaf_paths.rpt`` (the worst paths at the taken
 leaves before and after) and ``spares_changes.rpt`` (cells added, removed, resized and moved).
+
+Change in metal onto the spare cells
+------------------------------------
+
+Release 1.4's change (``make lost``, ``eco/lost.mk``) adds the lost-strip flag to release 1.3's final
+database, fill included, without adding, removing, moving or resizing a cell. It works in a copy patched
+with ``eco/qfloor.patch`` and then ``eco/lost.patch`` (``build/lost``), and it runs in three steps.
+
+#. ``make lost-change`` dumps the netlist and the instance places of the start (``eco/lost_dump.tcl``) and
+   runs ``eco/lost_cone.py``. The script matches the copy's synthesized netlist with the database as release
+   1.2's patch does, with the spare cells left out of the match, and finds the new register and the
+   registers whose next state changed. It writes the change as one small module (``change.sv``): the terms
+   of ``eco/lost_terms.sv``, read in over the ``QN`` nets of the registers that they name (on the copy of a
+   cloned register with the fewest loads), and each changed register's old data net ORed with its term.
+   ``tools/spare_map.sh`` synthesizes that module once for each variant of ``LOST_VARIANTS`` with every
+   master but the spare masters barred, and the script assigns each mapped cell to the nearest unused spare
+   of its master: the new register's cone first, from a ``clk`` spare flop on the tree and a chain nearest
+   the registers that its cone reads, then the rest, the farthest first. The variant whose new register's
+   cone is smallest and nearest its flop is taken. The edits are written as ``change.tcl`` (spare inputs
+   leave their tie net, the data pins move), applied to a copy of the database and proved equal to the
+   synthesized netlist by ``tools/spare_prove.sh``, with the new register paired with its spare flop.
+#. ``make lost`` runs ``eco/lost.tcl``: it sources ``change.tcl`` on the start database inside an
+   incremental global route, routes the nets that the change created, cut or joined with release 1.2's rule
+   for pins without access points (``route_changes``), and fails if a cell was added, removed, moved or
+   resized. It writes ``5_5_lost`` (database, DEF, SPEF) and reports the corners before and after and the
+   worst paths through the taken spares.
+#. ``make lost-final`` runs the copy's own final step, whose fill finds no gap, and the copy's checks and
+   views follow as before. ``make lost-spares-list`` writes the spare list with the taken spares marked.
+
+``make lost-change-test`` maps a wrong change (``STATUS[3]`` decoded at the ``ID`` address) and expects
+the proof to fail. ``make lost-rejects-proof`` proves the ``REJECTS`` add of the patched RTL for every start
+value and expects three broken adds to fail (``formal/rejects.mk``).
+
+.. table:: Files of the change in metal
+
+   =============================== ==========================================================================
+   file                            contents
+   =============================== ==========================================================================
+   ``eco/lost.patch``              the RTL, model and bench of release 1.4, applied after release 1.2's
+   ``eco/lost_terms.sv``           the new register's next state and the terms of read data bits 3 and 8
+   ``eco/lost_cone.py``            matching, mapping, assignment, edits and the proof
+   ``eco/lost_dump.tcl``           netlist and instance places of a database
+   ``eco/lost.tcl``                the change on the database and its routing
+   ``eco/lost_spares.py``          the spare list with the taken spares marked
+   ``eco/lost_picture.py``         draws the taken spares, the changed registers and the new wires
+   =============================== ==========================================================================
+
+The folder ``build/lost/build/flow/change`` holds ``change.sv``, one folder for each variant with its mapped
+netlist, ``assignment.tsv`` (each mapped cell, the spare that it took and the distance to its farthest load),
+``change.json``, ``change.tcl``, ``pairs.csv`` and the proof in ``check/``.
