@@ -167,7 +167,7 @@ CI_STEPS := lists bench mutant-proof model-test xsim synth equiv floorplan place
             qfloor-synth qfloor-equiv qfloor-model-test qfloor-xsim qfloor-mutant-proof qfloor-bench qfloor \
             spares-synth spares spares-final spares-scan-sim spares-final-checks spares-equiv-final spares-views \
             spares-check spares-check-test spares-layout-signoff \
-            lost-synth lost-model-test lost-xsim lost-rejects-proof lost-bench lost-change lost lost-final \
+            lost-synth lost-model-test lost-xsim lost-rejects-proof lost-bench lost-bench-test lost-change lost lost-final \
             lost-change-test lost-spares-list lost-scan-sim lost-final-checks lost-equiv-final lost-views \
             lost-layout-signoff
 CI_DIR := build/ci
@@ -202,6 +202,7 @@ ci_needs.lost-model-test := lost-synth
 ci_needs.lost-xsim := lost-synth
 ci_needs.lost-rejects-proof := lost-synth
 ci_needs.lost-bench := lost-synth
+ci_needs.lost-bench-test := lost-synth
 ci_needs.lost-change := spares-final spares-check lost-synth
 ci_needs.lost := lost-change
 ci_needs.lost-final := lost
@@ -222,7 +223,7 @@ ci_needs.lost-layout-signoff := lost-final
 # ask for at most 16 at once.
 CI_TRACKS := checks layout side
 ci_track.checks := lists model-test xsim bench mutant-proof qfloor-model-test qfloor-xsim qfloor-mutant-proof qfloor-bench \
-                   lost-model-test lost-xsim lost-rejects-proof lost-bench
+                   lost-model-test lost-xsim lost-rejects-proof lost-bench lost-bench-test
 ci_track.layout := synth floorplan place final qfloor spares spares-final lost-change lost lost-final \
                    lost-layout-signoff spares-layout-signoff
 ci_track.side := qfloor-synth spares-synth lost-synth equiv check early qfloor-equiv spares-check spares-check-test \

@@ -183,7 +183,7 @@ LOST_OWN_CHECKS := final-checks scan-sim xsim equiv-final views cell-classes
 lost-signoff: lost-final
 	@failed=""; \
 	for step in $(LOST_OWN_CHECKS); do $(LOST_MAKE) $$step || failed="$$failed $$step"; done; \
-	$(MAKE) lost-spares-list lost-change-test lost-rejects-proof || failed="$$failed lost-checks"; \
+	$(MAKE) lost-spares-list lost-change-test lost-rejects-proof lost-bench-test || failed="$$failed lost-checks"; \
 	(cd $(LOST_DIR) && signoff run $(LOST_CONFIG) $(SIGNOFF_RELEASE) -j $(SIGNOFF_THREADS)) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
@@ -199,3 +199,9 @@ lost-pictures: $(LOST_PICTURES)
 
 .PHONY: lost-spares-list lost-change-test lost-model-test lost-equiv lost-mutant-proof lost-bench lost-layout-signoff \
         lost-signoff lost-pictures
+
+# The bench's tlast run against ten wrong designs of LOST and the ID, each of which must fail
+lost-bench-test: $(LOST_DIR)/.patched
+	@python3 eco/lost_wrong.py --project $(LOST_DIR) --out $(LOST_DIR)/build/wrong --test tlast
+
+.PHONY: lost-bench-test
