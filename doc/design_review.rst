@@ -4,7 +4,7 @@ Gafftopsail-SRA design review
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan, each
 working concrete cases through it. A second reading of the plan against the requirements added the rows
 SR-1 to SR-5. The power recovery of release 1.1 was reviewed in the same way before its RTL changed, which
-added the rows PR-1 to PR-5, the quality floor ECO of release 1.2 added the rows QF-1 to QF-3, and the spare cells of release 1.3 the rows SP-1 and SP-2. Each row gives the failing case, its severity, the fix that the plan or the specification now
+added the rows PR-1 to PR-5, the quality floor ECO of release 1.2 added the rows QF-1 to QF-3, the spare cells of release 1.3 the rows SP-1 and SP-2, and the lost-strip flag of release 1.4 the row LO-1. Each row gives the failing case, its severity, the fix that the plan or the specification now
 carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -157,3 +157,8 @@ their plusargs (``test=NAME``).
      - serious
      - A leaf takes a spare flop only where the paths launched from its registers keep 20 ps of setup and the paths captured at them 5 ps of hold in both modes at every corner, for both clocks, checked before routing with the load and again on the extracted wires. A spare is stitched only behind a flop whose launched paths keep 22 ps, because its scan input loads that flop's output. Hold on the new scan links is repaired with buffers on those links alone, counted in ``cells_added``.
      - The stage's and the final layout's checks of every taken leaf, the sign-off's slack check in both modes at SS, FF and TT, and the worst paths launched and captured at the taken leaves before and after in the run record. R32: 0 of 58 leaves missing; worst launched setup on a taken leaf 22.4 ps, worst captured hold 8.5 ps; 155 hold buffers on new scan links in ``cells_added`` (1,054); slack 39 of 39 (setup +2.3 ps, hold +6.7 ps).
+   * - LO-1
+     - A sticky ``LOST`` flag that CLEAR resets cannot name the strip. Strips n and n+1 are both blinks, 698 ns apart. Software reads ``LOST`` after strip n, and strip n+1 ends between that read and the CLEAR that follows it, which erases strip n+1's setting. CLEAR also zeroes ``REJECTS``, which software reads today.
+     - moderate
+     - ``LOST`` describes the last strip counted in ``STRIPS``: it is loaded at each count with that strip's all-left-out bit, so a read in each strip period names the strip without a CLEAR. CLEAR still zeroes it, and a count in the CLEAR's cycle is counted after it (Interface, Lost strip).
+     - Bench run ``test=tlast`` against the model's rule: strips that leave out 4, 3, 4 and 4 windows read ``LOST`` 1, 0, 1, 1 after each count; CLEAR swept around the counts of eight lost strips, one trial in the count's own cycle, which reads ``LOST`` 1 with ``STRIPS`` 1 and ``REJECTS`` 4; STATUS reads swept around setting and clearing counts. ``make lost-bench-test``: the run fails on each of ten wrong designs, among them a sticky ``LOST``, a CLEAR that wins over the count and a CLEAR that keeps ``LOST`` (10 of 10 caught). R37: bench 16 of 16.

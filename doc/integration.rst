@@ -108,6 +108,25 @@ what each holds.
   scan patterns stay valid, and its leaf was checked with the flop's load. The list
   ``sra_spares.csv`` gives each spare's name, master, place, cluster, type, clock, leaf, chain and position.
 
+Software and release 1.4
+------------------------
+
+Release 1.4 adds ``STATUS[3]`` ``LOST`` and reads version 3 in ``ID`` (0x5352_0301). ``LOST`` tells whether
+the strip last counted in ``STRIPS`` left out all four windows, as in a blink. It is loaded with each such
+count and is not sticky, so read ``STATUS`` once in each strip period to learn whether that strip was lost,
+without a CLEAR and without reading ``REJECTS`` before and after it. CLEAR and ``rst_n`` zero it. The
+interface document gives the rules where a count meets a CLEAR or a read. With ``QFLOOR`` at 0 no window is
+left out and ``LOST`` stays 0, so software that does not know the bit sees release 1.2's block. Read
+``ID`` to find out whether ``LOST`` is there: releases 1.2 and 1.3 read version 2, and 0 in ``STATUS[3]``.
+
+The change was made in metal alone on release 1.3's final database: every cell, fill included, keeps its
+master and its place, and ports, pins, outline and clocks are release 1.3's. It took 25 spare gates and one
+spare ``clk`` flop (``spare_csr_sdf_1``), which now holds ``LOST``. That flop keeps its clock, its leaf and
+its place in scan chain 10, so the chain order and the scan patterns of release 1.3 stay valid, but it no
+longer holds 0 in functional mode. The list ``sra_spares.csv`` of release 1.4 marks the spares that the
+change took (``used`` 1, and in ``use`` the gate or register that each now carries); the others remain
+free for a later change. The views are made from the changed database, and the README gives their figures.
+
 Test
 ----
 

@@ -133,8 +133,22 @@ lost-rejects-proof: $(LOST_DIR)/.patched
 lost-final: lost $(LOST_DIR)/.patched lost-synth
 	@$(LOST_MAKE) final
 
-lost-scan-sim lost-final-checks lost-equiv-final lost-views lost-cell-classes lost-xsim: lost-%: lost-final
+lost-scan-sim lost-final-checks lost-views lost-cell-classes lost-xsim: lost-%: lost-final
 	@$(LOST_MAKE) $*
+
+# Equivalence of the final netlist with the RTL, in two links
+# The new register sits in a spare flop under the spare's own name, which the proof against the RTL cannot
+# pair (the copy's equiv-final ends without an answer). The final netlist is therefore proved equal to the
+# synthesized netlist with that pair named, and the synthesized netlist equal to the RTL by the copy's equiv.
+lost-equiv-final: lost-final
+	@$(LOST_MAKE) equiv
+	@echo "lost equivalence: $(LOST_FLOW)/final.v against $(LOST_NETLIST), log in $(LOST_FLOW)/equiv_spares.log"
+	@PROVE_LIBS="$(LIB_SS)" PROVE_WALL=$(LOST_PROOF_WALL) PROVE_THREADS=$(SIGNOFF_THREADS) python3 eco/lost_equiv.py \
+	    --synth $(LOST_NETLIST) --final $(LOST_FLOW)/final.v --clones $(LOST_FLOW)/clone_map.csv \
+	    --pairs $(LOST_CHANGE)/pairs.csv --prove tools/spare_prove.sh --out $(LOST_FLOW)/equiv_spares \
+	    > $(LOST_FLOW)/equiv_spares.log 2>&1 || { tail -5 $(LOST_FLOW)/equiv_spares.log; exit 1; }
+	@grep -E "^prove: job" $(LOST_FLOW)/equiv_spares.log | cut -c1-200
+	@echo "lost equivalence: the final netlist equals the synthesized netlist, which equals the RTL"
 
 .PHONY: lost-final lost-scan-sim lost-final-checks lost-equiv-final lost-views lost-cell-classes lost-xsim
 
@@ -178,11 +192,12 @@ lost-layout-signoff: lost-final
 	    --out build/signoff-layout
 
 # Whole sign-off of release 1.4, with the design's own checks on the changed database
-LOST_OWN_CHECKS := final-checks scan-sim xsim equiv-final views cell-classes
+LOST_OWN_CHECKS := final-checks scan-sim xsim views cell-classes
 
 lost-signoff: lost-final
 	@failed=""; \
 	for step in $(LOST_OWN_CHECKS); do $(LOST_MAKE) $$step || failed="$$failed $$step"; done; \
+	$(MAKE) lost-equiv-final || failed="$$failed lost-equiv-final"; \
 	$(MAKE) lost-spares-list lost-change-test lost-rejects-proof lost-bench-test || failed="$$failed lost-checks"; \
 	(cd $(LOST_DIR) && signoff run $(LOST_CONFIG) $(SIGNOFF_RELEASE) -j $(SIGNOFF_THREADS)) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

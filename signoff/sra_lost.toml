@@ -5,12 +5,12 @@
 include = ["signoff/sra.toml"]
 name = "sra-lost"
 
-# The change takes spare cells and reroutes nets on the routing layers, and keeps every cell, fill included,
-# in its place
+# The change keeps every cell, fill included, in its place, and reroutes only the nets that it cut, joined
+# or created. Those run on M1 to M7 and V1 to V6 (run R37), so the masks above them are held.
 [frozen]
 start = "build/start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "a change in metal on release 1.3's final database, onto its spare cells"
 
 [[goal]]
@@ -29,6 +29,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The change cut, joined or created 50 nets, and the sign-off counts 51 rerouted (R37)
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 56
