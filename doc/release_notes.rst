@@ -1,6 +1,69 @@
 Gafftopsail-SRA release notes
 =============================
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``STATUS[3]`` ``LOST``, which tells whether the strip last counted in ``STRIPS`` left out
+all four windows, and reads version 3 in ``ID`` (0x5352_0301). The interface document's Lost strip section
+gives the rule, and review row LO-1 says why the flag is loaded with each strip and not sticky. With
+``QFLOOR`` at 0 ``LOST`` stays 0 and every other output is release 1.2's.
+
+The change was made in metal alone on release 1.3's final database, fill included: no cell was added,
+removed, moved or resized. Its logic was synthesized onto the spare masters only, each mapped cell took the
+nearest unused spare of its master, and ``LOST`` took a spare ``clk`` flop that was already on the tree and
+on a scan chain. ``eco/lost.patch`` holds the RTL, model and bench, and make applies it after release 1.2's
+patch to a copy of the project in ``build/lost``. The steps are ``make lost-change`` (mapping, assignment,
+edits and their proof), ``make lost`` (the edits on the database and the routing of the changed nets) and
+``make lost-final``, and ECO notes in ``eco/README.rst`` describe them. Its sign-off configuration is
+``signoff/sra_lost.toml``, run from the copy's root by ``make signoff``. Ports, pins, outline, the turnaround
+(23 cycles) and the strip period (1,047 cycles) are release 1.3's.
+
+Changes
+~~~~~~~
+
+- RTL: one register ``lost`` in ``sra_csr`` on ``clk``, loaded in the cycle of ``ev_strip_done`` with
+  ``strip_rejects[2]`` (the registered left-out count, whose bit 2 marks four), zeroed by a CLEAR without a
+  count and by ``rst_n``, and read in ``STATUS[3]``; the ``ID`` version byte is 3.
+- Layout: 25 spare gates (10 ``NAND2x1``, 8 ``NOR2x1``, 5 ``INVx1``, one ``OAI22x1`` and one ``XOR2x2``) and
+  the spare flop ``spare_csr_sdf_1``, which now holds ``LOST``; the data pins of ``u_csr.read_data[3]`` and
+  ``u_csr.read_data[8]`` move to the new logic, whose old data nets stay as one input of it. 50 nets were
+  created, cut or joined and routed again, on M1 to M7 and V1 to V6; V7, M8, V8 and M9 are unchanged.
+- The spare list ``sra_spares.csv`` marks the 26 spares that the change took (``used``, ``use``).
+- Tests: the bench's ``tlast`` run holds the lost-strip sequence, the core reset with ``LOST`` set and the
+  STATUS reads and CLEARs swept around ``LOST`` loads, and every STATUS read of every run checks bit 3.
+  ``make lost-bench-test`` runs ``tlast`` against ten wrong designs of ``LOST`` and the ``ID``, and
+  ``make lost-rejects-proof`` proves the ``REJECTS`` add for every start value (``formal/rejects.mk``),
+  rejecting three broken adds, one of which only breaks the carry into bit 8. ``make lost-change-test``
+  shows the proof of the changed database failing on a wrong change.
+- Equivalence of the final netlist with the RTL runs in two links (``make lost-equiv-final``), because the
+  new register sits in a spare flop under the spare's name.
+- CI builds release 1.4's copy, its bench with mutants and coverage, its checks and the chain of stages, and
+  runs its layout sign-off beside release 1.3's.
+
+Release 1.3 stays at its commit, 1622685, release 1.2 at 708885d, release 1.1 at b59443e and release 1.0 at
+1384de6.
+
+Known limits and open items of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The change reroutes the whole of each existing net that it joins, and those nets reach M7, so the fix
+  changes 13 masks (M1 to M7 and V1 to V6). Restricting the global route of the changed nets to M4 changed
+  nothing, because the incremental route reroutes a joined net in full. Holding the other nets' wires and
+  routing only the new branches in a session of its own was not tried.
+- The read data terms decode ``read_word`` from its ten register bits in new gates, although the database
+  has decodes of the same words; reusing them would take fewer spares. The taken gates of the read data
+  stand up to 51.7 um from their farthest load, in four clusters, and the worst path through them keeps
+  53.7 ps of setup on ``lite_clk``.
+- The proof of the changed database gives no answer (exit 2), not a difference, on the wrong change of
+  ``make lost-change-test``; the test counts any result but a pass as the expected failure.
+- The sign-off's mutant draw holds no mutant in the new logic. The ten wrong designs of
+  ``make lost-bench-test`` stand in for it, and all ten fail the ``tlast`` run.
+- The bench cannot raise a ``tlast`` error flag in the cycle of a ``LOST`` load, so a read that mixes the
+  flags of two cycles is tested only with the flags held.
+- The open items of release 1.3 below still hold, except ``REJECTS`` bits 8 to 31, which the formal proof
+  now covers.
+
 Release 1.3
 -----------
 

@@ -207,7 +207,7 @@ LOST_PICTURES := $(LOST_FLOW)/lost_block.png $(LOST_FLOW)/lost_small.png $(LOST_
 
 $(LOST_PICTURES): $(LOST_FLOW)/5_5_lost.def eco/lost_picture.py
 	$(KLAYOUT) -zz -r eco/lost_picture.py -rd design=$< -rd change=$(LOST_CHANGE)/change.json \
-	    -rd lefs="$(SC_LEF) $(MACRO_LEF)" -rd out=$@ -rd width=$(if $(findstring small,$@),420,1200) \
+	    -rd lefs="$(SC_LEF) $(MACRO_LEF)" -rd out=$@ -rd width=$(if $(findstring small,$@),420,$(if $(findstring region,$@),500,1200)) \
 	    $(if $(findstring region,$@),-rd region=1)
 
 lost-pictures: $(LOST_PICTURES)
