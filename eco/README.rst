@@ -181,7 +181,15 @@ with ``eco/qfloor.patch`` and then ``eco/lost.patch`` (``build/lost``), and it r
 
 ``make lost-change-test`` maps a wrong change (``STATUS[3]`` decoded at the ``ID`` address) and expects
 the proof to fail. ``make lost-rejects-proof`` proves the ``REJECTS`` add of the patched RTL for every start
-value and expects three broken adds to fail (``formal/rejects.mk``).
+value and expects three broken adds to fail (``formal/rejects.mk``). ``make lost-bench-test``
+(``eco/lost_wrong.py``) runs the bench's ``tlast`` run on the right design and then on ten wrong designs of
+``LOST`` and the ``ID``, each made by an edit of ``rtl/sra_csr.sv`` in a copy, and fails unless the right one
+passes and every wrong one fails.
+
+The copy's own proof of the final netlist against the RTL ends without an answer, because the new register
+sits in a spare flop under the spare's name. ``make lost-equiv-final`` proves the final netlist equal to the
+synthesized netlist with that pair named (``eco/lost_equiv.py`` and ``tools/spare_prove.sh``) after the copy's
+``equiv`` has proved the synthesized netlist equal to the RTL.
 
 .. table:: Files of the change in metal
 
@@ -195,6 +203,8 @@ value and expects three broken adds to fail (``formal/rejects.mk``).
    ``eco/lost.tcl``                the change on the database and its routing
    ``eco/lost_spares.py``          the spare list with the taken spares marked
    ``eco/lost_picture.py``         draws the taken spares, the changed registers and the new wires
+   ``eco/lost_wrong.py``           the bench against wrong designs of ``LOST``
+   ``eco/lost_equiv.py``           the final netlist against the synthesized one, the spare flop paired
    =============================== ==========================================================================
 
 The folder ``build/lost/build/flow/change`` holds ``change.sv``, one folder for each variant with its mapped
