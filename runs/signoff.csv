@@ -18,6 +18,25 @@ sra,synth_cells,66676
 sra,timed_endpoints,60004
 sra,turnaround_at_freeze,23
 sra,wire_length_um,558339
+sra-lost,ascans_per_us,22.9226
+sra-lost,bench_lane_groups,1
+sra-lost,bench_strip_cycles,1047
+sra-lost,bench_turnaround_cycles,23
+sra-lost,cell_area_um2,13897.9
+sra-lost,core_area_um2,48466.6
+sra-lost,die_area_um2,50395.6
+sra-lost,excepted_endpoints,352
+sra-lost,exceptions,9
+sra-lost,hold_slack_ns,0.006733
+sra-lost,max_delays_ns,4.66667
+sra-lost,period_ns,0.666667
+sra-lost,power_mw,86.8619
+sra-lost,setup_slack_ns,0.002303
+sra-lost,strip_cycles_over_plan,-15
+sra-lost,synth_cells,67109
+sra-lost,timed_endpoints,60288
+sra-lost,turnaround_at_freeze,23
+sra-lost,wire_length_um,569467
 sra-qfloor,ascans_per_us,22.9226
 sra-qfloor,bench_lane_groups,1
 sra-qfloor,bench_strip_cycles,1047
