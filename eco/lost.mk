@@ -133,7 +133,7 @@ lost-rejects-proof: $(LOST_DIR)/.patched
 lost-final: lost $(LOST_DIR)/.patched lost-synth
 	@$(LOST_MAKE) final
 
-lost-scan-sim lost-final-checks lost-views lost-cell-classes lost-xsim: lost-%: lost-final
+lost-scan-sim lost-final-checks lost-views lost-cell-classes: lost-%: lost-final
 	@$(LOST_MAKE) $*
 
 # Equivalence of the final netlist with the RTL, in two links
@@ -180,7 +180,7 @@ lost-change-test: $(LOST_CHANGE)/change.tcl
 	@echo "lost change test: the proof rejects the wrong change"
 
 # Checks of the patched sources
-lost-model-test lost-equiv lost-mutant-proof: lost-%: $(LOST_DIR)/.patched
+lost-model-test lost-xsim lost-equiv lost-mutant-proof: lost-%: $(LOST_DIR)/.patched
 	@$(LOST_MAKE) $*
 
 lost-bench: $(LOST_DIR)/.patched
