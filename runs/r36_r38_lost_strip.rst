@@ -190,3 +190,32 @@ in the new logic. Coverage: lines 99.84%, branches 99.75%.
    spare cells free                   899                  873
    frozen                             7 of 7               9 of 9
    ================================== ==================== ====================
+
+R38: the release run
+--------------------
+
+``make signoff`` from a clean clone of the release commit df17858, which holds R37's rows in
+``runs/signoff.csv`` and whose build steps are those of 8e64b3e, with the release bars (103 minutes). The
+final DEF is byte for byte that of R37.
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 265 s
+   PASS  slack        39 of 39 items passed, 677 s
+   PASS  equiv        6 of 6 items passed, 1678 s
+   PASS  bench        16 of 16 items passed, 2076 s
+   PASS  gatesim      24 of 24 items passed, 3113 s
+   PASS  rtl          7 of 7 items passed, 3664 s
+   PASS  mutants      2 of 2 items passed, 3676 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sra-lost: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Its figures are R37's: setup +2.3 ps, hold +6.7 ps, 86.86 mW, drop 1.79% (VDD), 81,325 cells, 0 cells
+added, removed, moved or resized and 51 nets rerouted.
+
+What was not run or not judged: the lock check had nothing to compare in the clones (it passes in the project
+checkout); the kit has no antenna rules; the DRC deck judges the windows that sign-off samples, and 74,086
+markers in 16 rules that stock blocks break too are not judged; LVS traces metal and vias to the cells' pins
+without device extraction; the rtl check rests 57 of 61,085 compare points on random runs.
+
