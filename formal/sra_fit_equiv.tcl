@@ -18,7 +18,7 @@ yosys opt_clean
 yosys equiv_make -blacklist $unpaired_list sra_fit sra_fit_mutant equiv
 yosys hierarchy -top equiv
 yosys opt_clean
-yosys select -assert-count 11 o:*
+yosys select -assert-count 12 o:*
 set unpaired_file [open $unpaired_list]
 foreach name [split [string trim [read $unpaired_file]] "\n"] {
     yosys select -assert-count 1 w:${name}_gold

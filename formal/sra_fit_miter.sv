@@ -15,6 +15,7 @@ module sra_fit_miter #(
   input logic         pk_sof,
   input logic         pk_bank,
   input logic [143:0] gain_snap,
+  input logic [7:0]   floor_snap,
   input logic         lane_stall_next
 );
 
@@ -27,6 +28,7 @@ module sra_fit_miter #(
     logic        strip_start;
     logic        field_bank;
     logic [31:0] field_quality;
+    logic [3:0]  field_keep;
     logic        row_first;
     logic [43:0] row_low;
     logic [19:0] row_phase;
@@ -48,6 +50,7 @@ module sra_fit_miter #(
     .pk_sof          (pk_sof),
     .pk_bank         (pk_bank),
     .gain_snap       (gain_snap),
+    .floor_snap      (floor_snap),
     .lane_stall_next (lane_stall_next),
     .commit_valid    (gold_out.commit_valid),
     .commit_shift    (gold_out.commit_shift),
@@ -57,6 +60,7 @@ module sra_fit_miter #(
     .strip_start     (gold_out.strip_start),
     .field_bank      (gold_out.field_bank),
     .field_quality   (gold_out.field_quality),
+    .field_keep      (gold_out.field_keep),
     .row_first       (gold_out.row_first),
     .row_low         (gold_out.row_low),
     .row_phase       (gold_out.row_phase)
@@ -75,6 +79,7 @@ module sra_fit_miter #(
     .pk_sof          (pk_sof),
     .pk_bank         (pk_bank),
     .gain_snap       (gain_snap),
+    .floor_snap      (floor_snap),
     .lane_stall_next (lane_stall_next),
     .commit_valid    (mutant_out.commit_valid),
     .commit_shift    (mutant_out.commit_shift),
@@ -84,6 +89,7 @@ module sra_fit_miter #(
     .strip_start     (mutant_out.strip_start),
     .field_bank      (mutant_out.field_bank),
     .field_quality   (mutant_out.field_quality),
+    .field_keep      (mutant_out.field_keep),
     .row_first       (mutant_out.row_first),
     .row_low         (mutant_out.row_low),
     .row_phase       (mutant_out.row_phase)
@@ -128,11 +134,14 @@ module sra_fit_miter #(
       gold.pending_step0 == mutant.pending_step0 && gold.pending_step1 == mutant.pending_step1 &&
       gold.pending_quality0 == mutant.pending_quality0 && gold.pending_quality1 == mutant.pending_quality1 &&
       gold.pending_quality2 == mutant.pending_quality2 &&
+      gold.pending_keep0 == mutant.pending_keep0 && gold.pending_keep1 == mutant.pending_keep1 &&
+      gold.pending_keep2 == mutant.pending_keep2 &&
       gold.active_anchor0 == mutant.active_anchor0 && gold.active_anchor1 == mutant.active_anchor1 &&
       gold.active_anchor2 == mutant.active_anchor2 && gold.active_anchor3 == mutant.active_anchor3 &&
       gold.active_step0 == mutant.active_step0 && gold.active_step1 == mutant.active_step1 &&
       gold.active_step2 == mutant.active_step2 && gold.active_quality == mutant.active_quality &&
       gold.last_quality == mutant.last_quality && gold.active_offset == mutant.active_offset &&
+      gold.active_keep == mutant.active_keep && gold.last_keep == mutant.last_keep &&
       gold.active_sof == mutant.active_sof && gold.active_bank == mutant.active_bank &&
 
       // Clock gate latches

@@ -16,6 +16,8 @@ PIXELS_PER_BEAT = 8
 GAIN_ENTRIES = 16
 GAIN_ONE = 256
 SUM_MASK = (1 << 32) - 1
+COUNT_MASK = (1 << 32) - 1
+ID_VERSION = 3
 
 ROM = coefficient_rom()
 RESET_GAINS = [16 * band for band in range(GAIN_ENTRIES)]
@@ -36,6 +38,11 @@ def sign(value):
 
 # Header and registers
 
+def id_register(lane_groups):
+    # ID: 0x5352, the version and the number of lane groups
+    return (0x5352 << 16) | (ID_VERSION << 8) | lane_groups
+
+
 def decode_header(tuser):
     return to_signed(tuser & 0xFF, 8), (tuser >> 8) & 1
 
@@ -47,6 +54,14 @@ def encode_header(offset, sof, reserved=0):
 def store_gain(value):
     # A write above one is held at one
     return min(value, GAIN_ONE)
+
+
+def store_floor(value):
+    return value & 0xFF
+
+
+def window_kept(quality, floor):
+    return quality >= floor
 
 
 def fit_register(shift, quality):
@@ -210,8 +225,10 @@ def resample(live, offset, shifts):
 
 # Accumulation
 
-def accumulate(psum_in, out, qualities):
-    return [[(psum_in[a][d] + qualities[d >> 6] * out[a][d]) & SUM_MASK for d in range(DEPTHS)]
+def accumulate(psum_in, out, qualities, kept=None):
+    # A window left out by the floor adds nothing to its rows
+    weights = [q if kept is None or kept[w] else 0 for w, q in enumerate(qualities)]
+    return [[(psum_in[a][d] + weights[d >> 6] * out[a][d]) & SUM_MASK for d in range(DEPTHS)]
             for a in range(ASCANS)]
 
 
@@ -233,6 +250,10 @@ class StripResult:
     shifts: list
     resampled: list
     psum_out: list
+    floor: int = 0
+    kept: list = None
+    rejected: int = 0
+    lost: int = 0
 
     def fit_registers(self):
         return [fit_register(self.field[w], self.qualities[w]) for w in range(WINDOWS)]
@@ -246,12 +267,23 @@ class SraModel:
         self.reset()
 
     def reset(self):
-        # The core reset makes the next strip start a frame
+        # The core reset makes the next strip start a frame and zeroes REJECTS and LOST
         self.field = [0] * WINDOWS
         self.after_reset = True
+        self.rejects = 0
+        self.lost = 0
 
-    def run_strip(self, live, ref, tuser, gains, restart, psum_in):
+    def clear(self):
+        self.rejects = 0
+        self.lost = 0
+
+    def status(self, errors=0):
+        # STATUS: the sticky tlast error flags in bits 2 to 0, LOST in bit 3
+        return (errors & 0x7) | (self.lost << 3)
+
+    def run_strip(self, live, ref, tuser, gains, restart, psum_in, floor=0):
         offset, sof = decode_header(tuser)
+        floor = store_floor(floor)
         frame_start = int(bool(sof or restart or self.after_reset))
         table = [store_gain(value) for value in gains]
 
@@ -268,9 +300,16 @@ class SraModel:
         shifts = interpolate_shift(previous, committed)
         resampled = resample(live, offset, shifts)
         qualities = [peak.quality for peak in peaks]
-        psum_out = accumulate(psum_in, resampled, qualities)
+        kept = [window_kept(quality, floor) for quality in qualities]
+        psum_out = accumulate(psum_in, resampled, qualities, kept)
 
+        # The fit keeps the raw quality, and REJECTS counts when the strip's last beat leaves
+        # and LOST then tells whether this strip left out all four windows
+        rejected = kept.count(False)
+        self.rejects = (self.rejects + rejected) & COUNT_MASK
+        lost = int(rejected == WINDOWS)
+        self.lost = lost
         self.field = committed
         self.after_reset = False
         return StripResult(offset, sof, frame_start, table, windows, peaks, fold, gain_used, previous,
-                           committed, qualities, shifts, resampled, psum_out)
+                           committed, qualities, shifts, resampled, psum_out, floor, kept, rejected, lost)

@@ -10,6 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases
+import sra_model
 from coefficients import coefficient_rom
 from sra_model import (ASCANS, BEATS, DEPTHS, GAIN_ENTRIES, GAIN_ONE, LAGS, RESET_GAINS, WINDOWS, SraModel,
                        encode_header, estimate_peak, fit_register, fit_window, store_gain, to_signed,
@@ -254,6 +255,14 @@ def test_case_format():
             assert all(len(line) == width for line in lines[1:]), f"{name}/{key}.hex: line width"
         assert (CASES / name / "trace.txt").read_text().startswith(gen_cases.HEADER + "\n")
 
+        if name in gen_cases.FLOOR_CASES:
+            for key in gen_cases.FLOOR_KEYS:
+                lines = (CASES / name / f"{key}.hex").read_text().splitlines()
+                assert lines[0] == gen_cases.HEADER, f"{name}/{key}.hex: first line {lines[0]!r}"
+                assert all(len(line) == gen_cases.DIGITS[key] for line in lines[1:]), f"{name}/{key}.hex"
+        else:
+            assert not any((CASES / name / f"{key}.hex").exists() for key in gen_cases.FLOOR_KEYS), name
+
         data = read_case(name)
         count = data["count"][0]
         assert 1 <= count <= 16, f"{name}: {count} strips"
@@ -388,6 +397,240 @@ def test_weak_case_peaks():
     assert near_ties >= 12, near_ties
     assert max(spreads) < 256, spreads
     assert any(gain != RESET_GAINS[band] for band, gain in enumerate(results[0].gains))
+
+
+# Quality floor
+
+def floor_strips():
+    # The first strips of the floors case, with their qualities spread over the range
+    return gen_cases.case_floors()[:4]
+
+
+def run_floored(strips, floors):
+    model = SraModel()
+    results = [model.run_strip(spec["live"], spec["ref"], spec["tuser"], spec["gains"], spec["restart"],
+                               spec["psum_in"], floor) for spec, floor in zip(strips, floors)]
+    return model, results
+
+
+def release_1_1_sums(psum_in, resampled, qualities):
+    return [[(psum_in[a][d] + qualities[d >> 6] * resampled[a][d]) % (1 << 32) for d in range(DEPTHS)]
+            for a in range(ASCANS)]
+
+
+def test_floor_zero_is_release_1_1():
+    strips = floor_strips()
+    model, results = run_floored(strips, [0] * len(strips))
+    for n, (spec, result) in enumerate(zip(strips, results)):
+        assert result.rejected == 0 and all(result.kept), f"strip {n}: {result.kept}"
+        assert result.psum_out == release_1_1_sums(spec["psum_in"], result.resampled, result.qualities), n
+    assert model.rejects == 0
+
+
+def test_floor_above_every_quality():
+    strips = floor_strips()
+    plain = run_floored(strips, [0] * len(strips))[1]
+    model, results = run_floored(strips, [255] * len(strips))
+    expected_rejects = 0
+    for n, (spec, base, result) in enumerate(zip(strips, plain, results)):
+        below = [q < 255 for q in base.qualities]
+        expected_rejects += sum(below)
+        for a in range(ASCANS):
+            for d in range(DEPTHS):
+                want = spec["psum_in"][a][d] if below[d >> 6] else base.psum_out[a][d]
+                assert result.psum_out[a][d] == want, f"strip {n} A-scan {a} depth {d}"
+        # The fit, its recursion and FIT keep the raw quality
+        assert result.fit_registers() == base.fit_registers(), n
+        assert result.field == base.field and result.shifts == base.shifts, n
+    assert any(all(q < 255 for q in base.qualities) for base in plain)
+    assert model.rejects == expected_rejects, (model.rejects, expected_rejects)
+
+
+def test_mid_floor_leaves_out_windows_below():
+    strips = floor_strips()
+    plain = run_floored(strips, [0] * len(strips))[1]
+
+    # Put each strip's floor on one of its own qualities, so that q == floor is kept and q == floor - 1 is not
+    floors = [sorted(base.qualities)[1 + n % 3] for n, base in enumerate(plain)]
+    model, results = run_floored(strips, floors)
+    left_out_total = 0
+    for n, (spec, base, result, floor) in enumerate(zip(strips, plain, results, floors)):
+        left_out = [q < floor for q in base.qualities]
+        assert 0 < sum(left_out) < WINDOWS, f"strip {n}: floor {floor}, qualities {base.qualities}"
+        assert result.kept == [not out for out in left_out], n
+        assert result.rejected == sum(left_out), n
+        left_out_total += sum(left_out)
+        for a in range(ASCANS):
+            for d in range(DEPTHS):
+                want = spec["psum_in"][a][d] if left_out[d >> 6] else base.psum_out[a][d]
+                assert result.psum_out[a][d] == want, f"strip {n} A-scan {a} depth {d}"
+        assert result.fit_registers() == base.fit_registers(), n
+    assert model.rejects == left_out_total
+
+    # One below the lowest quality keeps every window, and the floor keeps only its low byte
+    lowest = min(plain[0].qualities)
+    result = run_floored(strips[:1], [lowest])[1][0]
+    assert result.rejected == 0 and result.psum_out == plain[0].psum_out
+    result = run_floored(strips[:1], [lowest + 1 + 0x100])[1][0]
+    assert result.floor == lowest + 1 and result.rejected == plain[0].qualities.count(lowest)
+
+
+def test_each_strip_uses_its_own_floor():
+    strips = floor_strips()
+    plain = run_floored(strips, [0] * len(strips))[1]
+    floors = [255, 0, 255, 0]
+    results = run_floored(strips, floors)[1]
+    for n, (spec, base, result) in enumerate(zip(strips, plain, results)):
+        if floors[n]:
+            assert result.rejected == sum(q < 255 for q in base.qualities), n
+        else:
+            assert result.psum_out == base.psum_out and result.rejected == 0, n
+        assert result.field == base.field, n
+
+
+def test_rejects_counter():
+    model = SraModel()
+    model.rejects = (1 << 32) - 2
+    strips = floor_strips()
+    result = model.run_strip(strips[0]["live"], strips[0]["ref"], strips[0]["tuser"], strips[0]["gains"], 0,
+                             strips[0]["psum_in"], 255)
+    assert result.rejected >= 3, result.rejected
+    assert model.rejects == result.rejected - 2, model.rejects
+    model.clear()
+    assert model.rejects == 0
+    model.rejects = 5
+    model.reset()
+    assert model.rejects == 0
+
+
+def test_floor_tests_fail_on_wrong_models():
+    # Each floor test must fail on some wrong model, and each wrong model must fail some floor test
+    tests = (test_floor_zero_is_release_1_1, test_floor_above_every_quality, test_mid_floor_leaves_out_windows_below,
+             test_each_strip_uses_its_own_floor, test_rejects_counter)
+    right = {name: getattr(sra_model, name) for name in ("window_kept", "accumulate", "COUNT_MASK")}
+    plain_accumulate = right["accumulate"]
+    wrong = {
+        "q above the floor kept": {"window_kept": lambda quality, floor: quality > floor},
+        "q at or below the floor kept": {"window_kept": lambda quality, floor: quality <= floor},
+        "floor ignored in the sums": {"accumulate": lambda psum_in, out, qualities, kept=None:
+                                      plain_accumulate(psum_in, out, qualities)},
+        "left-out window adds q/2": {"accumulate": lambda psum_in, out, qualities, kept=None:
+                                     plain_accumulate(psum_in, out, [q if k else q // 2
+                                                                     for q, k in zip(qualities, kept)])},
+        "REJECTS not wrapped": {"COUNT_MASK": (1 << 33) - 1},
+    }
+    failing = set()
+    try:
+        for name, patches in wrong.items():
+            for key, value in patches.items():
+                setattr(sra_model, key, value)
+            failed = []
+            for test in tests:
+                try:
+                    test()
+                except AssertionError:
+                    failed.append(test.__name__)
+            for key, value in right.items():
+                setattr(sra_model, key, value)
+            print(f"  wrong model, {name}: fails {', '.join(failed) or 'nothing'}")
+            assert failed, f"no floor test fails with {name}"
+            failing.update(failed)
+    finally:
+        for key, value in right.items():
+            setattr(sra_model, key, value)
+    assert failing == {test.__name__ for test in tests}, sorted(failing)
+
+
+def test_floor_case_coverage():
+    data = read_case("floors")
+    count = data["count"][0]
+    qualities = [[(data["fit"][4 * n + w] >> 16) & 0xFF for w in range(WINDOWS)] for n in range(count)]
+    met = gen_cases.goals_met(qualities, data["floor"])
+    wanted = {("count", k) for k in range(WINDOWS + 1)}
+    wanted |= {(f"floor bit stuck at {value}", bit) for bit in range(8) for value in (0, 1)}
+    wanted |= {(goal,) for goal in ("quality equal to the floor", "quality one below the floor",
+                                    "zero quality left out", "full quality at the full floor")}
+    wanted |= {(goal, w) for w in range(WINDOWS) for goal in ("window left out", "window kept above a floor",
+                                                              "previous floor shows", "next floor shows")}
+    assert not wanted - met, sorted(wanted - met, key=str)
+    assert data["rejects"] == [sum(q < floor for q in strip) for strip, floor in zip(qualities, data["floor"])]
+    assert all(data["floor"][n] != data["floor"][n + 1] for n in range(count - 1)), data["floor"]
+
+
+# Lost strip flag
+
+def test_lost_flag():
+    # Strips none of whose qualities is 255, so that a floor of 255 leaves out all four windows
+    strips = [gen_cases.case_floors()[n] for n in (0, 1, 3, 4)]
+    plain = run_floored(strips, [0] * len(strips))[1]
+    assert all(result.lost == 0 for result in plain)
+    assert all(max(base.qualities) < 255 for base in plain), [base.qualities for base in plain]
+
+    # All four left out sets LOST, three left out clears it, two lost strips in a row keep it set
+    three = [sorted(base.qualities)[3] for base in plain]
+    assert all(sum(q < floor for q in base.qualities) == 3 for base, floor in zip(plain, three)), three
+    model = SraModel()
+    seen = []
+    for spec, floor in zip(strips, [255, three[1], 255, 255]):
+        result = model.run_strip(spec["live"], spec["ref"], spec["tuser"], spec["gains"], spec["restart"],
+                                 spec["psum_in"], floor)
+        seen.append((result.rejected, result.lost, model.lost, model.status()))
+    assert seen == [(4, 1, 1, 8), (3, 0, 0, 0), (4, 1, 1, 8), (4, 1, 1, 8)], seen
+    assert model.status(0x5) == 0xD
+
+    # CLEAR and the core reset zero it, and a strip after the clear sets it again
+    model.clear()
+    assert model.lost == 0 and model.status() == 0
+    result = model.run_strip(strips[0]["live"], strips[0]["ref"], strips[0]["tuser"], strips[0]["gains"], 0,
+                             strips[0]["psum_in"], 255)
+    assert result.lost == 1 and model.lost == 1
+    model.reset()
+    assert model.lost == 0 and model.rejects == 0
+
+
+def test_id_register():
+    assert sra_model.id_register(1) == 0x5352_0301
+    assert sra_model.id_register(2) == 0x5352_0302
+
+
+def test_lost_tests_fail_on_wrong_models():
+    # Each wrong rule for LOST must fail the lost flag test
+    right_run = SraModel.run_strip
+    right_clear = SraModel.clear
+
+    def lost_at_three(self, *args, **kwargs):
+        result = right_run(self, *args, **kwargs)
+        self.lost = int(result.rejected >= 3)
+        return result
+
+    def sticky(self, *args, **kwargs):
+        before = self.lost
+        result = right_run(self, *args, **kwargs)
+        self.lost |= before
+        return result
+
+    def clear_keeps(self):
+        lost = self.lost
+        right_clear(self)
+        self.lost = lost
+
+    wrong = {"set at three left out": ("run_strip", lost_at_three), "sticky": ("run_strip", sticky),
+             "CLEAR keeps LOST": ("clear", clear_keeps)}
+    try:
+        for name, (attribute, function) in wrong.items():
+            setattr(SraModel, attribute, function)
+            try:
+                test_lost_flag()
+            except AssertionError:
+                print(f"  wrong model, {name}: fails test_lost_flag")
+            else:
+                raise AssertionError(f"test_lost_flag passes with {name}")
+            finally:
+                SraModel.run_strip = right_run
+                SraModel.clear = right_clear
+    finally:
+        SraModel.run_strip = right_run
+        SraModel.clear = right_clear
 
 
 # Plain runner

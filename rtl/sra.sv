@@ -130,6 +130,8 @@ module sra #(
   logic         pk_bank;
   logic [143:0] gain_table;
   logic [143:0] gain_snap;
+  logic [7:0]   quality_floor;
+  logic [7:0]   floor_snap;
   logic         restart_pending;
   logic         restart_take;
   logic         strip_go;
@@ -170,6 +172,8 @@ module sra #(
     .strip_go          (strip_go),
     .gain_table        (gain_table),
     .gain_snap         (gain_snap),
+    .quality_floor     (quality_floor),
+    .floor_snap        (floor_snap),
     .restart_pending   (restart_pending),
     .restart_take      (restart_take),
     .ev_live_tlast_err (ev_live_tlast_err),
@@ -325,6 +329,7 @@ module sra #(
   logic         strip_start;
   logic         field_bank;
   logic [31:0]  field_quality;
+  logic [3:0]   field_keep;
   logic         row_first;
   logic [43:0]  row_low;
   logic [19:0]  row_phase;
@@ -344,6 +349,7 @@ module sra #(
     .pk_sof          (pk_sof),
     .pk_bank         (pk_bank),
     .gain_snap       (gain_snap),
+    .floor_snap      (floor_snap),
     .lane_stall_next (lane_stall_next),
     .commit_valid    (commit_valid),
     .commit_shift    (commit_shift),
@@ -353,6 +359,7 @@ module sra #(
     .strip_start     (strip_start),
     .field_bank      (field_bank),
     .field_quality   (field_quality),
+    .field_keep      (field_keep),
     .row_first       (row_first),
     .row_low         (row_low),
     .row_phase       (row_phase)
@@ -397,6 +404,7 @@ module sra #(
     .acc_stall_next  (acc_stall_next),
     .strip_start     (strip_start),
     .field_quality   (field_quality),
+    .field_keep      (field_keep),
     .rsmp_valid      (rsmp_valid),
     .rsmp_data       (rsmp_data),
     .psum_head       (psum_head),
@@ -468,12 +476,14 @@ module sra #(
     .ev_ref_tlast_err  (ev_ref_tlast_err),
     .ev_psum_tlast_err (psum_tlast_err),
     .ev_strip_done     (strip_done),
+    .field_keep        (field_keep),
     .commit_valid      (commit_valid),
     .commit_shift      (commit_shift),
     .commit_quality    (commit_quality),
     .commit_offset     (commit_offset),
     .commit_sof        (commit_sof),
     .gain_table        (gain_table),
+    .quality_floor     (quality_floor),
     .restart_pending   (restart_pending),
     .restart_take      (restart_take),
     .test_mode         (test_mode)

@@ -11,6 +11,7 @@ module sra_acc #(
 
   input  logic         strip_start,
   input  logic [31:0]  field_quality,
+  input  logic [3:0]   field_keep,
 
   // Resampled samples and the oldest buffered partial sums
   input  logic         rsmp_valid,
@@ -76,6 +77,7 @@ module sra_acc #(
   logic                 item_step;
   logic [ITEM_BITS-1:0] item_next;
   logic [7:0]           quality_next;
+  logic                 keep_next;
   logic                 half;
   logic                 item_last;
   logic                 a1_valid;
@@ -91,6 +93,7 @@ module sra_acc #(
   assign item_step = rsmp_valid & ~stall_lane;
   assign item_next = strip_start ? '0 : item + ITEM_BITS'(item_step);
   assign quality_next = field_quality[8 * item_next[ITEM_BITS-1:ITEM_BITS-2] +: 8];
+  assign keep_next = field_keep[item_next[ITEM_BITS-1:ITEM_BITS-2]];
   assign half = (LANE_GROUPS == 2) ? 1'b1 : item[0];
   assign item_last = (item == {ITEM_BITS{1'b1}});
   assign psum_pop = item_step & half;
@@ -145,6 +148,7 @@ module sra_acc #(
   logic [127:0] group_sum [LANE_GROUPS];
 
   // Hold the quality of the next item, one copy per lane, since each bit gates 16 partial products
+  // A window left out by the floor takes quality 0, so its rows pass the partial sums through.
   (* keep *) logic [7:0] lane_quality [LANE_GROUPS][4];
 
   always_ff @(posedge clk) begin
@@ -157,7 +161,7 @@ module sra_acc #(
     end else begin
       for (int group = 0; group < LANE_GROUPS; group++) begin
         for (int lane = 0; lane < 4; lane++) begin
-          lane_quality[group][lane] <= quality_next;
+          lane_quality[group][lane] <= keep_next ? quality_next : 8'd0;
         end
       end
     end

@@ -47,6 +47,8 @@ module sra_axis_in #(
   output logic         strip_bank,
   input  logic [143:0] gain_table,
   output logic [143:0] gain_snap,
+  input  logic [7:0]   quality_floor,
+  output logic [7:0]   floor_snap,
   input  logic         restart_pending,
   output logic         restart_take,
 
@@ -200,9 +202,9 @@ module sra_axis_in #(
     end
   end
 
-  // Copy the gain table one cycle after beat 0 is taken
+  // Copy the gain table and the quality floor one cycle after beat 0 is taken
   // The registered beat 0 opens the gate, so the stream's input delay reaches
-  // neither the gate nor the 144 copy registers. The table changes on lite_clk
+  // neither the gate nor the copy registers. The table changes on lite_clk
   // edges, and the copy stays within the cycle around the take in which the
   // order of a GAIN write is free (Interface, Outcome of requests).
   logic gain_gclk;
@@ -217,6 +219,7 @@ module sra_axis_in #(
 
   always_ff @(posedge gain_gclk) begin
     gain_snap <= gain_table;
+    floor_snap <= quality_floor;
   end
 
   // ------------------------------------------------------------------

@@ -32,12 +32,14 @@ module sra_csr #(
   input  logic         ev_ref_tlast_err,
   input  logic         ev_psum_tlast_err,
   input  logic         ev_strip_done,
+  input  logic [3:0]   field_keep,
   input  logic         commit_valid,
   input  logic [63:0]  commit_shift,
   input  logic [31:0]  commit_quality,
   input  logic [7:0]   commit_offset,
   input  logic         commit_sof,
   output logic [143:0] gain_table,
+  output logic [7:0]   quality_floor,
   output logic         restart_pending,
   input  logic         restart_take,
 
@@ -55,9 +57,11 @@ module sra_csr #(
   localparam logic [9:0] ADDR_FIT2   = 10'h006;
   localparam logic [9:0] ADDR_FIT3   = 10'h007;
   localparam logic [9:0] ADDR_OFFSET = 10'h008;
+  localparam logic [9:0] ADDR_QFLOOR = 10'h009;
+  localparam logic [9:0] ADDR_REJECTS = 10'h00A;
   localparam logic [5:0] GAIN_BLOCK  = 6'h04;
 
-  localparam logic [31:0] ID_VALUE = {16'h5352, 8'h01, 8'(LANE_GROUPS)};
+  localparam logic [31:0] ID_VALUE = {16'h5352, 8'h03, 8'(LANE_GROUPS)};
 
   // AXI4-Lite domain
   logic        slave_open;
@@ -216,6 +220,28 @@ module sra_csr #(
     assign gain_table[9*entry +: 9] = gain_reg;
   end
 
+  // Quality floor
+  logic floor_write;
+  logic floor_gclk;
+
+  assign floor_write = write_go & (write_word == ADDR_QFLOOR) & write_strobe[0];
+
+  sra_clkgate u_floor_gate (
+    .clk       (lite_clk),
+    .enable    (floor_write),
+    .rst_n     (rst_n_lite),
+    .test_mode (test_mode),
+    .gclk      (floor_gclk)
+  );
+
+  always_ff @(posedge floor_gclk) begin
+    if (!rst_n_lite) begin
+      quality_floor <= 8'd0;
+    end else begin
+      quality_floor <= write_data[7:0];
+    end
+  end
+
   // Command toggles
   logic restart_toggle;
   logic clear_toggle;
@@ -303,6 +329,13 @@ module sra_csr #(
   logic        commit_gclk;
   logic [3:0][23:0] fit;
   logic [8:0]  offset_record;
+  logic [2:0]  left_out;
+  logic [2:0]  strip_rejects;
+  logic [3:0]  low_sum;
+  logic [28:0] high_next;
+  logic [31:0] rejects;
+  logic        rejects_gclk;
+  logic        lost;
 
   // Extend either reset by one receiver clock
   always_ff @(posedge clk) begin
@@ -352,6 +385,64 @@ module sra_csr #(
     end
   end
 
+  // Count the left-out windows of the strip that leaves
+  // The keep bits still belong to that strip in the cycle before the done
+  // pulse and in its cycle. The next strip loads its own only after its beat
+  // 511, which waits for this strip's last beat to be taken, and the done pulse
+  // comes a cycle after that take. The count is registered a cycle ahead, so
+  // the keep bits in the fit need not reach the adder within one cycle.
+  always_comb begin
+    left_out = 3'd0;
+    for (int window = 0; window < 4; window++) begin
+      left_out = left_out + 3'(~field_keep[window]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      strip_rejects <= 3'd0;
+    end else begin
+      strip_rejects <= left_out;
+    end
+  end
+
+  // Lost strip: loaded at each counted strip with whether it left out all four
+  // windows, whose count is registered a cycle ahead (bit 2 marks four). An
+  // event in the cycle of a clear is counted after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      lost <= 1'b0;
+    end else if (ev_strip_done) begin
+      lost <= strip_rejects[2];
+    end else if (clear_event) begin
+      lost <= 1'b0;
+    end
+  end
+
+  sra_clkgate u_rejects_gate (
+    .clk       (clk),
+    .enable    (ev_strip_done | clear_event),
+    .rst_n     (rst_n_core),
+    .test_mode (test_mode),
+    .gclk      (rejects_gclk)
+  );
+
+  // Add the count as a 3-bit sum and a carry into the upper bits
+  // The upper 29 bits are incremented beside the sum and chosen by its carry,
+  // so the count reaches the register through a few cells only.
+  assign low_sum = {1'b0, rejects[2:0]} + {1'b0, strip_rejects};
+  assign high_next = low_sum[3] ? rejects[31:3] + 29'd1 : rejects[31:3];
+
+  always_ff @(posedge rejects_gclk) begin
+    if (!rst_n_core) begin
+      rejects <= 32'd0;
+    end else if (clear_event) begin
+      rejects <= ev_strip_done ? 32'(strip_rejects) : 32'd0;
+    end else if (ev_strip_done) begin
+      rejects <= {high_next, low_sum[2:0]};
+    end
+  end
+
   // Commit record
   sra_clkgate u_commit_gate (
     .clk       (clk),
@@ -383,13 +474,15 @@ module sra_csr #(
     end else begin
       case (read_word)
         ADDR_ID:     read_value = ID_VALUE;
-        ADDR_STATUS: read_value = {29'd0, status};
+        ADDR_STATUS: read_value = {28'd0, lost, status};
         ADDR_STRIPS: read_value = strips;
         ADDR_FIT0:   read_value = {8'd0, fit[0]};
         ADDR_FIT1:   read_value = {8'd0, fit[1]};
         ADDR_FIT2:   read_value = {8'd0, fit[2]};
         ADDR_FIT3:   read_value = {8'd0, fit[3]};
         ADDR_OFFSET: read_value = {23'd0, offset_record};
+        ADDR_QFLOOR: read_value = {24'd0, quality_floor};
+        ADDR_REJECTS: read_value = rejects;
         default:     read_value = 32'd0;
       endcase
     end

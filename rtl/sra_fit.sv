@@ -19,6 +19,7 @@ module sra_fit #(
   input  logic         pk_sof,
   input  logic         pk_bank,
   input  logic [143:0] gain_snap,
+  input  logic [7:0]   floor_snap,
 
   input  logic         lane_stall_next,
 
@@ -33,6 +34,7 @@ module sra_fit #(
   output logic         strip_start,
   output logic         field_bank,
   output logic [31:0]  field_quality,
+  output logic [3:0]   field_keep,
   output logic         row_first,
   output logic [43:0]  row_low,
   output logic [19:0]  row_phase
@@ -327,6 +329,15 @@ module sra_fit #(
   logic [7:0]         pending_quality0;
   logic [7:0]         pending_quality1;
   logic [7:0]         pending_quality2;
+  logic               pending_keep0;
+  logic               pending_keep1;
+  logic               pending_keep2;
+  logic               s7_keep;
+
+  // Compare the window's quality with its strip's floor as it is written
+  // The floor copy is still this strip's here, because windows 0 to 2 leave s7
+  // before the strip's go pulse and the next copy follows the next beat 0.
+  assign s7_keep = (s7_quality >= floor_snap);
 
   // Gate each window's bank on its own anchors
   for (genvar window = 0; window < 3; window++) begin : g_pending_gate
@@ -342,11 +353,13 @@ module sra_fit #(
   always_ff @(posedge pending_gclk[0]) begin
     if (!rst_n_core) begin
       pending_quality0 <= '0;
+      pending_keep0 <= 1'b1;
       for (int column = 0; column < 4; column++) begin
         pending_anchor0[column] <= '0;
       end
     end else begin
       pending_quality0 <= s7_quality;
+      pending_keep0 <= s7_keep;
       for (int column = 0; column < 4; column++) begin
         pending_anchor0[column] <= s7_anchor[column];
       end
@@ -356,12 +369,14 @@ module sra_fit #(
   always_ff @(posedge pending_gclk[1]) begin
     if (!rst_n_core) begin
       pending_quality1 <= '0;
+      pending_keep1 <= 1'b1;
       for (int column = 0; column < 4; column++) begin
         pending_anchor1[column] <= '0;
         pending_step0[column] <= '0;
       end
     end else begin
       pending_quality1 <= s7_quality;
+      pending_keep1 <= s7_keep;
       for (int column = 0; column < 4; column++) begin
         pending_anchor1[column] <= s7_anchor[column];
         pending_step0[column] <= 19'(pending_anchor0[column]) - 19'(s7_anchor[column]);
@@ -372,12 +387,14 @@ module sra_fit #(
   always_ff @(posedge pending_gclk[2]) begin
     if (!rst_n_core) begin
       pending_quality2 <= '0;
+      pending_keep2 <= 1'b1;
       for (int column = 0; column < 4; column++) begin
         pending_anchor2[column] <= '0;
         pending_step1[column] <= '0;
       end
     end else begin
       pending_quality2 <= s7_quality;
+      pending_keep2 <= s7_keep;
       for (int column = 0; column < 4; column++) begin
         pending_anchor2[column] <= s7_anchor[column];
         pending_step1[column] <= 19'(pending_anchor1[column]) - 19'(s7_anchor[column]);
@@ -402,6 +419,8 @@ module sra_fit #(
   logic signed [18:0] active_step2 [4];
   logic [23:0]        active_quality;
   logic [7:0]         last_quality;
+  logic [2:0]         active_keep;
+  logic               last_keep;
   logic [7:0]         active_offset;
   logic               active_sof;
   logic               active_bank;
@@ -423,6 +442,7 @@ module sra_fit #(
       active_sof <= 1'b0;
       active_bank <= 1'b0;
       active_quality <= '0;
+      active_keep <= 3'b111;
       for (int column = 0; column < 4; column++) begin
         active_anchor0[column] <= '0;
         active_anchor1[column] <= '0;
@@ -435,6 +455,7 @@ module sra_fit #(
       active_sof <= pk_sof;
       active_bank <= pk_bank;
       active_quality <= {pending_quality2, pending_quality1, pending_quality0};
+      active_keep <= {pending_keep2, pending_keep1, pending_keep0};
       for (int column = 0; column < 4; column++) begin
         active_anchor0[column] <= pending_anchor0[column];
         active_anchor1[column] <= pending_anchor1[column];
@@ -459,8 +480,10 @@ module sra_fit #(
   always_ff @(posedge last_quality_gclk) begin
     if (!rst_n_core) begin
       last_quality <= '0;
+      last_keep <= 1'b1;
     end else begin
       last_quality <= pk_quality;
+      last_keep <= (pk_quality >= floor_snap);
     end
   end
 
@@ -494,6 +517,7 @@ module sra_fit #(
 
   assign field_bank = active_bank;
   assign field_quality = {last_quality, active_quality};
+  assign field_keep = {last_keep, active_keep};
 
   // ------------------------------------------------------------------
   // Depth interpolation, one row per column every TICK advancing cycles

@@ -4,9 +4,22 @@
 module sra_tb;
 
   localparam int BEATS = 512;
-  localparam int MAX_STRIPS = 20;
+  localparam int MAX_STRIPS = 28;
   localparam int MAX_POS = 64;
   localparam int MAX_TURNAROUND = 37;
+
+  // QFLOOR writes racing a strip's floor copy, and the start of each write after the first header offer
+  localparam int RACE_TRIALS = 14;
+  localparam int RACE_WRITE_DELAY = 24;
+
+  // Count sweeps: trials, and the release of the held last beat after the read or CLEAR starts
+  localparam int COUNT_TRIALS = 8;
+  localparam int COUNT_READ_FIRST = 1;
+  localparam int COUNT_CLEAR_FIRST = 2;
+
+  // Floors that leave out all four or three windows of every short strip
+  localparam int ALL_OUT_FLOOR = 255;
+  localparam int THREE_OUT_FLOOR = 30;
 
   // Test mode exits, in cycles after live beat 511
   localparam int TEST_EXIT_FIRST = 8;
@@ -31,7 +44,10 @@ module sra_tb;
   localparam logic [11:0] REG_STRIPS = 12'h00C;
   localparam logic [11:0] REG_FIT = 12'h010;
   localparam logic [11:0] REG_OFFSET = 12'h020;
+  localparam logic [11:0] REG_QFLOOR = 12'h024;
+  localparam logic [11:0] REG_REJECTS = 12'h028;
   localparam logic [11:0] REG_GAIN = 12'h100;
+  localparam logic [23:0] ID_UPPER = {16'h5352, 8'd3};
   localparam logic [31:0] CMD_RESTART = 32'h1;
   localparam logic [31:0] CMD_CLEAR = 32'h2;
 
@@ -175,6 +191,8 @@ module sra_tb;
   logic [11:0] gain_mem [MAX_STRIPS * 16];
   logic [31:0] fit_mem [MAX_STRIPS * 4];
   logic [31:0] offset_mem [MAX_STRIPS];
+  logic [7:0] floor_mem [MAX_STRIPS];
+  logic [3:0] rejects_mem [MAX_STRIPS];
   logic [127:0] live_mem [MAX_STRIPS * BEATS];
   logic [127:0] ref_mem [MAX_STRIPS * BEATS];
   logic [255:0] psum_in_mem [MAX_STRIPS * BEATS];
@@ -192,6 +210,15 @@ module sra_tb;
   int reset_after_restart [MAX_POS];
   int reset_after_gain [MAX_POS];
 
+  // Floors a strip may have copied (two differ only when a QFLOOR write races its beat 0), the floor
+  // it was seen to use, and the first cycle in which its live header may be offered
+  int floor_cand [MAX_POS][2];
+  bit floor_manual [MAX_POS];
+  int floor_used [MAX_POS];
+  int floor_miss [MAX_POS][2];
+  int offer_at [MAX_POS];
+  int hold_last_until [MAX_POS];
+
   // Per-position records, cycle numbers of the clk edge, -1 until seen
   int live_offer [MAX_POS];
   int live_b0 [MAX_POS];
@@ -202,6 +229,10 @@ module sra_tb;
   int out_valid [MAX_POS];
   int out_last [MAX_POS];
   bit prep_done [MAX_POS];
+
+  // LOST that each strip loaded when it was counted, -1 until then or when its floor is unknown
+  int lost_at [MAX_POS];
+
   int beats_in [3];
   int beats_out;
   int done_positions;
@@ -227,6 +258,12 @@ module sra_tb;
   bit status_checked;
   int restart_count;
   int clear_count;
+  int dut_floor;
+  bit rejects_known;
+  int rejects_count;
+  bit lost_expect;
+  bit lost_known;
+  int lost_clears;
 
   // Process state
   int src_pos [3];
@@ -253,6 +290,8 @@ module sra_tb;
   int reg_next;
   bit poll_enable;
   int polls;
+  int reject_polls;
+  int status_polls;
   bit psum_vary;
   bit lite_hold;
   bit write_busy;
@@ -264,6 +303,7 @@ module sra_tb;
   int wr_aw_lite;
   int wr_w_lite;
   int wr_b_lite;
+  int wr_b_cyc;
   int rd_ar_lite;
   int rd_ar_cyc;
 
@@ -403,6 +443,22 @@ module sra_tb;
     if (found != expected) stop_run($sformatf("%s holds %0d values, expected %0d", path, found, expected));
   endtask
 
+  // Cases with a quality floor per strip
+  function automatic bit floor_case(string name);
+    return name == "floors";
+  endfunction
+
+  function automatic int quality_of(int strip, int window);
+    return int'(fit_mem[4 * strip + window][23:16]);
+  endfunction
+
+  function automatic int rejects_under(int strip, int floor);
+    int count;
+    count = 0;
+    for (int w = 0; w < 4; w++) count += quality_of(strip, w) < floor;
+    return count;
+  endfunction
+
   // Load a case, or append it to the loaded one when first is the number of strips already loaded
   task automatic load_case(string name, int first = 0);
     string dir;
@@ -434,8 +490,20 @@ module sra_tb;
     $readmemh({dir, "psum_in.hex"}, psum_in_mem, BEATS * first, BEATS * last + BEATS - 1);
     $readmemh({dir, "psum_out.hex"}, psum_out_mem, BEATS * first, BEATS * last + BEATS - 1);
     for (int s = first; s <= last; s++) begin
+      floor_mem[s] = 0;
+      rejects_mem[s] = 0;
+    end
+    if (floor_case(name)) begin
+      expect_lines({dir, "floor.hex"}, strips);
+      expect_lines({dir, "rejects.hex"}, strips);
+      $readmemh({dir, "floor.hex"}, floor_mem, first, last);
+      $readmemh({dir, "rejects.hex"}, rejects_mem, first, last);
+    end
+    for (int s = first; s <= last; s++) begin
       strip_case[s] = name;
       strip_number[s] = s - first;
+      if (int'(rejects_mem[s]) != rejects_under(s, floor_mem[s]))
+        stop_run($sformatf("case %s strip %0d: rejects.hex holds %0d, the qualities and floor give %0d", name, s - first, rejects_mem[s], rejects_under(s, floor_mem[s])));
     end
     case_strips = last + 1;
     $display("[%0d] case %s loaded: %0d strips%s", cyc, name, strips, first == 0 ? "" : $sformatf(" after %0d", first));
@@ -453,6 +521,31 @@ module sra_tb;
       end
     end
     final_positions = plan_len;
+    plan_floors();
+  endtask
+
+  // Each position takes its strip's own floor unless a test sets it
+  task automatic plan_floors();
+    for (int p = 0; p < MAX_POS; p++) begin
+      floor_cand[p][0] = p < plan_len ? int'(floor_mem[plan[p]]) : 0;
+      floor_cand[p][1] = floor_cand[p][0];
+      floor_manual[p] = 0;
+      offer_at[p] = 0;
+      hold_last_until[p] = -1;
+    end
+  endtask
+
+  // A test sets the floors of a position, which the background traffic then leaves alone
+  task automatic set_floor(int pos, int first, int second);
+    int strip;
+    strip = plan[pos];
+    for (int w = 0; w < 4; w++) begin
+      if (quality_of(strip, w) < int'(floor_mem[strip]) && (quality_of(strip, w) >= first || quality_of(strip, w) >= second))
+        stop_run($sformatf("bench: floor %0d or %0d keeps window %0d of strip %0d, which its case leaves out", first, second, w, pos));
+    end
+    floor_cand[pos][0] = first;
+    floor_cand[pos][1] = second;
+    floor_manual[pos] = 1;
   endtask
 
   task automatic clear_settings();
@@ -480,6 +573,10 @@ module sra_tb;
       out_valid[p] = -1;
       out_last[p] = -1;
       prep_done[p] = 0;
+      floor_used[p] = -1;
+      floor_miss[p][0] = 0;
+      floor_miss[p][1] = 0;
+      lost_at[p] = -1;
     end
     for (int port = 0; port < 3; port++) beats_in[port] = 0;
     beats_out = 0;
@@ -536,6 +633,7 @@ module sra_tb;
     if (!core_active()) return 0;
     if (pos >= plan_len || pos >= gate[port]) return 0;
     if (port == LIVE && beat == 0 && !prep_done[pos]) return 0;
+    if (port == LIVE && beat == 0 && cyc < offer_at[pos]) return 0;
     if (pause_len[port][pos] > 0 && beat == pause_beat[port][pos] && src_paused[port] < pause_len[port][pos]) begin
       src_paused[port]++;
       return 0;
@@ -673,6 +771,7 @@ module sra_tb;
     int pos;
     pos = out_pos < plan_len ? out_pos : plan_len - 1;
     if (!core_active() || pos < 0) return 1;
+    if (out_beat == BEATS - 1 && out_pos < plan_len && hold_last_until[pos] >= 0 && cyc < hold_last_until[pos]) return 0;
     if (out_gap > 0) begin
       out_gap--;
       return 0;
@@ -689,31 +788,89 @@ module sra_tb;
     return 1;
   endfunction
 
+  // Expected beat under a floor at or above the case's own, where a window that the floor leaves out passes
+  // its partial sums through
+  function automatic logic [255:0] expected_beat(int pos, int beat, int floor);
+    int strip;
+    int quality;
+    logic [255:0] expected;
+    logic [255:0] sent;
+    strip = plan[pos];
+    sent = psum_sent(pos, beat);
+    quality = quality_of(strip, beat >> 7);
+    if (quality < floor && quality >= int'(floor_mem[strip])) return sent;
+    expected = psum_out_mem[strip * BEATS + beat];
+    for (int pixel = 0; pixel < 8; pixel++)
+      expected[32 * pixel +: 32] = expected[32 * pixel +: 32] - psum_in_mem[strip * BEATS + beat][32 * pixel +: 32] + sent[32 * pixel +: 32];
+    return expected;
+  endfunction
+
   function automatic void compare_beat(int pos, int beat);
     int strip;
     logic [255:0] expected;
-    logic [255:0] sent;
+    logic [255:0] other;
     logic [31:0] want;
     logic [31:0] got;
     strip = plan[pos];
-    expected = psum_out_mem[strip * BEATS + beat];
-    sent = psum_sent(pos, beat);
-    for (int pixel = 0; pixel < 8; pixel++)
-      expected[32 * pixel +: 32] = expected[32 * pixel +: 32] - psum_in_mem[strip * BEATS + beat][32 * pixel +: 32] + sent[32 * pixel +: 32];
+    expected = expected_beat(pos, beat, floor_cand[pos][0]);
     if (plant != 0 && pos == 0 && beat == 100) expected[0] = ~expected[0];
-    for (int pixel = 0; pixel < 8; pixel++) begin
-      want = expected[32 * pixel +: 32];
-      got = m_psum_tdata[32 * pixel +: 32];
-      if (got !== want) begin
-        mismatches++;
-        if (mismatches <= MAX_MISMATCHES_SHOWN)
-          $display("[%0d] mismatch: strip %0d (%s %0d) beat %0d pixel %0d (A-scan %0d, depth %0d): expected %08h, got %08h",
-                   cyc + 1, pos, strip_case[strip], strip_number[strip], beat, pixel, 8 * (beat & 1) + pixel, beat >> 1, want, got);
+
+    // A strip whose floor copy raced a write is judged once it is complete, against either floor
+    if (floor_cand[pos][1] != floor_cand[pos][0]) begin
+      other = expected_beat(pos, beat, floor_cand[pos][1]);
+      if (m_psum_tdata !== expected) floor_miss[pos][0]++;
+      if (m_psum_tdata !== other) floor_miss[pos][1]++;
+    end else begin
+      for (int pixel = 0; pixel < 8; pixel++) begin
+        want = expected[32 * pixel +: 32];
+        got = m_psum_tdata[32 * pixel +: 32];
+        if (got !== want) begin
+          mismatches++;
+          floor_miss[pos][0]++;
+          if (mismatches <= MAX_MISMATCHES_SHOWN)
+            $display("[%0d] mismatch: strip %0d (%s %0d) beat %0d pixel %0d (A-scan %0d, depth %0d, floor %0d): expected %08h, got %08h",
+                     cyc + 1, pos, strip_case[strip], strip_number[strip], beat, pixel, 8 * (beat & 1) + pixel, beat >> 1,
+                     floor_cand[pos][0], want, got);
+        end
       end
     end
     if (m_psum_tlast !== (beat == BEATS - 1))
       error($sformatf("m_psum_tlast is %b on beat %0d of strip %0d", m_psum_tlast, beat, pos));
     beats_checked++;
+  endfunction
+
+  // Decides which floor a strip used and counts its left-out windows
+  function automatic void count_rejects(int pos);
+    int strip;
+    strip = plan[pos];
+    floor_used[pos] = floor_cand[pos][0];
+    if (floor_cand[pos][1] != floor_cand[pos][0]) begin
+      if (floor_miss[pos][0] == 0 && floor_miss[pos][1] == 0) begin
+        error($sformatf("bench: floors %0d and %0d give strip %0d the same sums", floor_cand[pos][0], floor_cand[pos][1], pos));
+      end else if (floor_miss[pos][1] == 0) begin
+        floor_used[pos] = floor_cand[pos][1];
+      end else if (floor_miss[pos][0] != 0) begin
+        mismatches += floor_miss[pos][0];
+        floor_used[pos] = -1;
+        error($sformatf("strip %0d (%s %0d) matches neither floor %0d (%0d beats differ) nor floor %0d (%0d beats differ)",
+                        pos, strip_case[strip], strip_number[strip], floor_cand[pos][0], floor_miss[pos][0],
+                        floor_cand[pos][1], floor_miss[pos][1]));
+      end
+    end
+    if (floor_used[pos] < 0) rejects_known = 0;
+    else rejects_count += rejects_under(strip, floor_used[pos]);
+  endfunction
+
+  // LOST takes the counted strip's value, 1 only when it left out all four windows
+  function automatic void load_lost(int pos);
+    if (floor_used[pos] < 0) begin
+      lost_at[pos] = -1;
+      lost_known = 0;
+    end else begin
+      lost_at[pos] = rejects_under(plan[pos], floor_used[pos]) == 4 ? 1 : 0;
+      lost_expect = lost_at[pos] == 1;
+      lost_known = 1;
+    end
   endfunction
 
   function automatic void first_output(int pos, int label);
@@ -735,6 +892,8 @@ module sra_tb;
     out_last[pos] = label;
     done_positions = pos + 1;
     strips_count++;
+    count_rejects(pos);
+    load_lost(pos);
     strips_checked++;
     if (verbose != 0 || pos < 2 || pos % 4 == 0 || pos == plan_len - 1)
       $display("[%0d] strip %0d (%s %0d) done: turnaround %0d, first beat %0d cycles after the previous strip's",
@@ -842,6 +1001,7 @@ module sra_tb;
     wr_aw_lite = -1;
     wr_w_lite = -1;
     wr_b_lite = -1;
+    wr_b_cyc = -1;
     for (waited = 0; waited < 200; waited++) begin
       if (!aw_done && aw_delay == 0 && !s_axil_awvalid) begin
         s_axil_awvalid = 1;
@@ -869,6 +1029,7 @@ module sra_tb;
         if (s_axil_bresp !== 2'b00) error($sformatf("write to %03h answered %b", addr, s_axil_bresp));
         ok = 1;
         wr_b_lite = lite_cyc + 1;
+        wr_b_cyc = cyc + 1;
         progress_cyc = cyc;
       end
       lite_drive();
@@ -943,7 +1104,9 @@ module sra_tb;
     if (!ok) error($sformatf("write of %08h to %03h was not completed", data, addr));
     if (ok && addr == REG_CTRL && data[0]) restart_count++;
     if (ok && addr == REG_CTRL && data[1]) clear_count++;
+    if (ok && addr == REG_CTRL && data[1]) lost_clears++;
     if (ok && addr >= REG_GAIN && addr < REG_GAIN + 64) dut_gain[4'((addr - REG_GAIN) >> 2)] = data[11:0];
+    if (ok && addr == REG_QFLOOR && strb[0]) dut_floor = int'(data[7:0]);
   endtask
 
   task automatic expect_reg(logic [11:0] addr, logic [31:0] expected, string what);
@@ -952,6 +1115,31 @@ module sra_tb;
     axil_read(addr, data, ok);
     if (!ok) error($sformatf("read of %s (%03h) was not completed", what, addr));
     else if (data !== expected) error($sformatf("%s (%03h) reads %08h, expected %08h", what, addr, data, expected));
+  endtask
+
+  function automatic logic [31:0] status_value();
+    return 32'(status_expect) | {28'd0, lost_expect, 3'd0};
+  endfunction
+
+  // STATUS holds the expected error flags and LOST of the strip before or after a count within the read
+  function automatic bit status_legal(logic [31:0] data, bit lost_old, bit lost_new, bit known);
+    if (data[31:4] !== 0 || data[2:0] !== 3'(status_expect)) return 0;
+    return !known || data[3] === lost_old || data[3] === lost_new;
+  endfunction
+
+  task automatic expect_status(string what);
+    bit ok;
+    bit lost_old;
+    bit known;
+    int done_before;
+    logic [31:0] data;
+    lost_old = lost_expect;
+    known = lost_known;
+    done_before = done_positions;
+    axil_read(REG_STATUS, data, ok);
+    if (!ok) error($sformatf("read of %s was not completed", what));
+    else if (!status_legal(data, lost_old, done_positions != done_before ? lost_expect : lost_old, known && lost_known))
+      error($sformatf("%s reads %08h, expected %08h", what, data, status_value()));
   endtask
 
   function automatic logic [31:0] stored_gain(logic [11:0] value);
@@ -1014,7 +1202,12 @@ module sra_tb;
     clear_records();
     strips_known = 1;
     strips_count = 0;
+    rejects_known = 1;
+    rejects_count = 0;
     status_expect = 0;
+    lost_expect = 0;
+    lost_known = 1;
+    lost_clears = 0;
     restart_count = 0;
     clear_count = 0;
   endtask
@@ -1023,6 +1216,7 @@ module sra_tb;
     lite_epoch++;
     lite_reset_lite_cyc = lite_cyc;
     for (int i = 0; i < 16; i++) dut_gain[i] = 12'(16 * i);
+    dut_floor = 0;
     restart_count = 0;
     clear_count = 0;
   endtask
@@ -1069,6 +1263,7 @@ module sra_tb;
     bit ok;
     bit restart_done;
     bit written [16];
+    bit floor_written;
     logic [31:0] data;
     strip = plan[pos];
     epoch = core_epoch;
@@ -1091,6 +1286,15 @@ module sra_tb;
             pulse_lite_reset();
             lite_drive();
           end
+        end
+      end
+      floor_written = 0;
+      if (!floor_manual[pos] && floor_cand[pos][0] != dut_floor && lite_epoch == lite_before) begin
+        // Set the upper bits, which QFLOOR must not keep
+        axil_write(REG_QFLOOR, {24'(rand32(RNG_JUNK)), 8'(floor_cand[pos][0])}, 4'hf, ok);
+        if (ok && lite_epoch == lite_before) begin
+          dut_floor = floor_cand[pos][0];
+          floor_written = 1;
         end
       end
       if ((ctl_mem[strip][0] || extra_restart[pos]) && !restart_done && lite_epoch == lite_before) begin
@@ -1117,6 +1321,11 @@ module sra_tb;
             error($sformatf("GAIN%0d reads %08h after writing %03h, expected %08h", i, data, gain_mem[16 * strip + i],
                             stored_gain(gain_mem[16 * strip + i])));
         end
+      end
+      if (floor_written && lite_epoch == lite_before) begin
+        axil_read(REG_QFLOOR, data, ok);
+        if (ok && lite_epoch == lite_before && data !== 32'(floor_cand[pos][0]))
+          error($sformatf("QFLOOR reads %08h after writing floor %0d for strip %0d", data, floor_cand[pos][0], pos));
       end
       if (core_epoch != epoch) return;
       if (lite_epoch == lite_before) break;
@@ -1145,12 +1354,19 @@ module sra_tb;
     int lite_before;
     int last_ar;
     int strips_before;
+    int rejects_before;
+    int done_before;
     bit strips_valid;
+    bit rejects_valid;
+    bit lost_old;
+    bit lost_new;
+    bit lost_valid;
     bit ok;
     bit all_ok;
     logic [31:0] fit [4];
     logic [31:0] offset;
     logic [31:0] strips;
+    logic [31:0] rejects;
     logic [31:0] status;
     strip = plan[pos];
     epoch = core_epoch;
@@ -1168,11 +1384,21 @@ module sra_tb;
     axil_read(REG_STRIPS, strips, ok);
     all_ok &= ok;
     strips_valid &= strips_known && strips_count == strips_before;
+    rejects_valid = rejects_known;
+    rejects_before = rejects_count;
+    axil_read(REG_REJECTS, rejects, ok);
+    all_ok &= ok;
+    rejects_valid &= rejects_known && rejects_count == rejects_before;
     status = 0;
+    lost_old = lost_expect;
+    lost_valid = lost_known;
+    done_before = done_positions;
     if (status_checked) begin
       axil_read(REG_STATUS, status, ok);
       all_ok &= ok;
     end
+    lost_new = done_positions != done_before ? lost_expect : lost_old;
+    lost_valid &= lost_known;
     if (core_epoch != epoch || lite_epoch != lite_before || !all_ok) begin
       reg_checks_interrupted++;
       return;
@@ -1187,8 +1413,10 @@ module sra_tb;
       error($sformatf("OFFSET after strip %0d (%s %0d) reads %08h, expected %08h", pos, strip_case[strip], strip_number[strip], offset, offset_mem[strip]));
     if (strips_valid && strips !== 32'(strips_before))
       error($sformatf("STRIPS during strip %0d reads %0d, expected %0d", pos, strips, strips_before));
-    if (status_checked && status !== 32'(status_expect))
-      error($sformatf("STATUS during strip %0d reads %08h, expected %08h", pos, status, status_expect));
+    if (rejects_valid && rejects !== 32'(rejects_before))
+      error($sformatf("REJECTS during strip %0d reads %0d, expected %0d", pos, rejects, rejects_before));
+    if (status_checked && !status_legal(status, lost_old, lost_new, lost_valid))
+      error($sformatf("STATUS during strip %0d reads %08h, expected %08h", pos, status, status_value()));
     reg_checks++;
   endtask
 
@@ -1231,6 +1459,46 @@ module sra_tb;
     return count;
   endfunction
 
+  function automatic int rejects_by(int label);
+    int count;
+    count = 0;
+    for (int p = 0; p < plan_len; p++) if (out_last[p] >= 0 && out_last[p] <= label) count += rejects_under(plan[p], floor_used[p]);
+    return count;
+  endfunction
+
+  // Whether REJECTS can read exactly a value between two cycles, each strip adding all its count at once
+  function automatic bit rejects_legal(logic [31:0] data, int first, int last);
+    int value;
+    value = rejects_by(first);
+    if (data === 32'(value)) return 1;
+    for (int p = 0; p < plan_len; p++) begin
+      if (out_last[p] > first && out_last[p] <= last) begin
+        value += rejects_under(plan[p], floor_used[p]);
+        if (data === 32'(value)) return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // LOST as the last strip counted by a cycle loaded it, 0 before the first count
+  function automatic int lost_by(int label);
+    int value;
+    value = 0;
+    for (int p = 0; p < plan_len; p++) if (out_last[p] >= 0 && out_last[p] <= label) value = lost_at[p];
+    return value;
+  endfunction
+
+  // Whether STATUS can read a value between two cycles: the error flags, and LOST of a strip counted by then
+  function automatic bit status_poll_legal(logic [31:0] data, int first, int last);
+    int value;
+    if (data[31:4] !== 0 || data[2:0] !== 3'(status_expect)) return 0;
+    value = lost_by(first);
+    if (value < 0 || data[3] === value[0]) return 1;
+    for (int p = 0; p < plan_len; p++)
+      if (out_last[p] > first && out_last[p] <= last && (lost_at[p] < 0 || data[3] === lost_at[p][0])) return 1;
+    return 0;
+  endfunction
+
   task automatic register_poller();
     int index;
     int epoch;
@@ -1243,8 +1511,8 @@ module sra_tb;
     forever begin
       lite_drive();
       if (!poll_enable || lite_hold) continue;
-      index = (index + 1) % 6;
-      addr = index < 4 ? REG_FIT + 12'(4 * index) : index == 4 ? REG_OFFSET : REG_STRIPS;
+      index = (index + 1) % 8;
+      addr = index < 4 ? REG_FIT + 12'(4 * index) : index == 4 ? REG_OFFSET : index == 5 ? REG_STRIPS : index == 6 ? REG_REJECTS : REG_STATUS;
       epoch = core_epoch;
       lite_before = lite_epoch;
       axil_read(addr, data, ok);
@@ -1256,6 +1524,19 @@ module sra_tb;
       if (index == 5 && strips_known && (data < 32'(strips_by(rd_ar_cyc - 8)) || data > 32'(strips_by(last))))
         error($sformatf("STRIPS reads %0d between cycles %0d and %0d, expected %0d to %0d", data, rd_ar_cyc, last,
                         strips_by(rd_ar_cyc - 8), strips_by(last)));
+      if (index == 6 && rejects_known && !rejects_legal(data, rd_ar_cyc - 8, last))
+        error($sformatf("REJECTS reads %0d between cycles %0d and %0d, expected %0d to %0d in steps of whole strips", data, rd_ar_cyc, last,
+                        rejects_by(rd_ar_cyc - 8), rejects_by(last)));
+      if (index == 6) reject_polls++;
+
+      // Judge STATUS only while no CLEAR has come, since a CLEAR zeroes LOST between counts and the poll window
+      // does not follow it
+      if (index == 7 && lost_clears == 0) begin
+        if (!status_poll_legal(data, rd_ar_cyc - 8, last))
+          error($sformatf("STATUS reads %08h between cycles %0d and %0d, expected flags %0h and LOST %0d or of a strip counted since",
+                          data, rd_ar_cyc, last, status_expect, lost_by(rd_ar_cyc - 8)));
+        status_polls++;
+      end
     end
   endtask
 
@@ -1304,7 +1585,7 @@ module sra_tb;
     bit ok;
     logic [31:0] id;
     axil_read(REG_ID, id, ok);
-    if (!ok || id[31:8] !== 24'h535201 || (id[7:0] !== 8'd1 && id[7:0] !== 8'd2)) begin
+    if (!ok || id[31:8] !== ID_UPPER || (id[7:0] !== 8'd1 && id[7:0] !== 8'd2)) begin
       error($sformatf("ID reads %08h", id));
       lane_groups = 2;
     end else begin
@@ -1321,6 +1602,8 @@ module sra_tb;
     expect_reg(REG_STRIPS, 0, "STRIPS");
     for (int w = 0; w < 4; w++) expect_reg(REG_FIT + 12'(4 * w), 0, $sformatf("FIT%0d", w));
     expect_reg(REG_OFFSET, 0, "OFFSET");
+    expect_reg(REG_QFLOOR, 0, "QFLOOR");
+    expect_reg(REG_REJECTS, 0, "REJECTS");
     for (int i = 0; i < 16; i++) expect_reg(REG_GAIN + 12'(4 * i), 32'(16 * i), $sformatf("GAIN%0d", i));
   endtask
 
@@ -1333,6 +1616,7 @@ module sra_tb;
     expect_reg(REG_STRIPS, 0, "STRIPS after core reset");
     for (int w = 0; w < 4; w++) expect_reg(REG_FIT + 12'(4 * w), 0, $sformatf("FIT%0d after core reset", w));
     expect_reg(REG_OFFSET, 0, "OFFSET after core reset");
+    expect_reg(REG_REJECTS, 0, "REJECTS after core reset");
     release_lite();
     if (core_epoch == epoch && live_b511[0] >= 0) error("bench read the core registers too late after the core reset");
   endtask
@@ -1345,7 +1629,11 @@ module sra_tb;
     core_wait(16);
     strips_known = strips_count == previous;
     strips_count = 0;
+    rejects_known = strips_known && rejects_known;
+    rejects_count = 0;
     status_expect = 0;
+    lost_expect = 0;
+    lost_known = strips_known;
   endtask
 
   task automatic start_flow(string name, int repeats, string appended = "");
@@ -1394,6 +1682,90 @@ module sra_tb;
     $display("FIGURE lane_groups %0d", lane_groups);
   endtask
 
+  // QFLOOR writes around a strip's floor copy, the strip's beat 0 moving one clk cycle later in each trial.
+  // A write answered more than one lite_clk cycle before the copy cycle must be in the copy, one answered
+  // more than one lite_clk cycle after it must not, and either is legal in between.
+  task automatic floor_race();
+    int values [RACE_TRIALS + 1];
+    int pos;
+    int start;
+    int copy_cyc [RACE_TRIALS];
+    int response [RACE_TRIALS];
+    int seen_old;
+    int seen_new;
+    int seen_free;
+    int distance;
+    int first;
+    int base;
+    values = '{255, 30, 90, 29, 165, 40, 127, 60, 200, 33, 97, 45, 250, 70, 137};
+
+    // Append the short case to the flow without a core reset, so that REJECTS counts on past 128
+    first = case_strips;
+    base = plan_len;
+    load_case("short", first);
+    for (int p = 0; p <= 2 * RACE_TRIALS; p++) plan[base + p] = first + p % 3;
+    set_floor(base, values[0], values[0]);
+    for (int t = 0; t < RACE_TRIALS; t++) begin
+      pos = base + 2 * t + 1;
+      if (rejects_under(plan[pos], values[t]) == rejects_under(plan[pos], values[t + 1]))
+        stop_run($sformatf("bench: floors %0d and %0d leave out the same windows of strip %0d", values[t], values[t + 1], pos));
+      set_floor(pos, values[t], values[t + 1]);
+      set_floor(pos + 1, values[t + 1], values[t + 1]);
+      offer_at[pos] = 1 << 30;
+    end
+    hold_lite();
+    write_reg(REG_QFLOOR, 32'(values[0]));
+    release_lite();
+    plan_len = base + 2 * RACE_TRIALS + 1;
+    final_positions = plan_len;
+
+    for (int t = 0; t < RACE_TRIALS; t++) begin
+      pos = base + 2 * t + 1;
+
+      // Offer the live header one clk cycle later in each trial, and write at a fixed lite_clk point. The
+      // header is taken once the reference rows are primed, a fixed time after the offer.
+      while (live_b511[pos - 1] < 0 || ref_b511[pos] < 0 || out_last[pos - 2] < 0 || !prep_done[pos])
+        core_drive();
+      hold_lite();
+      lite_align();
+      start = cyc;
+      offer_at[pos] = start + 1 + t;
+      core_wait(RACE_WRITE_DELAY);
+      write_reg(REG_QFLOOR, {24'(rand32(RNG_JUNK)), 8'(values[t + 1])});
+      response[t] = wr_b_cyc;
+      release_lite();
+      while (live_b0[pos] < 0) core_drive();
+      copy_cyc[t] = live_b0[pos] + 1;
+    end
+    wait_done(plan_len);
+
+    seen_old = 0;
+    seen_new = 0;
+    seen_free = 0;
+    for (int t = 0; t < RACE_TRIALS; t++) begin
+      pos = base + 2 * t + 1;
+      distance = response[t] - copy_cyc[t];
+      $display("[%0d] QFLOOR write %0d to %0d answered %0d clk cycles from the copy of strip %0d, which used %0d", cyc,
+               values[t], values[t + 1], distance, pos, floor_used[pos]);
+      if (floor_used[pos] < 0) continue;
+      if (distance < -2 && floor_used[pos] != values[t + 1])
+        error($sformatf("strip %0d missed a QFLOOR write answered %0d clk cycles before its copy", pos, -distance));
+      if (distance > 2 && floor_used[pos] != values[t])
+        error($sformatf("strip %0d took a QFLOOR write answered %0d clk cycles after its copy", pos, distance));
+      if (floor_used[pos] == values[t]) seen_old++;
+      else seen_new++;
+      if (distance >= -2 && distance <= 2) seen_free++;
+    end
+    if (seen_old == 0 || seen_new == 0 || seen_free == 0)
+      error($sformatf("bench: the QFLOOR race saw %0d strips with the old floor, %0d with the new and %0d in the free cycle",
+                      seen_old, seen_new, seen_free));
+  endtask
+
+  task automatic test_gains();
+    flow_test(case_override != "" ? case_override : "gains", case_override != "" ? "" : "floors");
+    floor_race();
+  endtask
+
   task automatic test_stalls();
     bit dense;
 
@@ -1406,6 +1778,7 @@ module sra_tb;
       load_case("weak", case_strips);
     end else begin
       load_case(case_override != "" ? case_override : (seed % 2 == 1 ? "workload" : "gains"));
+      if (case_override == "" && seed % 2 == 0) load_case("floors", case_strips);
     end
     set_plan(1);
     for (int p = 0; p < plan_len; p++) begin
@@ -1489,6 +1862,7 @@ module sra_tb;
     plan_len = 20;
     final_positions = plan_len;
     for (int p = 0; p < plan_len; p++) plan[p] = p % 2;
+    plan_floors();
     prep_enable = 1;
     reg_check_enable = 1;
     for (int episode = 0; episode < 10; episode++) begin
@@ -1511,7 +1885,9 @@ module sra_tb;
       expect_reg(REG_STRIPS, 0, "STRIPS after CLEAR");
       release_lite();
       status_expect = 0;
+      lost_expect = 0;
       strips_count = 0;
+      rejects_count = 0;
     end
   endtask
 
@@ -1535,7 +1911,7 @@ module sra_tb;
     write_reg(12'h0f0, 32'hffffffff);
     expect_reg(12'h0f0, 0, "unmapped 0f0 after a write");
     write_reg(REG_ID, 32'h0);
-    expect_reg(REG_ID, {24'h535201, 8'(lane_groups)}, "ID after a write");
+    expect_reg(REG_ID, {ID_UPPER, 8'(lane_groups)}, "ID after a write");
     write_reg(REG_STRIPS, 32'h55);
     expect_reg(REG_STRIPS, 0, "STRIPS after a write");
     write_reg(REG_CTRL, 32'hfffffffc);
@@ -1638,6 +2014,35 @@ module sra_tb;
     check_core_registers_zero();
   endtask
 
+  // AXI4-Lite reset alone while a strip with a floor arrives: that strip keeps its copy, QFLOOR reads 0 and
+  // the next strip copies floor 0 while the core keeps running
+  task automatic floor_lite_reset();
+    int held;
+    int floor;
+    floor = 26;
+    held = src_pos[LIVE] + 1;
+    gate[LIVE] = held;
+    set_floor(held, floor, floor);
+    set_floor(held + 1, 0, 0);
+    hold_lite();
+    write_reg(REG_QFLOOR, {24'hffffff, 8'(floor)});
+    expect_reg(REG_QFLOOR, 32'(floor), "QFLOOR before the AXI4-Lite reset");
+    release_lite();
+    gate[LIVE] = held + 1;
+    wait_live(held, rand_range(RNG_TEST, 20, 400));
+    hold_lite();
+    $display("[%0d] AXI4-Lite reset while strip %0d arrives with floor %0d", cyc, held, floor);
+    core_drive();
+    pulse_lite_reset();
+    wait_lite_active();
+    expect_reg(REG_QFLOOR, 0, "QFLOOR after the AXI4-Lite reset");
+    if (live_b0[held + 1] >= 0) error("bench: the next strip started before the AXI4-Lite reset ended");
+    release_lite();
+    gate[LIVE] = MAX_POS;
+    wait_done(held + 2);
+    if (floor_used[held] != floor || floor_used[held + 1] != 0) error("bench: floors after the AXI4-Lite reset were not checked");
+  endtask
+
   task automatic test_resets();
     bit ok;
     logic [31:0] data;
@@ -1705,6 +2110,8 @@ module sra_tb;
         error($sformatf("STRIPS reads %0d after a CLEAR cut by the AXI4-Lite reset", data));
       if (data !== 0) issue_clear();
       strips_count = 0;
+      rejects_count = 0;
+      lost_expect = 0;
       release_lite();
     end
 
@@ -1722,6 +2129,7 @@ module sra_tb;
     if (live_b0[held] >= 0) error("bench: a strip started while the gain table was changed");
     release_lite();
     gate[LIVE] = MAX_POS;
+    floor_lite_reset();
     drain();
 
     // Leave test mode, which holds both domains in reset for two cycles, then replay the case
@@ -1762,10 +2170,339 @@ module sra_tb;
     wait_done(plan_len);
   endtask
 
+  // Holds the last output beat of a strip until the bench releases it, so that its count lands on a chosen cycle
+  task automatic hold_last_beat(int pos);
+    hold_last_until[pos] = 1 << 30;
+    while (!(out_pos == pos && out_beat == BEATS - 1 && m_psum_tvalid === 1'b1)) core_drive();
+  endtask
+
+  // REJECTS read while a strip's count lands, and CLEAR in the cycles around a count, one clk cycle apart
+  task automatic count_sweeps();
+    int floor;
+    int old_value;
+    int new_value;
+    int start;
+    int pos;
+    int seen [2];
+    int outcome;
+    int previous_outcome;
+    bit ok;
+    logic [31:0] data;
+    logic [31:0] strips;
+
+    // Three windows of every short strip lie under this floor
+    floor = 30;
+    prep_enable = 0;
+    pulse_core_reset();
+    load_case("short");
+    plan_len = 2 * COUNT_TRIALS + 1;
+    final_positions = plan_len;
+    for (int p = 0; p < plan_len; p++) plan[p] = p % case_strips;
+    plan_floors();
+    for (int p = 0; p < plan_len; p++) begin
+      set_floor(p, floor, floor);
+      if (rejects_under(plan[p], floor) != 3) stop_run("bench: the count sweep needs three left-out windows per strip");
+    end
+    wait_core_active();
+    hold_lite();
+    write_reg(REG_QFLOOR, 32'(floor));
+    release_lite();
+    open_gates(MAX_POS);
+    prep_enable = 1;
+    reg_check_enable = 0;
+
+    // Reads of REJECTS while the count lands return the old or the new value
+    seen[0] = 0;
+    seen[1] = 0;
+    for (int t = 0; t < COUNT_TRIALS; t++) begin
+      pos = t;
+      hold_last_beat(pos);
+      hold_lite();
+      lite_align();
+      old_value = rejects_count;
+      new_value = old_value + rejects_under(plan[pos], floor);
+      hold_last_until[pos] = cyc + COUNT_READ_FIRST + t;
+      axil_read(REG_REJECTS, data, ok);
+      release_lite();
+      if (!ok) error("REJECTS read during a count was not completed");
+      else if (data === 32'(old_value)) seen[0]++;
+      else if (data === 32'(new_value)) seen[1]++;
+      else error($sformatf("REJECTS read during a count reads %0d, expected %0d or %0d", data, old_value, new_value));
+      $display("[%0d] REJECTS read %0d clk cycles before the last beat of strip %0d: %0d (old %0d, new %0d)", cyc,
+               out_last[pos] < 0 ? -1 : out_last[pos] - rd_ar_cyc, pos, data, old_value, new_value);
+      wait_done(pos + 1);
+    end
+    if (seen[0] == 0 || seen[1] == 0) error($sformatf("REJECTS reads during a count gave %0d old and %0d new values", seen[0], seen[1]));
+
+    // CLEAR in the cycles around a count: a count in the clear cycle or later stays, in both STRIPS and REJECTS
+    previous_outcome = 0;
+    seen[0] = 0;
+    seen[1] = 0;
+    for (int t = 0; t < COUNT_TRIALS; t++) begin
+      pos = COUNT_TRIALS + t;
+      hold_last_beat(pos);
+      hold_lite();
+      lite_align();
+      start = cyc;
+      hold_last_until[pos] = start + COUNT_CLEAR_FIRST + t;
+      write_reg(REG_CTRL, CMD_CLEAR);
+      wait_done(pos + 1);
+      core_wait(16);
+      axil_read(REG_STRIPS, strips, ok);
+      axil_read(REG_REJECTS, data, ok);
+      release_lite();
+      outcome = strips === 32'd1 ? 1 : 0;
+      $display("[%0d] CLEAR answered %0d clk cycles before the last beat of strip %0d: STRIPS %0d, REJECTS %0d", cyc,
+               out_last[pos] - wr_b_cyc, pos, strips, data);
+      if (strips !== 32'd0 && strips !== 32'd1) error($sformatf("STRIPS reads %0d after a CLEAR around a count", strips));
+      else if (data !== 32'(outcome * rejects_under(plan[pos], floor)))
+        error($sformatf("REJECTS reads %0d after a CLEAR around a count, STRIPS %0d, expected %0d", data, strips, outcome * rejects_under(plan[pos], floor)));
+      if (outcome < previous_outcome) error("a CLEAR issued earlier kept a count that a later one cleared");
+      previous_outcome = outcome;
+      seen[outcome]++;
+      strips_count = outcome;
+      rejects_count = outcome * rejects_under(plan[pos], floor);
+      status_expect = 0;
+      if (outcome == 0) lost_expect = 0;
+    end
+    if (seen[0] == 0 || seen[1] == 0) error($sformatf("CLEAR around a count cleared %0d and kept %0d counts", seen[0], seen[1]));
+    wait_done(plan_len);
+  endtask
+
+  // The short case from position 0 with the case's floors, for a test to change
+  task automatic short_plan(int positions);
+    clear_settings();
+    plan_len = positions;
+    final_positions = plan_len;
+    for (int p = 0; p < plan_len; p++) plan[p] = p % case_strips;
+    plan_floors();
+  endtask
+
+  // Gives a position a floor for the background QFLOOR writes, which must leave out the stated windows
+  task automatic plan_floor(int pos, int floor, int left_out);
+    floor_cand[pos][0] = floor;
+    floor_cand[pos][1] = floor;
+    if (rejects_under(plan[pos], floor) != left_out)
+      stop_run($sformatf("bench: floor %0d leaves out %0d windows of strip %0d, not %0d", floor, rejects_under(plan[pos], floor), pos, left_out));
+  endtask
+
+  // LOST after single strips: four windows left out set it, three clear it, and two lost strips in a row
+  // keep it. The core reset alone then clears it while a strip leaves.
+  task automatic lost_sequence();
+    int left_out [6];
+    left_out = '{4, 3, 4, 4, 4, 4};
+    prep_enable = 0;
+    open_gates(0);
+    $display("[%0d] core reset before the LOST sequence", cyc);
+    pulse_core_reset();
+    load_case("short");
+    short_plan(6);
+    for (int p = 0; p < plan_len; p++) plan_floor(p, left_out[p] == 4 ? ALL_OUT_FLOOR : THREE_OUT_FLOOR, left_out[p]);
+    status_checked = 1;
+    wait_core_active();
+    open_gates(MAX_POS);
+    prep_enable = 1;
+    reg_check_enable = 1;
+
+    // Read STATUS and REJECTS after each of the first four counts, before the next one
+    for (int p = 0; p < 4; p++) begin
+      wait_done(p + 1);
+      hold_lite();
+      expect_status($sformatf("STATUS after strip %0d with %0d windows left out", p, left_out[p]));
+      expect_reg(REG_REJECTS, 32'(rejects_count), $sformatf("REJECTS after strip %0d", p));
+      release_lite();
+      $display("[%0d] strip %0d left out %0d windows: LOST %0d, REJECTS %0d", cyc, p, left_out[p], lost_expect, rejects_count);
+      if (done_positions != p + 1) error($sformatf("bench: STATUS after strip %0d was read after the next count", p));
+      if (lost_expect != (left_out[p] == 4)) error($sformatf("bench: LOST after strip %0d is expected %0d", p, lost_expect));
+    end
+
+    // Reset the core alone in the middle of strip 4's output, with LOST set by strip 3
+    wait_out(4, 200);
+    hold_lite();
+    expect_status("STATUS before the core reset");
+    release_lite();
+    if (!lost_expect || done_positions != 4) error("bench: the core reset does not meet LOST set");
+    prep_enable = 0;
+    reg_check_enable = 0;
+    open_gates(0);
+    core_reset_now("the output of strip 4, with LOST set");
+  endtask
+
+  // STATUS reads while a strip loads LOST, one clk cycle apart, with two error flags set. Even positions
+  // leave out all four windows and set LOST, odd ones three and clear it. Then CLEARs around the counts of
+  // lost strips, which must leave LOST set when the count is in the CLEAR's cycle or later.
+  task automatic lost_sweeps();
+    int pos;
+    int t;
+    int kind;
+    int hits;
+    int start;
+    int distance [2][COUNT_TRIALS];
+    int outcome [2][COUNT_TRIALS];
+    int kept [COUNT_TRIALS];
+    bit ok;
+    bit all_ok;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] strips;
+    logic [31:0] rejects;
+    string kinds [2];
+    kinds = '{"setting", "clearing"};
+
+    // Start traffic after the core reset, with early tlast on the reference and partial sums of strip 0
+    short_plan(3 * COUNT_TRIALS);
+    for (int p = 0; p < plan_len; p++) begin
+      if (p < 2 * COUNT_TRIALS && p % 2 == 1) plan_floor(p, THREE_OUT_FLOOR, 3);
+      else plan_floor(p, ALL_OUT_FLOOR, 4);
+    end
+    tlast_mode[REF][0] = TLAST_EARLY;
+    tlast_mode[PSUM][0] = TLAST_EARLY;
+    open_gates(MAX_POS);
+    prep_enable = 1;
+
+    // Read STATUS while LOST loads
+    for (pos = 0; pos < 2 * COUNT_TRIALS; pos++) begin
+      t = pos / 2;
+      kind = pos % 2;
+      hold_last_beat(pos);
+      hold_lite();
+      lite_align();
+      old_value = status_value();
+      new_value = {old_value[31:4], rejects_under(plan[pos], floor_cand[pos][0]) == 4, old_value[2:0]};
+      if (old_value[2:0] != 3'b110 || old_value[3] == new_value[3])
+        stop_run($sformatf("bench: STATUS before strip %0d is expected %08h and after it %08h", pos, old_value, new_value));
+      hold_last_until[pos] = cyc + COUNT_READ_FIRST + t;
+      axil_read(REG_STATUS, data, ok);
+      release_lite();
+      wait_done(pos + 1);
+      distance[kind][t] = out_last[pos] - rd_ar_cyc;
+      outcome[kind][t] = -1;
+      if (!ok) error($sformatf("STATUS read during the count of strip %0d was not completed", pos));
+      else if (data === old_value) outcome[kind][t] = 0;
+      else if (data === new_value) outcome[kind][t] = 1;
+      else error($sformatf("STATUS read during the %s count of strip %0d reads %08h, expected %08h or %08h", kinds[kind], pos, data, old_value, new_value));
+      $display("[%0d] STATUS read %0d clk cycles before the %s count of strip %0d: %08h (old %08h, new %08h)", cyc,
+               distance[kind][t], kinds[kind], pos, data, old_value, new_value);
+      hold_lite();
+      expect_reg(REG_REJECTS, 32'(rejects_count), $sformatf("REJECTS after strip %0d", pos));
+      release_lite();
+    end
+
+    // Count the reads that saw the old value where a count one cycle earlier was seen new: each met the load cycle
+    for (kind = 0; kind < 2; kind++) begin
+      hits = 0;
+      for (t = 1; t < COUNT_TRIALS; t++) begin
+        if (outcome[kind][t - 1] == 0 && outcome[kind][t] == 1)
+          error($sformatf("a STATUS read saw the %s count of a strip that came later than one it missed", kinds[kind]));
+        if (outcome[kind][t - 1] == 1 && outcome[kind][t] == 0 && distance[kind][t] == distance[kind][t - 1] + 1) hits++;
+      end
+      $display("[%0d] STATUS reads around %s counts: %0d met the load cycle", cyc, kinds[kind], hits);
+      if (hits == 0) error($sformatf("bench: no STATUS read met the cycle of a %s count", kinds[kind]));
+    end
+
+    // Issue CLEAR in the cycles around the count of a lost strip
+    hits = 0;
+    for (t = 0; t < COUNT_TRIALS; t++) begin
+      pos = 2 * COUNT_TRIALS + t;
+      hold_last_beat(pos);
+      hold_lite();
+      lite_align();
+      start = cyc;
+      hold_last_until[pos] = start + COUNT_CLEAR_FIRST + t;
+      write_reg(REG_CTRL, CMD_CLEAR);
+      wait_done(pos + 1);
+      core_wait(16);
+      axil_read(REG_STRIPS, strips, ok);
+      all_ok = ok;
+      axil_read(REG_REJECTS, rejects, ok);
+      all_ok &= ok;
+      axil_read(REG_STATUS, data, ok);
+      all_ok &= ok;
+      release_lite();
+      kept[t] = strips === 32'd1 ? 1 : 0;
+      distance[0][t] = out_last[pos] - wr_b_cyc;
+      $display("[%0d] CLEAR answered %0d clk cycles before the last beat of lost strip %0d: STRIPS %0d, REJECTS %0d, STATUS %08h", cyc,
+               distance[0][t], pos, strips, rejects, data);
+      if (!all_ok) error("reads after a CLEAR around a count were not completed");
+      if (strips !== 32'd0 && strips !== 32'd1) error($sformatf("STRIPS reads %0d after a CLEAR around a count", strips));
+      if (rejects !== 32'(4 * kept[t]))
+        error($sformatf("REJECTS reads %0d after a CLEAR around the count of a lost strip, STRIPS %0d, expected %0d", rejects, strips, 4 * kept[t]));
+      if (data !== {28'd0, kept[t] == 1, 3'd0})
+        error($sformatf("STATUS reads %08h after a CLEAR around the count of a lost strip, STRIPS %0d, expected %08h", data, strips,
+                        {28'd0, kept[t] == 1, 3'd0}));
+      if (t > 0 && kept[t] < kept[t - 1]) error("a CLEAR issued earlier kept a count that a later one cleared");
+      if (t > 0 && kept[t] == 1 && kept[t - 1] == 0 && distance[0][t] == distance[0][t - 1] + 1) hits++;
+      strips_count = kept[t];
+      rejects_count = 4 * kept[t];
+      status_expect = 0;
+      lost_expect = kept[t] == 1;
+    end
+    $display("[%0d] CLEARs around counts of lost strips: %0d met the count cycle", cyc, hits);
+    if (hits == 0) error("bench: no CLEAR met the cycle of a lost strip's count");
+    wait_done(plan_len);
+  endtask
+
+  task automatic test_lost();
+    lost_sequence();
+    lost_sweeps();
+  endtask
+
+  // QFLOOR and REJECTS as registers, before any strip
+  task automatic floor_register_tour();
+    bit write_ok;
+    bit read_ok;
+    logic [31:0] data;
+    $display("[%0d] QFLOOR and REJECTS registers", cyc);
+    hold_lite();
+    expect_reg(REG_QFLOOR, 0, "QFLOOR after reset");
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      write_reg(REG_QFLOOR, 32'(1 << bit_index));
+      expect_reg(REG_QFLOOR, 32'(1 << bit_index), $sformatf("QFLOOR after writing bit %0d", bit_index));
+    end
+    write_reg(REG_QFLOOR, 32'hffffffff);
+    expect_reg(REG_QFLOOR, 32'hff, "QFLOOR after writing all ones");
+    write_reg(REG_QFLOOR, 32'h5a5a5aa5);
+    expect_reg(REG_QFLOOR, 32'ha5, "QFLOOR after writing 5a5a5aa5");
+
+    // Byte strobes: only the low byte holds the floor
+    write_reg(REG_QFLOOR, 32'h0000005a, 4'b0000);
+    expect_reg(REG_QFLOOR, 32'ha5, "QFLOOR after a write with no strobes");
+    write_reg(REG_QFLOOR, 32'h5a5a5a5a, 4'b1110);
+    expect_reg(REG_QFLOOR, 32'ha5, "QFLOOR after a write of the upper bytes");
+    write_reg(REG_QFLOOR, 32'hffffff3c, 4'b0001);
+    expect_reg(REG_QFLOOR, 32'h3c, "QFLOOR after a low-byte write");
+
+    // A read with its write returns the value before it
+    for (int i = 0; i < 4; i++) begin
+      fork
+        axil_write(REG_QFLOOR, 32'h21 * (i + 1), 4'hf, write_ok);
+        axil_read(REG_QFLOOR, data, read_ok);
+      join
+      if (!write_ok || !read_ok) error("QFLOOR write and read together were not completed");
+      else if (rd_ar_lite <= (wr_aw_lite > wr_w_lite ? wr_aw_lite : wr_w_lite)) begin
+        if (data !== (i == 0 ? 32'h3c : 32'h21 * i)) error($sformatf("QFLOOR read with its write reads %08h", data));
+      end else if (data !== 32'h21 * (i + 1) && data !== (i == 0 ? 32'h3c : 32'h21 * i)) begin
+        error($sformatf("QFLOOR read during its write reads %08h", data));
+      end
+    end
+    dut_floor = 32'h84;
+    expect_reg(REG_QFLOOR, 32'h84, "QFLOOR after the last write");
+
+    // REJECTS is read-only, and writes to it leave QFLOOR alone
+    write_reg(REG_REJECTS, 32'hffffffff);
+    expect_reg(REG_REJECTS, 0, "REJECTS after a write");
+    expect_reg(REG_QFLOOR, 32'h84, "QFLOOR after a write to REJECTS");
+    write_reg(REG_QFLOOR, 32'h0);
+    expect_reg(REG_QFLOOR, 0, "QFLOOR set back to 0");
+    release_lite();
+  endtask
+
   // Commands stay exactly once across a reset of either domain
   task automatic test_commands();
     int restarts;
     int changes;
+    floor_register_tour();
     start_flow("short", 20);
 
     // Odd command counts, then the AXI4-Lite reset alone before a strip without sof
@@ -1775,6 +2512,8 @@ module sra_tb;
     write_reg(REG_CTRL, CMD_CLEAR);
     core_wait(16);
     strips_count = 0;
+    rejects_count = 0;
+    lost_expect = 0;
     release_lite();
     wait_live(3, 100);
     if (restart_count % 2 != 1 || clear_count % 2 != 1) error("bench: command counts are not odd");
@@ -1794,6 +2533,8 @@ module sra_tb;
     write_reg(REG_CTRL, CMD_CLEAR);
     core_wait(16);
     strips_count = 0;
+    rejects_count = 0;
+    lost_expect = 0;
     release_lite();
     wait_live(9, 100);
     if (restart_count % 2 != 1 || clear_count % 2 != 1) error("bench: command counts are not odd");
@@ -1824,6 +2565,7 @@ module sra_tb;
     open_gates(MAX_POS);
     prep_enable = 1;
     wait_done(plan_len);
+    count_sweeps();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1882,7 +2624,16 @@ module sra_tb;
     for (int i = 0; i < 16; i++) dut_gain[i] = 12'(16 * i);
     strips_known = 1;
     strips_count = 0;
+    rejects_known = 1;
+    rejects_count = 0;
+    dut_floor = 0;
+    plan_floors();
+    reject_polls = 0;
+    status_polls = 0;
     status_expect = 0;
+    lost_expect = 0;
+    lost_known = 1;
+    lost_clears = 0;
     status_checked = 1;
     restart_count = 0;
     clear_count = 0;
@@ -1920,6 +2671,7 @@ module sra_tb;
     wr_aw_lite = -1;
     wr_w_lite = -1;
     wr_b_lite = -1;
+    wr_b_cyc = -1;
     rd_ar_lite = -1;
     rd_ar_cyc = -1;
     mon_aw = 0;
@@ -1969,12 +2721,16 @@ module sra_tb;
     if (beats_checked == 0 || strips_checked == 0) error("no m_psum beat was checked");
     if (reg_checks == 0) error("no register check was completed");
     hold_lite();
-    if (status_checked) expect_reg(REG_STATUS, 32'(status_expect), "STATUS at the end");
+    if (status_checked) expect_status("STATUS at the end");
     if (strips_known) expect_reg(REG_STRIPS, 32'(strips_count), "STRIPS at the end");
+    if (rejects_known) expect_reg(REG_REJECTS, 32'(rejects_count), "REJECTS at the end");
+    else error("bench lost track of REJECTS");
     release_lite();
     if (mismatches > 0) error($sformatf("%0d m_psum pixels differ from the model", mismatches));
     $display("[%0d] %0d strips and %0d beats checked, %0d register checks (%0d cut by resets), %0d register polls, turnaround %0d cycles",
              cyc, strips_checked, beats_checked, reg_checks, reg_checks_interrupted, polls, first_turnaround);
+    $display("[%0d] %0d windows left out in this epoch, %0d REJECTS polls, %0d STATUS polls", cyc, rejects_count, reject_polls, status_polls);
+    if (polls > 0 && status_polls == 0) error("bench: no STATUS poll was judged");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
@@ -1984,11 +2740,12 @@ module sra_tb;
     init_bench();
     read_options();
     case (test_name)
-      "workload", "offsets", "gains", "weak": max_cycles = 20000;
+      "workload", "offsets", "weak": max_cycles = 20000;
+      "gains": max_cycles = 40000;
       "flat": max_cycles = 30000;
       "stalls": max_cycles = 60000;
       "late": max_cycles = 30000;
-      "tlast": max_cycles = 30000;
+      "tlast": max_cycles = 45000;
       "resets", "commands": max_cycles = 60000;
       default: stop_run($sformatf("unknown test %s", test_name));
     endcase
@@ -2027,9 +2784,13 @@ module sra_tb;
       "workload": test_workload();
       "stalls": test_stalls();
       "late": test_late();
-      "tlast": test_tlast();
+      "tlast": begin
+        test_tlast();
+        test_lost();
+      end
       "resets": test_resets();
       "commands": test_commands();
+      "gains": test_gains();
       // Flat and saturated strips, then the faint peaks of the weak case in the same run
       "flat": flow_test(case_override != "" ? case_override : "flat", case_override != "" ? "" : "weak");
       default: flow_test(case_override != "" ? case_override : test_name);
