@@ -77,7 +77,7 @@ endef
 
 .DEFAULT_GOAL := help
 FORCE:
-.PHONY: FORCE help model model-test lists bench synth equiv early check layout-signoff signoff signoff-base ci
+.PHONY: FORCE help model model-test lists bench synth equiv early check layout-signoff signoff ci rejects-proof wrong-designs
 
 include tools/tools.mk
 include formal/formal.mk
@@ -86,14 +86,11 @@ include formal/formal.mk
 -include flow/views.mk
 -include flow/slack.mk
 -include flow/power.mk
--include eco/eco.mk
--include eco/spares.mk
--include eco/lost.mk
 
 help:
 	@echo "targets: model model-test lists bench xsim synth equiv sim floorplan place cts route eco final check"
 	@echo "         scan-sim final-checks equiv-final views slack-table cell-classes early layout-signoff signoff ci"
-	@echo "         mutant-proof power-report shift-power"
+	@echo "         mutant-proof rejects-proof wrong-designs power-report shift-power"
 
 # Reference model
 model:
@@ -146,98 +143,51 @@ layout-signoff: final
 
 # Full sign-off, from the sources to GDS, with the design's own checks beside it
 # Every check runs, and the target fails if any of them failed.
-OWN_CHECKS := check final-checks scan-sim xsim equiv-final views cell-classes
+OWN_CHECKS := check final-checks scan-sim xsim equiv-final views cell-classes mutant-proof rejects-proof wrong-designs
 
 # The release bars hold every check of the whole run, so the whole run is made with them.
 SIGNOFF_RELEASE := --release
 
-# Release 1.4 is release 1.3's final database changed in metal, so its sign-off is that of the change.
-signoff: lost-signoff
-
-signoff-base: final
+signoff: final
 	@failed=""; \
 	for step in $(OWN_CHECKS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RELEASE) -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
+# Proof of the REJECTS add for every start value, and the broken adds that it must reject
+rejects-proof:
+	@$(MAKE) -f formal/rejects.mk rejects-proof
+
+# The bench's tlast run against wrong designs of the lost-strip flag and the ID, each of which it must fail
+wrong-designs:
+	@python3 scripts/lost_wrong.py --project . --out build/wrong --test tlast
+
 # Continuous integration
 # Every step runs and reports, with its own log in build/ci/. A step whose inputs failed is counted as
 # failed without running.
-CI_STEPS := lists bench mutant-proof model-test xsim synth equiv floorplan place early check final \
-            qfloor-synth qfloor-equiv qfloor-model-test qfloor-xsim qfloor-mutant-proof qfloor-bench qfloor \
-            spares-synth spares spares-final spares-scan-sim spares-final-checks spares-equiv-final spares-views \
-            spares-check spares-check-test spares-layout-signoff \
-            lost-synth lost-model-test lost-xsim lost-rejects-proof lost-bench lost-bench-test lost-change lost lost-final \
-            lost-change-test lost-spares-list lost-scan-sim lost-final-checks lost-equiv-final lost-views \
-            lost-layout-signoff
+CI_STEPS := lists bench mutant-proof rejects-proof wrong-designs model-test xsim synth equiv floorplan place early \
+            check final equiv-final
 CI_DIR := build/ci
 CI_RESULTS := $(CI_DIR)/results.txt
 
 # Inputs of each step
-# The ECO's checks of the patched sources wait for qfloor-synth, which makes the patched copy that they
-# read, so that no two steps write the copy at once. The spare cells' copy is made by spares-synth in the
-# same way.
 ci_needs.equiv := synth
 ci_needs.floorplan := synth
 ci_needs.place := floorplan
 ci_needs.early := place
 ci_needs.check := place
 ci_needs.final := place
-ci_needs.qfloor-equiv := qfloor-synth
-ci_needs.qfloor-model-test := qfloor-synth
-ci_needs.qfloor-xsim := qfloor-synth
-ci_needs.qfloor-mutant-proof := qfloor-synth
-ci_needs.qfloor-bench := qfloor-synth
-ci_needs.qfloor := final qfloor-synth
-ci_needs.spares := qfloor spares-synth
-ci_needs.spares-final := spares
-ci_needs.spares-scan-sim := spares-final
-ci_needs.spares-final-checks := spares-final
-ci_needs.spares-equiv-final := spares-final
-ci_needs.spares-views := spares-final
-ci_needs.spares-check := spares-final
-ci_needs.spares-check-test := spares-final
-ci_needs.spares-layout-signoff := spares-final
-ci_needs.lost-model-test := lost-synth
-ci_needs.lost-xsim := lost-synth
-ci_needs.lost-rejects-proof := lost-synth
-ci_needs.lost-bench := lost-synth
-ci_needs.lost-bench-test := lost-synth
-ci_needs.lost-change := spares-final spares-check lost-synth
-ci_needs.lost := lost-change
-ci_needs.lost-final := lost
-ci_needs.lost-change-test := lost
-ci_needs.lost-spares-list := lost
-ci_needs.lost-scan-sim := lost-final
-ci_needs.lost-final-checks := lost-final
-ci_needs.lost-equiv-final := lost-final
-ci_needs.lost-views := lost-final
-ci_needs.lost-layout-signoff := lost-final
+ci_needs.equiv-final := final
 
 # Tracks
 # The steps of a track run one after another and the tracks side by side. The layout track holds the
-# longest chain: release 1.1's layout up to its routed repair, release 1.2's ECO, the spare cells, release
-# 1.4's change in metal and the layout sign-offs of releases 1.4 and 1.3. Release 1.2's ECO database is
-# checked through the spare cells' stage, which starts from it.
-# The flow stages take 8 threads, sign-off and equivalence 4 and the simulator 2, so the three tracks
+# flow from synthesis to the final layout, and the proof of its netlist follows it.
+# The flow stages take 8 threads, sign-off and equivalence 4 and the simulator 2 or 3, so the three tracks
 # ask for at most 16 at once.
 CI_TRACKS := checks layout side
-ci_track.checks := lists model-test xsim bench mutant-proof qfloor-model-test qfloor-xsim qfloor-mutant-proof qfloor-bench \
-                   lost-model-test lost-xsim lost-rejects-proof lost-bench lost-bench-test
-ci_track.layout := synth floorplan place final qfloor spares spares-final lost-change lost lost-final \
-                   lost-layout-signoff spares-layout-signoff
-ci_track.side := qfloor-synth spares-synth lost-synth equiv check early qfloor-equiv spares-check spares-check-test \
-                 spares-scan-sim spares-final-checks spares-equiv-final spares-views lost-change-test lost-spares-list \
-                 lost-scan-sim lost-final-checks lost-equiv-final lost-views
-
-# The layout sign-off takes 6 threads, so that its six timing sessions (two modes at three corners) start
-# together. Its constraint audits wait for all six and take about 20 minutes, so they start 4 minutes
-# sooner than with 4 threads. The side track's steps beside it take at most 8.
-ci_vars.spares-layout-signoff := SIGNOFF_THREADS=6
-ci_vars.lost-layout-signoff := SIGNOFF_THREADS=6
-
-# Release 1.1's own bench runs here for the lock, and the ECO's bench takes the mutants and coverage
-ci_vars.bench := BENCH_CHECKS=lock,design,bench
+ci_track.checks := lists model-test xsim bench mutant-proof
+ci_track.layout := synth floorplan place final equiv-final
+ci_track.side := rejects-proof wrong-designs equiv check early
 
 ci_tracked := $(foreach track,$(CI_TRACKS),$(ci_track.$(track)))
 ifneq ($(sort $(ci_tracked)),$(sort $(CI_STEPS)))
