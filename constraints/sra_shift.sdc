@@ -5,6 +5,10 @@
 create_clock -name clk -period 4000 [get_ports clk]
 create_clock -name lite_clk -period 4000 [get_ports lite_clk]
 
+# Clock path slew
+# The design limits clock slew to 60 ps, far below the 320 ps that the kit allows its cells.
+set_max_transition -clock_path 60 [get_clocks {clk lite_clk}]
+
 # Test controls held for shift, which enables scan and the reset bypass
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]

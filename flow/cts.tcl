@@ -18,6 +18,7 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 set block [ord::get_db_block]
 set start [clock seconds]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 # Take the macros' clock gates off the clock net
 # Each macro is clocked through a gate of its own. The tree builder would balance
@@ -56,7 +57,9 @@ puts "cts: [llength $macro_gates] macro clock gates taken off the tree"
 
 # Build the trees for the slow corner
 estimate_parasitics -placement
-clock_tree_synthesis -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+# Long wires between the tree's cells are cut at the buffer distance, so that no trunk net runs far.
+clock_tree_synthesis -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
 
 # Time the trees as built
 # Port budgets count from the mean clock arrival, so the SDC is read again now that the tree exists.
@@ -195,6 +198,23 @@ foreach entry $macro_taps {
   }
 }
 estimate_parasitics -placement
+
+# Size each macro's gate for the wire to its buffer, and the buffer for the stub to the macro's pin
+# The gate drives tens of microns from its tap to the buffer, and the macro's clock pin loads 25 fF.
+foreach entry $macro_taps {
+  lassign $entry iterm gate buffer
+  foreach {cell load pin} [list $gate $gate GCLK $gate $buffer A $buffer $buffer Y \
+                                $buffer [$iterm getInst] [[$iterm getMTerm] getName]] {
+    while {[tree_pin_slew $load $pin] > $::env(CTS_TREE_SLEW)} {
+      set master [stronger_master $cell]
+      if {$master eq ""} {
+        break
+      }
+      replace_cell [get_cells [$cell getName]] $master
+      estimate_parasitics -placement
+    }
+  }
+}
 foreach entry $macro_taps {
   lassign $entry iterm gate buffer
   set_dont_touch [get_cells [list [$gate getName] [$buffer getName]]]
@@ -227,6 +247,35 @@ while {1} {
 puts "cts: $delay_count delay buffers ahead of the lite_clk tree"
 estimate_parasitics -placement
 read_modes
+
+# Strengthen the tree's drivers where a pin of either tree is over the tree's slew aim
+# The tree builder aims its slew at the register pins, and leaves the trunk, the gates and the macros'
+# taps to the sizes that it picked. The aim lies under the design's limit, since the estimate of the
+# wires leaves routing some way to go.
+set slew_report $out/reports/cts_slew.rpt
+set file [open $slew_report w]
+puts $file "Clock tree slew of sra after the tree stage, placement parasitics, worst over the scenes"
+puts $file "Aim $::env(CTS_TREE_SLEW) ps at every tree pin"
+puts $file ""
+set over [tree_pins_over $::env(CTS_TREE_SLEW)]
+puts $file "[llength $over] pins over the aim as built"
+close $file
+write_macro_clock_slew $slew_report "Macro clock pins as built"
+lassign [repair_tree_slew $::env(CTS_TREE_SLEW) 10 {estimate_parasitics -placement}] resized stuck
+set over [tree_pins_over $::env(CTS_TREE_SLEW)]
+puts "cts: $resized tree drivers strengthened, [llength $over] pins over $::env(CTS_TREE_SLEW) ps left"
+set file [open $slew_report a]
+puts $file "$resized tree drivers strengthened, [llength $over] pins over the aim left"
+foreach entry [lrange $over 0 19] {
+  lassign $entry slew inst pin kind net
+  puts $file [format "  %6.1f ps  %-40s %-8s %s" $slew [$inst getName]/$pin $kind [$net getName]]
+}
+dict for {name record} $stuck {
+  puts $file "  no stronger driver: $name $record"
+}
+puts $file ""
+close $file
+write_macro_clock_slew $slew_report "Macro clock pins after the tree's drivers were strengthened"
 note_timing clock_tree
 
 # Report insertion delay and skew per clock

@@ -17,6 +17,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 
 set block [ord::get_db_block]
 set start [clock seconds]
+source [file join [file dirname [info script]] clock_tree.tcl]
 set start_count [llength [$block getInsts]]
 
 # Time the routed layout on its extracted wires
@@ -55,7 +56,7 @@ if {[llength $delay_buffers]} {
 # full leaves at far corners late, and the routed wires widen it. The leaf that
 # sets either end has its driver or one of the two buffers above it resized,
 # whichever size gives the smallest spread over all leaves without raising the
-# slew past the tree's limit. A late leaf usually shares its lateness with its
+# slew at the loads above or below it past the tree's aim. A late leaf usually shares its lateness with its
 # neighbours, so the buffer above them all is the one to size. This costs no cells.
 proc pin_of {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -69,6 +70,24 @@ proc leaf_arrival {iterms} {
 proc output_slew {inst} {
   set output [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
   return [get_property [get_pins [$inst getName]/$output] slew_max_rise]
+}
+
+# Return the worst slew at the loads of the nets into and out of a tree cell
+# A larger size loads the net above it, and a smaller one slows its own, so both are read.
+proc around_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {A CLK Y GCLK}} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set worst [expr {max($worst, [tree_pin_slew [$load getInst] [[$load getMTerm] getName]])}]
+      }
+    }
+  }
+  return $worst
 }
 
 proc leaf_spread {leaves} {
@@ -216,7 +235,7 @@ for {set step 0} {$step < $::env(ECO_BRANCH_STEPS)} {incr step} {
   set master [[$buffer getMaster] getName]
   set spread [spread_of $times]
   set own_mean [expr {[tcl::mathop::+ {*}[lmap leaf $below {dict get $arrival_of $leaf}]] / [llength $below]}]
-  set slew_limit [expr {max([output_slew $buffer], $::env(CTS_MAX_SLEW))}]
+  set slew_limit [expr {max([around_slew $buffer], $::env(ECO_TREE_SLEW))}]
   set choice ""
   set choice_score 0.0
   foreach size [sizes_for $buffer] {
@@ -235,7 +254,7 @@ for {set step 0} {$step < $::env(ECO_BRANCH_STEPS)} {incr step} {
       set inward [expr {-$inward}]
     }
     set score [expr {$gain > 0.05 ? 1000.0 * $gain : ($gain > -0.05 && $inward >= 1.0 ? $inward : 0.0)}]
-    if {$score > $choice_score && [output_slew $buffer] <= $slew_limit} {
+    if {$score > $choice_score && [around_slew $buffer] <= $slew_limit} {
       set choice $size
       set choice_score $score
     }
@@ -294,7 +313,7 @@ for {set step 0} {$step < $::env(ECO_SKEW_STEPS)} {incr step} {
       set best_score 0.0
       foreach buffer [buffers_above [$block findNet $leaf]] {
         set master [[$buffer getMaster] getName]
-        set slew_limit [expr {max([output_slew $buffer], $::env(CTS_MAX_SLEW))}]
+        set slew_limit [expr {max([around_slew $buffer], $::env(ECO_TREE_SLEW))}]
         if {![dict exists $affected_of [$buffer getName]]} {
           set input [$buffer findITerm A]
           if {$input eq "NULL"} {
@@ -313,7 +332,7 @@ for {set step 0} {$step < $::env(ECO_SKEW_STEPS)} {incr step} {
           set moved_to [leaf_arrival [lrange [dict get $leaves $leaf] 0 3]]
           set inward [expr {$end eq "late" ? $arrival - $moved_to : $moved_to - $arrival}]
           set score [expr {$gain > 0.05 ? 1000.0 * $gain : ($gain > -0.05 && $inward >= 0.5 ? $inward : 0.0)}]
-          if {$score > $best_score && [output_slew $buffer] <= $slew_limit} {
+          if {$score > $best_score && [around_slew $buffer] <= $slew_limit} {
             set best [list $buffer $size]
             set best_score $score
           }
@@ -341,6 +360,15 @@ for {set step 0} {$step < $::env(ECO_SKEW_STEPS)} {incr step} {
 }
 puts [format "eco: clk leaves spread over %.1f ps at SS, %.1f ps after sizing %d branches and %d leaf drivers" \
   $spread_initial [spread_of $times] $branch_resized $resized]
+
+# Strengthen the tree's drivers where a pin of either tree is over the slew aim on the extracted wires
+lassign [repair_tree_slew $::env(ECO_TREE_SLEW) 10] tree_resized tree_stuck
+set over [tree_pins_over $::env(ECO_TREE_SLEW)]
+puts "eco: $tree_resized tree drivers strengthened, [llength $over] pins over $::env(ECO_TREE_SLEW) ps left"
+foreach entry [lrange $over 0 9] {
+  lassign $entry slew inst pin kind net
+  puts [format "eco: %.1f ps at %s (%s) on %s" $slew [$inst getName]/$pin $kind [$net getName]]
+}
 
 # Repair the slew of the test controls
 # Both modes hold test_mode and scan_en constant, and repair passes over a

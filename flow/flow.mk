@@ -57,10 +57,28 @@ export SCAN_CHAINS := 16
 export SETUP_SLACK_MARGIN := 20
 export PORT_BUFFER := BUFx4_ASAP7_75t_R
 
-PLACE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
+# Spare cells: a grid of tiles of about 25 um over the rows, one cluster in each tile of which at least the
+# share is open (on the rows and at least the clearance from the rows' ends, the macros with their halos,
+# their pin channels and the notch), and one cluster at each group of registers below (name=pattern)
+export SPARES_PITCH := 25
+export SPARES_CLEARANCE := 3
+export SPARES_MIN_SHARE := 0.05
+export SPARES_GROUPS := csr=u_csr.* fit=u_fit.* live=u_axis_in.live_* ref=u_axis_in.ref_* psum=u_psum_io.*
+
+# Mix of a cluster, as type, master without its flavour, and count; the flavour is the design's most used one.
+# The cluster at the registers of the AXI4-Lite block takes lite_clk flops as well.
+export SPARES_MIX := sdf SDFHx1 2 nand2 NAND2x1 2 nor2 NOR2x1 2 inv INVx1 2 aoi22 AOI22x1 1 oai22 OAI22x1 1 \
+                     and2 AND2x2 1 or2 OR2x2 1 xor2 XOR2x2 1 bufx2 BUFx2 2 bufx4 BUFx4 1 tielo TIELOx1 1
+export SPARES_LITE_CLUSTER := csr
+export SPARES_LITE_MIX := lsdf SDFHx1 2
+export SPARES_LITE_TYPES := lsdf
+
+PLACE_VARS := SPARES_PITCH SPARES_CLEARANCE SPARES_MIN_SHARE SPARES_GROUPS SPARES_MIX SPARES_LITE_CLUSTER \
+              SPARES_LITE_MIX SPARES_LITE_TYPES MACRO_HALO MACRO_CHANNEL \
+              MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
               CLONE_MAX_LOADS CLONE_GROUP_LOADS CLONE_INVERTER SCAN_CHAINS SETUP_SLACK_MARGIN PORT_BUFFER \
               FLOW_THREADS DONT_USE_CELLS
-PLACE_SCRIPTS := flow/place.tcl flow/clone.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/spares.tcl flow/clone.tcl flow/scan_stitch.tcl
 
 # Clock trees
 # Slews are aimed at the slow corner, so the typical corner stays well inside its limit.
@@ -72,8 +90,12 @@ export CTS_MAX_SKEW := 25
 export CTS_SETUP_MARGIN := 10
 export HOLD_SLACK_MARGIN := 5
 # Hold repair keeps this much setup slack. Without it the hold buffers of the input ports took the s_psum
-# paths to +1.8 ps of setup in sign-off (run R10).
-export HOLD_SETUP_GUARD := 10
+# paths to +1.8 ps of setup in sign-off (run R10). With 10 ps these paths set sign-off's worst setup at
+# +10.5 ps, the floor of release 2.0's margin, so the guard and the routed repair's margin keep 15.
+export HOLD_SETUP_GUARD := 15
+# A chain's link into a leaf clocked later than the one before it costs hold delay, weighed as this much
+# scan wire (um) for each ps when the chain's leaves are put in order.
+export SCAN_ORDER_LATE_WEIGHT := 4
 export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_R
 export CTS_MATCH_TOLERANCE := 10
 export CTS_MACRO_GATE := ICGx4_ASAP7_75t_R
@@ -81,7 +103,16 @@ export CTS_MACRO_BUFFER := BUFx8_ASAP7_75t_R
 export CTS_MACRO_EARLY := 60
 export CTS_MACRO_TAP_DELAY := 100
 
-CTS_VARS := CTS_WIRE_LAYER CTS_MAX_SLEW CTS_MAX_SKEW CTS_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_SETUP_GUARD CTS_DELAY_BUFFER \
+# The tree stage aims every pin of both trees, trunk, gates and macro taps included, under the design's
+# 60 ps at SS, and cuts wires between tree cells at the buffer distance. Tree drivers are strengthened
+# along the ladders, which order the buffer and gate sizes by drive.
+export CTS_BUFFER_DISTANCE := 60
+export CTS_TREE_SLEW := 50
+export CTS_BUFFER_LADDER := 2 3 4 4f 5 6f 8 10 12 12f 16f 24
+export CTS_GATE_LADDER := x1 x2 x2p67DC x3 x4 x4DC x5 x5p33DC x6p67DC x8DC
+
+CTS_VARS := SCAN_ORDER_LATE_WEIGHT CTS_BUFFER_DISTANCE CTS_TREE_SLEW CTS_BUFFER_LADDER CTS_GATE_LADDER \
+            CTS_WIRE_LAYER CTS_MAX_SLEW CTS_MAX_SKEW CTS_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_SETUP_GUARD CTS_DELAY_BUFFER \
             CTS_MATCH_TOLERANCE CTS_MACRO_GATE CTS_MACRO_BUFFER CTS_MACRO_EARLY CTS_MACRO_TAP_DELAY SCAN_CHAINS \
             MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
             FLOW_THREADS DONT_USE_CELLS
@@ -89,7 +120,9 @@ CTS_VARS := CTS_WIRE_LAYER CTS_MAX_SLEW CTS_MAX_SKEW CTS_SETUP_MARGIN HOLD_SLACK
 # Routing
 export ROUTE_LAYER_ADJUSTMENT := 0.2
 export ROUTE_SETUP_LIMIT := 50
-export ECO_SETUP_MARGIN := 10
+export ECO_SETUP_MARGIN := 15
+# The routed repair strengthens a tree driver where a pin of either tree reads over this on extracted wires.
+export ECO_TREE_SLEW := 54
 export ECO_SKEW_STEPS := 80
 export ECO_BRANCH_STEPS := 60
 export ECO_BRANCH_LATE := 8
@@ -142,7 +175,7 @@ $(PLACED_DEF): $(STAMP_DIR)/place.sha
 	@sed '/^max_delay/,$$d' $(FLOW_DIR)/reports/place_timing.rpt
 
 $(STAMP_DIR)/cts.sha: $(PLACED_DEF) FORCE
-	$(call stamp,cts,$(PLACED_DEF) $(FLOW_DIR)/scan_chains_place.csv flow/cts.tcl flow/scan_order.tcl flow/scenes.tcl $(SDC_FILES) $(LIB_SS) $(LIB_FF) $(PLATFORM_DIR)/setRC.tcl,\
+	$(call stamp,cts,$(PLACED_DEF) $(FLOW_DIR)/scan_chains_place.csv flow/cts.tcl flow/clock_tree.tcl flow/scan_order.tcl flow/scenes.tcl $(SDC_FILES) $(LIB_SS) $(LIB_FF) $(PLATFORM_DIR)/setRC.tcl,\
 	    $(PNR_VERSION) $(call settings,$(CTS_VARS)))
 
 $(FLOW_DIR)/3_cts.def: $(STAMP_DIR)/cts.sha
@@ -165,9 +198,9 @@ $(FLOW_DIR)/4_route.def: $(STAMP_DIR)/route.sha
 
 # Repair on the routed layout
 $(STAMP_DIR)/eco.sha: $(FLOW_DIR)/4_route.def FORCE
-	$(call stamp,eco,$(FLOW_DIR)/4_route.def $(FLOW_DIR)/4_route.spef flow/eco.tcl flow/scenes.tcl $(SDC_FILES) \
+	$(call stamp,eco,$(FLOW_DIR)/4_route.def $(FLOW_DIR)/4_route.spef flow/eco.tcl flow/clock_tree.tcl flow/scenes.tcl $(SDC_FILES) \
 	    $(LIB_SS) $(LIB_FF) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,\
-	    $(PNR_VERSION) $(call settings,$(ROUTE_VARS) HOLD_SLACK_MARGIN ECO_SETUP_MARGIN ECO_SKEW_STEPS ECO_SKEW_BAND ECO_BRANCH_STEPS ECO_BRANCH_LATE ECO_LEAF_SIZES ECO_GATE_SIZES CTS_MAX_SLEW))
+	    $(PNR_VERSION) $(call settings,$(ROUTE_VARS) HOLD_SLACK_MARGIN ECO_SETUP_MARGIN ECO_SKEW_STEPS ECO_SKEW_BAND ECO_BRANCH_STEPS ECO_BRANCH_LATE ECO_LEAF_SIZES ECO_GATE_SIZES CTS_MAX_SLEW ECO_TREE_SLEW CTS_BUFFER_LADDER CTS_GATE_LADDER))
 
 $(FLOW_DIR)/5_eco.def: $(STAMP_DIR)/eco.sha
 	@echo "eco: log in $(FLOW_DIR)/logs/5_eco.log"

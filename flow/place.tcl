@@ -115,6 +115,10 @@ proc note_timing {name} {
 
 note_stage floorplan
 
+# Place and fix the spare cells, so that global placement works round them
+source $flow_dir/spares.tcl
+note_stage spares
+
 # Place globally, timing driven
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)

@@ -24,6 +24,18 @@ proc leaf_crossings {chains} {
   return $count
 }
 
+proc late_links {chains} {
+  set count 0
+  foreach flops $chains {
+    foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+      if {[leaf_of $previous] ne [leaf_of $next] && [leaf_arrival [list $next]] > [leaf_arrival [list $previous]] + 5} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # Read the chains as placement stitched them
 set chains {}
 set file [open $out/scan_chains_place.csv]
@@ -46,6 +58,62 @@ if {[llength $chains] != $::env(SCAN_CHAINS)} {
   error "scan order: [llength $chains] chains in $out/scan_chains_place.csv"
 }
 set crossings_before [leaf_crossings $chains]
+
+# Return a leaf's mean clock arrival, from up to four of its flops
+proc leaf_arrival {members} {
+  set times {}
+  foreach inst [lrange $members 0 3] {
+    lappend times [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Cost of a link from one leaf to the next: its length, and the time by which the next leaf is clocked
+# later, weighed as wire
+proc link_cost {from to} {
+  lassign $from x0 y0 members0 arrival0
+  lassign $to x1 y1 members1 arrival1
+  set late [expr {max(0.0, $arrival1 - $arrival0)}]
+  return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron]) \
+    + $::env(SCAN_ORDER_LATE_WEIGHT) * $late}]
+}
+
+# Swap neighbouring leaves where the chain then runs from later leaves to earlier ones
+# A link into a leaf that is clocked later than the leaf that launches it needs hold delay for the
+# difference, while a link into an earlier leaf gains it. Each swap must lower the summed cost of the
+# links that it changes, so the chain stays about as short.
+proc swap_late_leaves {groups} {
+  set groups [lmap group $groups {concat $group [list [leaf_arrival [lindex $group 2]]]}]
+  set count [llength $groups]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set swapped 0
+    for {set index 0} {$index < $count - 1} {incr index} {
+      set first [lindex $groups $index]
+      set second [lindex $groups [expr {$index + 1}]]
+      set before [link_cost $first $second]
+      set after [link_cost $second $first]
+      if {$index > 0} {
+        set previous [lindex $groups [expr {$index - 1}]]
+        set before [expr {$before + [link_cost $previous $first]}]
+        set after [expr {$after + [link_cost $previous $second]}]
+      }
+      if {$index < $count - 2} {
+        set next [lindex $groups [expr {$index + 2}]]
+        set before [expr {$before + [link_cost $second $next]}]
+        set after [expr {$after + [link_cost $first $next]}]
+      }
+      if {$after < $before - 0.5} {
+        lset groups $index $second
+        lset groups [expr {$index + 1}] $first
+        incr swapped
+      }
+    }
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return [lmap group $groups {lrange $group 0 2}]
+}
 
 # Order each chain leaf by leaf
 # Neighbours on one leaf see no skew between them, so a shift path needs no
@@ -70,7 +138,7 @@ proc order_chain {flops} {
 
   set order {}
   lassign [flop_center [lindex $flops 0]] x y
-  foreach group [concat $up $down] {
+  foreach group [swap_late_leaves [concat $up $down]] {
     set left [lindex $group 2]
     while {[llength $left]} {
       set best 0
@@ -180,4 +248,4 @@ foreach flops $ordered {
 }
 close $report
 puts "scan order: [llength $ordered] chains reordered, links between leaves $crossings_before before and\
-  [leaf_crossings $ordered] after"
+  [leaf_crossings $ordered] after, [late_links $ordered] of them into a leaf clocked more than 5 ps later"

@@ -14,7 +14,8 @@ VIEW_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(STAMP_DIR)/liberty_$(corner).s
 VIEW_SDC := $(VIEWS_DIR)/sra_func.sdc $(VIEWS_DIR)/sra_shift.sdc
 VIEW_COPIES := $(VIEWS_DIR)/sra.v $(VIEWS_DIR)/sra.spef $(VIEWS_DIR)/sra.gds
 VIEW_CLONES := $(VIEWS_DIR)/sra_clones.csv
-VIEW_FILES := $(VIEWS_DIR)/sra.lef $(VIEW_SDC) $(VIEW_LIBERTY) $(VIEW_COPIES) $(VIEW_CLONES)
+VIEW_SPARES := $(VIEWS_DIR)/sra_spares.csv
+VIEW_FILES := $(VIEWS_DIR)/sra.lef $(VIEW_SDC) $(VIEW_LIBERTY) $(VIEW_COPIES) $(VIEW_CLONES) $(VIEW_SPARES)
 
 # Flat timing of the ports, one session a corner
 flat_libs_ss = $(view_libs_ss)
@@ -87,6 +88,11 @@ $(FLOW_DIR)/clone_map.csv $(FLOW_DIR)/scan_chains.csv: $(FLOW_DIR)/final.def ;
 $(VIEW_CLONES): $(FLOW_DIR)/clone_map.csv $(FLOW_DIR)/scan_chains.csv scripts/clone_view.py
 	@mkdir -p $(VIEWS_DIR)
 	@python3 scripts/clone_view.py --map $(FLOW_DIR)/clone_map.csv --chains $(FLOW_DIR)/scan_chains.csv --out $@
+
+# Spare list, as the check of the spare cells on the final layout wrote it
+$(VIEW_SPARES): $(SPARES_LIST)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # Netlist, parasitics and layout as the flow wrote them
 $(VIEW_COPIES): $(VIEWS_DIR)/sra.%: $(FLOW_DIR)/final.%

@@ -156,6 +156,7 @@ of every step's result and time closes the run.
 | `make floorplan place cts route eco final` | `build/flow/`: one database, DEF and report set per stage, then `final.def`, `final.v`, `final.spef`, `final.gds` |
 | `make pictures` | floorplan, placement, final layout and congestion map pictures in `build/flow/` |
 | `make check`, `make final-checks` | layout and scan checks on the placed design; clock, SLVT, fanout and clone checks on the final one |
+| `make clock-slew` | the slew at every pin of both clock trees, in each mode and at each corner, against 60 ps (`build/flow/reports/clock_slew.rpt`) |
 | `make scan-sim`, `make xsim` | scan shift simulation of the final netlist, four-state reset simulation |
 | `make views` | the hand-off views in `build/views/`: abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, the SDC of each mode, the clone map and the stage slack table, read back, compared with flat timing and checked |
 | `make slack-table` | the stage slack table of the turnaround chain, window 3 and the pixel path (`build/views/sra_slack.rst`) |
