@@ -146,7 +146,8 @@ cts: $(FLOW_DIR)/3_cts.def
 route: $(FLOW_DIR)/4_route.def
 eco: $(FLOW_DIR)/5_eco.def
 final: $(FLOW_DIR)/final.gds
-pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/place.png $(FLOW_DIR)/final.png $(FLOW_DIR)/congestion.png
+pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/place.png $(FLOW_DIR)/final.png $(FLOW_DIR)/congestion.png \
+          $(FLOW_DIR)/spares.png $(FLOW_DIR)/spares_small.png
 
 $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,floorplan,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
@@ -245,6 +246,15 @@ $(FLOW_DIR)/place.png: $(PLACED_DEF) flow/picture.tcl
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/final_picture.log 2>&1
+
+# Placement writes the spare plan
+$(FLOW_DIR)/spares_plan.csv: $(PLACED_DEF) ;
+
+# The spare cell clusters over the L, large and small
+$(FLOW_DIR)/spares.png $(FLOW_DIR)/spares_small.png: $(FLOW_DIR)/final.def $(FLOW_DIR)/spares_plan.csv scripts/spares_picture.py
+	$(KLAYOUT) -zz -r scripts/spares_picture.py -rd design=$< -rd plan=$(FLOW_DIR)/spares_plan.csv \
+	    -rd lefs="$(SC_LEF) $(MACRO_LEF)" -rd out=$@ -rd width=$(if $(findstring small,$@),420,1200) \
+	    > $(FLOW_DIR)/logs/$(basename $(notdir $@))_picture.log 2>&1
 
 # The heat maps exist only with the GUI running, so this picture starts it offscreen
 $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/3_cts.def flow/congestion.tcl
