@@ -1,4 +1,4 @@
-# Mutant proofs of sra_fit
+# Mutant proofs and traces
 
 # The sby file names this folder too
 MUTANT_PROOF_DIR := build/formal
@@ -9,7 +9,7 @@ MUTANT_EQUIV = yosys -q -c formal/sra_fit_equiv.tcl
 
 mutant-proof:
 	@rm -rf $(MUTANT_PROOF_DIR) && mkdir -p $(MUTANT_PROOF_DIR)
-	@for mutant in s3_carry_reset s3_carry_load; do \
+	@for mutant in s3_carry_reset s3_carry_load anchor0_reset; do \
 	    python3 formal/mutate.py $$mutant rtl/sra_fit.sv $(MUTANT_PROOF_DIR)/$$mutant/sra_fit_mutant.sv; \
 	done
 
@@ -40,3 +40,23 @@ mutant-proof:
 	[ $$status -eq 2 ] && [ -f $$trace ] || { tail -5 $$log; echo "mutant proof: expected a failing trace, sby returned $$status"; exit 1; }; \
 	grep -m1 "failed assertion" $$log | sed 's/.*summary: *//'; \
 	echo "mutant proof: s3_carry_load differs at an output, trace in $$trace ($$((SECONDS - start)) s)"
+
+	@echo "mutant proof: anchor0_reset, with the block's order of windows and strip start"
+	@start=$$SECONDS; log=$(MUTANT_PROOF_DIR)/order_anchor0_reset.log; status=0; \
+	(cd formal && timeout $(MUTANT_PROOF_LIMIT) sby -f -j 1 -d ../$(MUTANT_PROOF_DIR)/order_anchor0_reset \
+	    sra_fit_order.sby anchor0_reset) > $$log 2>&1 || status=$$?; \
+	[ $$status -eq 0 ] && grep -q "DONE (PASS, rc=0)" $$log \
+	    || { tail -5 $$log; echo "mutant proof: anchor0_reset NOT proved, sby returned $$status, log in $$log"; exit 1; }; \
+	grep -m1 "successful proof" $$log | sed 's/.*summary: */mutant proof: /'; \
+	echo "mutant proof: anchor0_reset is equivalent to sra_fit under that order ($$((SECONDS - start)) s)"
+
+	@echo "mutant proof: s3_carry_load, which the order proof must reject"
+	@start=$$SECONDS; log=$(MUTANT_PROOF_DIR)/order_s3_carry_load.log; status=0; \
+	(cd formal && timeout $(MUTANT_PROOF_LIMIT) sby -f -j 1 -d ../$(MUTANT_PROOF_DIR)/order_s3_carry_load \
+	    sra_fit_order.sby s3_carry_load) > $$log 2>&1 || status=$$?; \
+	trace=$(MUTANT_PROOF_DIR)/order_s3_carry_load/engine_0/trace.vcd; \
+	if [ $$status -eq 0 ]; then echo "mutant proof: s3_carry_load passed, so the order proof cannot see a change"; exit 1; fi; \
+	[ $$status -eq 2 ] && [ -f $$trace ] \
+	    || { tail -5 $$log; echo "mutant proof: s3_carry_load expected a trace from reset, sby returned $$status"; exit 1; }; \
+	grep -m1 "failed assertion" $$log | sed 's/.*summary: *//'; \
+	echo "mutant proof: s3_carry_load rejected, trace in $$trace ($$((SECONDS - start)) s)"

@@ -96,10 +96,18 @@ module sra_fit_miter #(
   );
 
   // Compare the registers of the two copies
+  // Column 0 of pending_anchor0 stands apart, because the order proof of its reset lets it differ. The
+  // pipeline up to s7 stands apart too, because no reset of the pending fields reaches it.
+  logic anchor0_alike;
+  logic pipeline_alike;
+  logic others_alike;
   logic registers_alike;
 
+  assign anchor0_alike = gold.pending_anchor0[0] == mutant.pending_anchor0[0];
+  assign registers_alike = anchor0_alike && others_alike;
+
   always_comb begin
-    registers_alike =
+    pipeline_alike =
       // Fit pipeline
       gold.s1_valid == mutant.s1_valid && gold.s1_window == mutant.s1_window &&
       gold.s1_sof == mutant.s1_sof && gold.s1_quality == mutant.s1_quality &&
@@ -127,9 +135,17 @@ module sra_fit_miter #(
       gold.s6_part == mutant.s6_part &&
       gold.s7_valid == mutant.s7_valid && gold.s7_window == mutant.s7_window &&
       gold.s7_quality == mutant.s7_quality && gold.s7_anchor == mutant.s7_anchor &&
+      gold.u_state_gate.u_icg.enable_latched == mutant.u_state_gate.u_icg.enable_latched;
+  end
+
+  always_comb begin
+    others_alike =
+      pipeline_alike &&
 
       // Pending and active fields
-      gold.pending_anchor0 == mutant.pending_anchor0 &&
+      gold.pending_anchor0[1] == mutant.pending_anchor0[1] &&
+      gold.pending_anchor0[2] == mutant.pending_anchor0[2] &&
+      gold.pending_anchor0[3] == mutant.pending_anchor0[3] &&
       gold.pending_anchor1 == mutant.pending_anchor1 && gold.pending_anchor2 == mutant.pending_anchor2 &&
       gold.pending_step0 == mutant.pending_step0 && gold.pending_step1 == mutant.pending_step1 &&
       gold.pending_quality0 == mutant.pending_quality0 && gold.pending_quality1 == mutant.pending_quality1 &&
@@ -153,6 +169,12 @@ module sra_fit_miter #(
         == mutant.g_pending_gate[2].u_gate.u_icg.enable_latched &&
       gold.u_active_gate.u_icg.enable_latched == mutant.u_active_gate.u_icg.enable_latched &&
       gold.u_last_gate.u_icg.enable_latched == mutant.u_last_gate.u_icg.enable_latched &&
+      gold.u_last_quality_gate.u_icg.enable_latched == mutant.u_last_quality_gate.u_icg.enable_latched &&
+      gold.u_row_gate.u_icg.enable_latched == mutant.u_row_gate.u_icg.enable_latched &&
+      gold.u_depth_gate.u_icg.enable_latched == mutant.u_depth_gate.u_icg.enable_latched &&
+      gold.u_step_gate.u_icg.enable_latched == mutant.u_step_gate.u_icg.enable_latched &&
+      gold.u_base_gate.u_icg.enable_latched == mutant.u_base_gate.u_icg.enable_latched &&
+      gold.u_advance_gate.u_icg.enable_latched == mutant.u_advance_gate.u_icg.enable_latched &&
 
       // Depth and position
       gold.depth_stall == mutant.depth_stall && gold.strip_start == mutant.strip_start &&
