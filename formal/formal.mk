@@ -50,6 +50,17 @@ mutant-proof:
 	grep -m1 "successful proof" $$log | sed 's/.*summary: */mutant proof: /'; \
 	echo "mutant proof: anchor0_reset is equivalent to sra_fit under that order ($$((SECONDS - start)) s)"
 
+	@echo "mutant proof: anchor0_reset without that order, which the proof must reject"
+	@start=$$SECONDS; log=$(MUTANT_PROOF_DIR)/order_anchor0_unordered.log; status=0; \
+	(cd formal && timeout $(MUTANT_PROOF_LIMIT) sby -f -j 1 -d ../$(MUTANT_PROOF_DIR)/order_anchor0_unordered \
+	    sra_fit_order.sby anchor0_unordered) > $$log 2>&1 || status=$$?; \
+	trace=$(MUTANT_PROOF_DIR)/order_anchor0_unordered/engine_0/trace.vcd; \
+	if [ $$status -eq 0 ]; then echo "mutant proof: anchor0_reset passed without the order, so the order proves nothing"; exit 1; fi; \
+	[ $$status -eq 2 ] && [ -f $$trace ] \
+	    || { tail -5 $$log; echo "mutant proof: anchor0_reset expected a trace from reset, sby returned $$status"; exit 1; }; \
+	grep -m1 "failed assertion" $$log | sed 's/.*summary: *//'; \
+	echo "mutant proof: anchor0_reset rejected without the order, trace in $$trace ($$((SECONDS - start)) s)"
+
 	@echo "mutant proof: s3_carry_load, which the order proof must reject"
 	@start=$$SECONDS; log=$(MUTANT_PROOF_DIR)/order_s3_carry_load.log; status=0; \
 	(cd formal && timeout $(MUTANT_PROOF_LIMIT) sby -f -j 1 -d ../$(MUTANT_PROOF_DIR)/order_s3_carry_load \

@@ -1,6 +1,8 @@
 // Reset order proof of pending_anchor0
 
-module sra_fit_order (
+module sra_fit_order #(
+  parameter bit BLOCK_ORDER = 1'b1
+) (
   input logic         clk,
   input logic         rst_n_core,
   input logic         test_mode,
@@ -53,7 +55,7 @@ module sra_fit_order (
   // windows 0 to 2 leave s7 before the strip's go pulse. test_mode stays low outside scan.
   always_comb begin
     assume (!test_mode);
-    if (rst_n_core) begin
+    if (BLOCK_ORDER & rst_n_core) begin
       if (strip_go) begin
         assume (anchor0_loaded);
       end

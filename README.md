@@ -163,7 +163,7 @@ of every step's result and time closes the run.
 | `make cell-classes` | the final cells counted by class, and the hold buffers by endpoint and mode |
 | `make early`, `make layout-signoff` | early sign-off on the placed DEF; layout and timing sign-off checks on the routed design |
 | `make sim TEST=workload SEED=1` | one bench run in the simulator |
-| `make mutant-proof` | proof that the surviving mutant of `s3_carry` equals the field fit unit, and that the surviving mutant that keeps column 0 of `pending_anchor0` through a reset equals it under the block's order of windows and strip start; each with a mutant that the proof must reject |
+| `make mutant-proof` | proof that the surviving mutant of `s3_carry` equals the field fit unit, and that the surviving mutant that keeps column 0 of `pending_anchor0` through a reset equals it under the block's order of windows and strip start and not without that order; each with a mutant that the proof must reject |
 | `make power-report POWER_RUN=FOLDER` | the power of a sign-off run folder by group, unit and cell class (`build/power/power_report.rst`) |
 | `make shift-power` | estimate of the `shift` mode's power at 250 MHz from the scan shift simulation's activity (`build/power/shift_power.rst`) |
 | `python3 scripts/enable_groups.py` | the enabled register groups of the RTL by enable, with their power in a sign-off run |
