@@ -12,6 +12,8 @@ mutant-proof:
 	@for mutant in s3_carry_reset s3_carry_load anchor0_reset; do \
 	    python3 formal/mutate.py $$mutant rtl/sra_fit.sv $(MUTANT_PROOF_DIR)/$$mutant/sra_fit_mutant.sv; \
 	done
+	@python3 formal/mutate.py column0_stall_read rtl/sra_rsmp.sv \
+	    $(MUTANT_PROOF_DIR)/column0_stall_read/sra_rsmp_mutant.sv
 
 	@echo "mutant proof: s3_carry_reset, pairing the registers of sra_fit with the mutant's"
 	@start=$$SECONDS; log=$(MUTANT_PROOF_DIR)/s3_carry_reset/equiv.log; \
@@ -71,3 +73,14 @@ mutant-proof:
 	    || { tail -5 $$log; echo "mutant proof: s3_carry_load expected a trace from reset, sby returned $$status"; exit 1; }; \
 	grep -m1 "failed assertion" $$log | sed 's/.*summary: *//'; \
 	echo "mutant proof: s3_carry_load rejected, trace in $$trace ($$((SECONDS - start)) s)"
+
+	@echo "mutant proof: column0_stall_read, a trace to the resampler's read port under the block's stall order"
+	@start=$$SECONDS; log=$(MUTANT_PROOF_DIR)/stall_column0_stall_read.log; status=0; \
+	(cd formal && timeout $(MUTANT_PROOF_LIMIT) sby -f -j 1 -d ../$(MUTANT_PROOF_DIR)/stall_column0_stall_read \
+	    sra_rsmp_stall.sby column0_stall_read) > $$log 2>&1 || status=$$?; \
+	trace=$(MUTANT_PROOF_DIR)/stall_column0_stall_read/engine_0/trace.vcd; \
+	if [ $$status -eq 0 ]; then echo "mutant proof: column0_stall_read kept the read port unchanged"; exit 1; fi; \
+	[ $$status -eq 2 ] && [ -f $$trace ] \
+	    || { tail -5 $$log; echo "mutant proof: column0_stall_read expected a trace, sby returned $$status"; exit 1; }; \
+	grep -m1 "failed assertion" $$log | sed 's/.*summary: *//'; \
+	echo "mutant proof: column0_stall_read reads the live bank during a stall, so no unit proof holds ($$((SECONDS - start)) s)"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a mutated copy of sra_fit under the module name sra_fit_mutant."""
+"""Write a mutated copy of a unit under its module name with _mutant added."""
 
 import argparse
 import pathlib
@@ -21,6 +21,30 @@ MUTANTS = {
         "if (column != 0) pending_anchor0[column] <= '0;",
         "pending_anchor0",
     ),
+    # Group 0's first_copy[0] of the correlator kept through the reset
+    "first_copy_hold": (
+        "first_copy[copy] <= 1'b0;",
+        "if (group != 0 || copy != 0) first_copy[copy] <= 1'b0;",
+        "first_copy",
+    ),
+    # Group 0's first_copy[0] of the correlator set by the reset
+    "first_copy_set": (
+        "first_copy[copy] <= 1'b0;",
+        "first_copy[copy] <= (group == 0 && copy == 0);",
+        "first_copy",
+    ),
+    # Bit 0 of group 0's live_copy[0] inverted in the load
+    "live_copy_load": (
+        "live_copy[copy] <= sample_valid ? sample_live[group] : 8'd0;",
+        "live_copy[copy] <= (sample_valid ? sample_live[group] : 8'd0) ^ 8'(group == 0 && copy == 0);",
+        "live_copy",
+    ),
+    # Column 0 of the resampler reads the live bank through a stall
+    "column0_stall_read": (
+        "live_rd_en[column] <= fetch_want & ~stall_column[column];",
+        "live_rd_en[column] <= fetch_want & ~(column == 0 ? 1'b0 : stall_column[column]);",
+        "live_rd_en",
+    ),
 }
 
 
@@ -41,7 +65,8 @@ def main():
     old, new, register = MUTANTS[args.mutant]
     text = args.source.read_text()
     text = replace_once(text, old, new, repr(old))
-    text = replace_once(text, "module sra_fit #(", "module sra_fit_mutant #(", "the module header")
+    unit = args.source.stem
+    text = replace_once(text, f"module {unit} #(", f"module {unit}_mutant #(", "the module header")
 
     args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text(text)
