@@ -27,6 +27,7 @@ GROUPS = (
     "setup repair buffers",
     "slew, load and wire repair",
     "hold buffers",
+    "spare cells",
     "fill, taps and end caps",
 )
 
@@ -38,6 +39,7 @@ LAYOUT_ROWS = {
     "setup repair buffers": "setup repair buffers (no unit)",
     "slew, load and wire repair": "slew, load and wire repair (no unit)",
     "hold buffers": "hold buffers (no unit)",
+    "spare cells": "spare cells (no unit)",
     "fill": "fill, taps and end caps",
     "well taps": "fill, taps and end caps",
     "end caps": "fill, taps and end caps",
@@ -55,6 +57,7 @@ GROUP_OF_CLASS = {
     "setup repair buffers": "setup repair buffers",
     "slew, load and wire repair": "slew, load and wire repair",
     "hold buffers": "hold buffers",
+    "spare cells": "spare cells",
     "fill": "fill, taps and end caps",
     "well taps": "fill, taps and end caps",
     "end caps": "fill, taps and end caps",
@@ -91,6 +94,8 @@ def class_of(name, cell, macro_cells):
         return "end caps"
     if cell.startswith("TAP"):
         return "well taps"
+    if re.match(r"spare_", name):
+        return "spare cells"
     register = re.match(r"(SDF|DFF)", cell) is not None
     if register and re.search(r"_clone\d+$", name):
         return "register clones"
@@ -550,7 +555,7 @@ def main():
 
     class_order = ["registers", "register clones", "clock gates", "clock tree buffers", "macro clock buffers", "logic",
                    "clone inverters", "port buffers", "setup repair buffers", "slew, load and wire repair",
-                   "hold buffers", "macros", "fill", "well taps", "end caps"]
+                   "hold buffers", "spare cells", "macros", "fill", "well taps", "end caps"]
     class_rows = [[kind, f"{counts[kind]:,}"] for kind in class_order if counts[kind]]
     placed = sum(counts[kind] for kind in class_order if kind not in ("macros", "fill", "well taps", "end caps"))
     lines += table(f"Cells by class, {options.label}", ["class", "cells"], class_rows,
