@@ -4,7 +4,7 @@ Gafftopsail-SRA design review
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan, each
 working concrete cases through it. A second reading of the plan against the requirements added the rows
 SR-1 to SR-5. The power recovery of release 1.1 was reviewed in the same way before its RTL changed, which
-added the rows PR-1 to PR-5, the quality floor ECO of release 1.2 added the rows QF-1 to QF-3, the spare cells of release 1.3 the rows SP-1 and SP-2, and the lost-strip flag of release 1.4 the row LO-1. Each row gives the failing case, its severity, the fix that the plan or the specification now
+added the rows PR-1 to PR-5, the quality floor ECO of release 1.2 added the rows QF-1 to QF-3, the spare cells of release 1.3 the rows SP-1 and SP-2, the lost-strip flag of release 1.4 the row LO-1, and the all-layer respin of release 2.0 the rows RS-1 to RS-5. Each row gives the failing case, its severity, the fix that the plan or the specification now
 carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -162,3 +162,28 @@ their plusargs (``test=NAME``).
      - moderate
      - ``LOST`` describes the last strip counted in ``STRIPS``: it is loaded at each count with that strip's all-left-out bit, so a read in each strip period names the strip without a CLEAR. CLEAR still zeroes it, and a count in the CLEAR's cycle is counted after it (Interface, Lost strip).
      - Bench run ``test=tlast`` against the model's rule: strips that leave out 4, 3, 4 and 4 windows read ``LOST`` 1, 0, 1, 1 after each count; CLEAR swept around the counts of eight lost strips, one trial in the count's own cycle, which reads ``LOST`` 1 with ``STRIPS`` 1 and ``REJECTS`` 4; STATUS reads swept around setting and clearing counts. ``make lost-bench-test``: the run fails on each of ten wrong designs, among them a sticky ``LOST``, a CLEAR that wins over the count and a CLEAR that keeps ``LOST`` (10 of 10 caught). R37: bench 16 of 16.
+   * - RS-1
+     - The lock holds release 1.4's bench, so every landing before the fold fails the lock check. The fold changes ``rtl/``, but the 1.x chain's first step applies release 1.2's patch to a copy of ``rtl/``, which ``patch`` then rejects, and the chain's frozen goals no longer describe release 1.1's database.
+     - serious
+     - The fold and the removal of the chain from make and CI land together; the change in ``tools/`` stands in a commit of its own within that landing.
+     - ``.ci/run`` on a clean clone of b3ded2c: 19 of 19 steps in 15 minutes, among them the bench with mutants and coverage on the folded RTL and the flow through detailed routing to GDS. Run R40: lock 3 of 3 against the locked files, design and bench pass.
+   * - RS-2
+     - Keeping the metal-change steps with a CI test on release 2.0's final database tests build scripts, and that database exists only after fill, outside CI's flow.
+     - moderate
+     - The metal-change steps leave main with the rest of the 1.x ``eco/`` scripts; a later metal fix writes its own on release 2.0's signed-off database.
+     - README and release notes give the commit and run from which each of releases 1.0 to 1.4 is built.
+   * - RS-3
+     - Tying every spare input low ties a spare flop's clock, scan enable and scan input too. The flop is then no clock sink, and with its scan enable at 0 it loads 0 on every shift cycle, so the scan shift simulation reads zeros behind it.
+     - moderate
+     - Every input of a spare logic cell and the data input of every spare flop are tied; the clock goes to the ungated tree, the scan enable to ``scan_en``, the scan input to the chain order. Only the clock tree stage and scan stitching connect spare cells.
+     - Run R40: scan shift simulation 16 of 16 chains with the 108 spare flops in them; ``make spares-check`` 903 spare cells, 0 misses; ``make spares-check-test`` names all four faults it is given.
+   * - RS-4
+     - The clock-path slew limit covers the 16 macro clock pins (25 fF) behind their gate and tap buffer, which the tree stage keeps as placed. An ``ICGx1`` alone gives about 200 ps there, so an undersized tap fails ``make signoff`` at every macro.
+     - moderate
+     - The gates and tap buffers are sized with the wire to the macro pin counted, and the tree stage reports the slew at each macro pin.
+     - ``make clock-slew`` in run R40: every pin of both trees at SS, FF and TT in func and shift, worst 51.5 ps at SS (limit 60 ps); the 16 macro pins 30.0 to 37.3 ps at SS. On release 1.4's layout the same check fails with 36 pins over, worst 82.0 ps.
+   * - RS-5
+     - Moving the lock to release 1.4's bench makes the lock check at every 1.x commit fail on ``tb/``, and a survivor of the new mutant draw cannot get a better bench test while ``tb/`` must equal the lock.
+     - moderate
+     - The release notes say which bench each release was locked to, and the 1.x sign-offs stand as recorded. A survivor gets a proof, or the bench change that it needs is named as open.
+     - Mutant draw of run R40 on release 2.0's RTL: 29 of 30 caught in the all draw and 17 of 20 in the control draw (bars 85% and 70%), the same four survivors as release 1.1. Survivor 1 is proved equal by ``make mutant-proof``, survivor 104 under the block's order of windows and strip start; survivors 96 and 108 stay argued, with no functional stimulus known that kills them (release notes, open items).

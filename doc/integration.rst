@@ -24,20 +24,26 @@ every second rising edge of ``clk``. The block times the paths between them as s
 pin edges aligned, so you must balance the two clocks at the block's pins. Do not declare the two clocks
 asynchronous.
 
-.. table:: Insertion delay from the clock pin to the registers (ps, extracted, run R21)
+.. table:: Insertion delay from the clock pin to the registers (ps, extracted, run R40)
 
    ============ ======== ====================== ====================== ======================
    clock        sinks    SS (min, mean, max)    TT (min, mean, max)    FF (min, mean, max)
    ============ ======== ====================== ====================== ======================
-   ``clk``      19,341   313.0, 323.1, 344.4    221.4, 231.7, 247.2    168.9, 180.4, 193.0
-   ``clk``      16 mac.  206.5, 248.0, 269.2    146.0, 173.8, 187.6    112.0, 132.3, 143.9
-   ``lite_clk`` 249      333.0, 335.8, 338.9    232.1, 234.7, 237.3    172.4, 177.3, 179.7
+   ``clk``      19,493   344.5, 353.8, 367.3    247.6, 255.6, 265.5    190.4, 200.2, 210.1
+   ``clk``      16 mac.  239.8, 264.0, 283.4    172.4, 188.7, 202.0    134.1, 146.4, 156.5
+   ``lite_clk`` 262      357.1, 362.7, 367.0    254.2, 257.1, 259.3    192.1, 196.4, 199.2
    ============ ======== ====================== ====================== ======================
 
 The arrivals are the midpoints of the early and late times, so the derates drop out. The macros are
 clocked ahead of the registers on purpose, each through a clock gate of its own (the specification's
-Clock trees section gives the reason). The registers behind the block's 158 other clock gates are among
-the sinks.
+Clock trees section gives the reason). The registers behind the block's 160 other clock gates and the 108
+spare flops are among the sinks. Release 2.0's trees are about 30 ps later at SS than release 1.4's (324.1
+ps mean for ``clk``), because the trunk is cut into shorter wires to keep the clock slew limit.
+
+Both SDCs limit the slew on every clock path to 60 ps (``set_max_transition -clock_path``), the clock pins
+included, and the block's own trees keep at most 51.5 ps at SS (run R40). Drive ``clk`` and ``lite_clk``
+with no slower an edge than the SDC's driving cell gives (20 ps at SS), or time the block's clock pins
+against the limit at the top.
 
 The crossing paths leave this much room for skew between the pins. If ``lite_clk`` arrives later than
 ``clk``, the hold slack of the paths from ``clk`` to ``lite_clk`` (28.4 ps at FF in R21) is spent first. If
@@ -87,29 +93,28 @@ addresses. A floor takes effect from the next strip whose beat 0 follows the wri
 Ports, pins, outline and clocks are those of release 1.1. The views of release 1.2 are made from the ECO's
 database, so their timing and power figures differ slightly from release 1.1's. The README gives them.
 
-Spare cells and release 1.3
----------------------------
+Spare cells
+-----------
 
-Release 1.3 adds 899 spare cells in 53 clusters to release 1.2's layout and changes nothing else that a
-user of the block sees: ports, pins, outline, clocks, registers and software are release 1.2's. The views of
-release 1.3 are made from its database, so their timing and power figures differ slightly from release
-1.2's, and the README gives them. The specification's Spare cells section says where the clusters stand and
-what each holds.
+From release 2.0 the flow places the spare cells: 903 cells in 53 clusters, fixed before global placement,
+at release 1.3's cluster points (run R40). They change nothing that a user of the block sees. The
+specification's Spare cells section says where the clusters stand and what each holds.
 
-- Every spare input is tied low by its cluster's ``TIELOx1`` on the net ``spare_CLUSTER_tie``, and no spare
-  output drives anything but, for a spare flop, the next flop's scan input.
-- Each spare flop (``spare_*_sdf_*`` on ``clk``, ``spare_csr_lsdf_*`` on ``lite_clk``) is clocked by a leaf
-  of its clock's ungated tree, has its data input tied low and sits in a scan chain of its clock. In shift
-  it carries the chain like any other flop; in functional mode it holds 0.
-- The spare cells and tie nets are don't-touch in the database. A tool that optimizes the block at the top
-  must keep them too, or a later change in metal has nothing to use.
+- Every input of a spare logic cell and the data input of every spare flop are tied low by the cluster's
+  ``TIELOx1`` on the net ``spare_CLUSTER_tie``, and no spare output drives anything but, for a spare flop,
+  the next flop's scan input.
+- Each of the 108 spare flops (``spare_*_sdf_*`` on ``clk``, ``spare_csr_lsdf_*`` on ``lite_clk``) is a sink
+  of its clock's ungated tree, balanced with the registers, has its scan enable on ``scan_en`` and sits in a
+  scan chain of its clock. In shift it carries the chain like any other flop; in functional mode it holds 0.
+- The spare logic cells and tie nets are don't-touch in the database. A tool that optimizes the block at the
+  top must keep them, and the spare flops, or a later change in metal has nothing to use.
 - A change in metal alone cuts a spare's inputs from its tie net and wires them to the new logic; for a
   flop, its data input. Its clock, scan input, scan output and scan enable stay, so the chain order and the
-  scan patterns stay valid, and its leaf was checked with the flop's load. The list
-  ``sra_spares.csv`` gives each spare's name, master, place, cluster, type, clock, leaf, chain and position.
+  scan patterns stay valid. The list ``sra_spares.csv`` gives each spare's name, master, place,
+  orientation, cluster, type, clock, chain and position.
 
-Software and release 1.4
-------------------------
+Software and releases 1.4 and 2.0
+---------------------------------
 
 Release 1.4 adds ``STATUS[3]`` ``LOST`` and reads version 3 in ``ID`` (0x5352_0301). ``LOST`` tells whether
 the strip last counted in ``STRIPS`` left out all four windows, as in a blink. It is loaded with each such
@@ -127,111 +132,58 @@ longer holds 0 in functional mode. The list ``sra_spares.csv`` of release 1.4 ma
 change took (``used`` 1, and in ``use`` the gate or register that each now carries); the others remain
 free for a later change. The views are made from the changed database, and the README gives their figures.
 
+Release 2.0 has release 1.4's function and registers, cycle for cycle at the ports, and reads the same
+``ID`` (0x5352_0301): software written for release 1.4 runs unchanged. ``LOST`` is an ordinary register of
+``sra_csr``, and every spare cell of release 2.0 is free. Ports, pins, pin order, outline, macro places and
+clocks are release 1.1's; the abstract's pins equal release 1.4's by name, direction, layer and place
+(run R40). The views are made from release 2.0's database, and the README gives their figures.
+
 Test
 ----
 
 Scan uses 16 chains, shifted at 250 MHz with ``test_mode`` and ``scan_en`` at 1. Chain 15 holds the
 ``lite_clk`` registers and the others the ``clk`` registers, so both clock pins must be pulsed together in
-shift. From release 1.3 the chains hold the 104 spare flops as well, so each chain is longer by the spares
-in it. The layout's chain list (``scan_chains.csv`` beside the final database) gives every chain's order,
+shift. From release 2.0 the chains hold the 108 spare flops as well (104 in releases 1.3 and 1.4), so each
+chain is longer by the spares in it. The layout's chain list (``scan_chains.csv`` beside the final database) gives every chain's order,
 and the spare list gives each spare flop's chain and position. The block leaves test mode in reset. Its logic comes out of reset three ``clk`` cycles after ``test_mode``
 falls, and its ready outputs rise a cycle later.
 
 Power
 -----
 
-The sign-off's power analysis gives 86.4 mW for run R20 at TT and 1.5 GHz in the ``func`` mode, with the
-activity of the sustained workload simulated on the final netlist (release 1.0: 141.8 mW, run R13). Scan
-shift at 250 MHz in the ``shift`` mode takes about 56 mW on the same layout, less than the functional
-figure, so the functional figure sets your supply budget. Both figures count the specification's 1.6 mW
-that the analysis adds to each of the sixteen macros on top of the power tables of the memory's Liberty
-view. R21, the layout of the release, differs from R20 by the buffers of the test controls.
+The sign-off's power analysis gives 89.5 mW for release 2.0 (run R40) at TT and 1.5 GHz in the ``func``
+mode, with the activity of the sustained workload simulated on the final netlist (release 1.4: 86.9 mW, run
+R37; release 1.1: 86.4 mW, run R20). Scan shift at 250 MHz in the ``shift`` mode took about 56 mW on
+release 1.1's layout (an estimate, ``make shift-power``), less than the functional figure, so the functional
+figure sets your supply budget. Both figures count the specification's 1.6 mW that the analysis adds to
+each of the sixteen macros on top of the power tables of the memory's Liberty view.
 
 .. table:: Power by group at TT (mW)
 
-   ==================================== ======= ====== ============== =============
-   group                                cells   func   shift estimate release 1.0
-   ==================================== ======= ====== ============== =============
-   memory macros, clock pins            16      13.88  10.76          64.53
-   memory macros, other pins                    0.31   0.08           0.45
-   memory macros, leakage                       2.06   2.06           2.06
-   memory macros, added by the analysis 16      25.60  25.60          25.60
-   registers                            19,590  21.24  9.33           25.15
-   clock tree buffers and inverters     1,530   9.36   3.64           9.11
-   macro clock buffers                  16      0.08   0.06           0.42
-   clock gates                          174     1.02   0.42           0.15
-   logic                                        9.28   3.49           10.44
-   port buffers                         855     0.67   0.08           0.67
-   setup repair buffers                         1.72   0.61           2.08
-   slew, load and wire repair           647     0.22   0.07           0.10
-   hold buffers                                 0.99   0.23           0.99
-   total                                        86.45  56.44          141.76
-   ==================================== ======= ====== ============== =============
+   ==================================== ======= ====== ===========
+   group                                cells   func   release 1.1
+   ==================================== ======= ====== ===========
+   memory macros, clock pins            16      13.85  13.88
+   memory macros, other pins                    0.29   0.31
+   memory macros, leakage                       2.06   2.06
+   memory macros, added by the analysis 16      25.60  25.60
+   registers                            19,647  21.38  21.24
+   clock tree buffers and inverters     1,832   11.27  9.36
+   macro clock buffers                  16      0.09   0.08
+   clock gates                          176     0.90   1.02
+   logic                                48,601  9.77   9.28
+   port buffers                         805     0.70   0.67
+   setup repair buffers                 4,437   1.99   1.72
+   slew, load and wire repair           597     0.10   0.22
+   hold buffers                         6,245   1.26   0.99
+   spare cells                          903     0.20
+   total                                        89.46  86.45
+   ==================================== ======= ====== ===========
 
-The ``func`` column is the sign-off run of R20 split by ``make power-report``, and the release 1.0 column
-that of R13's layout. The ``shift`` column is the R20 layout's shift estimate, made by ``make shift-power``.
-The rows without a cell count differ in count between the layouts. The standard cells leak less than
-0.1 mW in both modes.
-
-Each macro is clocked only in the cycles that it serves. The memory's Liberty view charges 1.345 pJ on
-every rise and fall of its clock pin whatever ``ce_in`` holds, 4.03 mW a macro at 1.5 GHz if it were
-clocked every cycle, and the workload clocks each macro in 21.5% of the cycles on average, so the clock
-pins take 13.9 mW. In ``shift`` every gate is open, and each macro's clock costs 0.67 mW at 250 MHz. The
-registers take 21.2 mW in ``func``, 19.3 mW of it internal to the cells, because the gated groups see no
-clock edge while they hold. The accumulator and resampler lanes hold only while the output stalls, which
-the workload never does, so their gates are open throughout it.
-
-.. table:: Power by unit at TT (mW)
-
-   ===================================== ====== ============== =============
-   unit                                  func   shift estimate release 1.0
-   ===================================== ====== ============== =============
-   ``u_strip_buf``, with the macros      20.61  14.29          73.31
-   ``u_rsmp``                            9.43   2.99           10.04
-   ``u_corr``                            8.30   3.40           8.58
-   ``u_acc``                             3.21   0.64           3.74
-   ``u_psum_io``                         2.94   1.48           3.19
-   ``u_fit``                             1.20   1.20           1.72
-   ``u_axis_in``                         0.79   0.26           0.81
-   ``u_bin``                             0.57   0.18           0.60
-   ``u_peak``                            0.37   1.24           0.36
-   other units                           0.40   0.46           0.42
-   clock tree, without a unit            9.44   3.71           9.53
-   repair, hold and port buffers         3.60   0.99           3.83
-   added by the analysis to the macros   25.60  25.60          25.60
-   total                                 86.45  56.44          141.76
-   ===================================== ====== ============== =============
-
-A unit holds the cells named in it, register clones with their originals. Synthesis leaves most logic
-cells without a unit name, and the report places each of them in the unit that most of its loads belong
-to. The clock tree, the repair, hold and port buffers of the layout have no unit.
-
-The shift estimate reads the activity of the scan shift simulation of the final netlist, which shifts
-5,328 cycles at 4.000 ns through all 16 chains and then leaves test mode for 15 functional cycles. The
-simulation gives the activity of 96.6% of the cell pins, and the clock network, the other 3.4%, takes its
-activity from the clocks of ``sra_shift.sdc``. The simulation is zero-delay, so glitches are not counted.
-Note also that the figure is the mean over the test's patterns. The test shifts an alternating pattern in
-and out and a walking one and a walking zero between them, so a flop changes in about three of every eight
-cycles on average (0.39 changes a cycle over 200 flops sampled from the dump), and every flop changes in
-every cycle only once the alternating pattern fills the chains. A pattern set that keeps every chain
-alternating draws more than this mean, so budget your tester's shift power from your own patterns.
-
-You can repeat both breakdowns. ``make power-report POWER_RUN=FOLDER`` splits the power of a sign-off run
-folder and writes ``build/power/power_report.rst``, and ``make shift-power`` runs the shift simulation with
-a dump of every net, checks its clock periods against ``sra_shift.sdc`` and writes
-``build/power/shift_power.rst``. Each report also gives every top-level unit and the cell count of each
-class, and fails when its groups do not add up to the analysis's total within 0.1 mW.
-
-The static drop of the block's own grid in R13 (release 1.0, 141.8 mW) is 2.10% of VDD and 2.22% of VSS,
-with each rail fed at points on the M9 straps under the pads of a 50 um bump array. The specification
-allows 3% per rail from the bumps to the cells, and the drop in your grid adds to the block's, so your grid
-and bumps may drop at most 0.90% of VDD and 0.78% of VSS at the block's M9 straps. Release 1.1 draws less,
-and the README gives its drop from run R22, so these shares remain on the safe side. The ``shift`` mode's
-estimate is below the ``func`` mode's power, so its drop was not analysed.
-
-The memory has a typical view only. Every figure that rests on it is an estimate: the macros' power in
-both modes, the timing into and out of the macros (the SRAM stages of the stage slack table included),
-and the drop, which carries the macros' current.
+The ``func`` column is the sign-off run of R40 split by ``make power-report``, and the release 1.1 column
+that of R20. The clock trees take 1.9 mW more than release 1.1's, for the shorter trunk wires and stronger
+drivers that keep every tree pin under the clock slew limit; the spare flops' clock pins take most of the
+spare cells' 0.2 mW. The standard cells leak less than 0.1 mW.
 
 Views
 -----
@@ -255,9 +207,8 @@ a summary and keeps it in ``views.txt``, with the worst arcs of each port group 
    ``sra_func.sdc``, ``sra_shift.sdc``   constraints of each mode as plain SDC
    ``sra_clones.csv``                    register clones of the placement: original, clone, loads of
                                          the clone, scan chain and position in it
-   ``sra_spares.csv``                    from release 1.3, the spare cells: name, master, place,
-                                         orientation, cluster, type, clock, leaf, chain and position
-                                         (``make spares-check``)
+   ``sra_spares.csv``                    the spare cells: name, master, place, orientation, cluster,
+                                         type, clock, chain and position (``make spares-check``)
    ===================================== ==============================================================
 
 Each corner's Liberty is written in a session of its own, with only that corner's standard-cell

@@ -417,6 +417,17 @@ that the synchronous paths between the domains see no more skew than a path insi
 the buffers above the earliest and latest ``clk`` leaves are resized where that narrows the spread of
 arrivals. The design's own limit on the skew of each tree is 5% of the ``clk`` period (33.3 ps).
 
+The design's own limit on clock slew, 60 ps, holds at every pin of both trees: the inputs and outputs of
+the tree's buffers and clock gates as well as the register and macro clock pins, at every corner and in
+both modes. Both SDCs state it with ``set_max_transition -clock_path``. From release 2.0 the tree is built
+to meet it at SS: the tree builder cuts the wire between any two of its cells at 60 um and aims the register
+pins at 50 ps, and then every tree driver whose input or output pins read over 50 ps on the placement
+estimate takes the next stronger size of its buffer or gate, round after round, since a stronger driver loads
+the net above it. After routing, the routed repair does the same on the extracted wires against 54 ps, and
+its resizing for skew refuses any size that takes a pin of the nets above or below the resized cell over
+that aim. Release 1.4's tree, built before the limit covered the trunk, left up to 82 ps at the inputs of
+its trunk buffers and gates at SS.
+
 The macros are clocked 60 ps ahead of the mean register arrival at SS (about 35 ps at FF). The offset is
 chosen from the macro's timing. Its inputs come from registers in ``sra_sram`` next to it and have about
 200 ps of setup slack to give, while its 50 ps hold time and the clock uncertainty would otherwise be paid
@@ -436,14 +447,21 @@ is built, and afterwards the gate is hung on the tree net whose arrival, with th
 the wire and the buffer, gives the offset. The taps early enough for that are high in the tree and up to
 80 um from the macro. The gate stands at the tap, so that the long wire loads the gate and not the tree
 above the registers, and it drives the wire to one buffer at the macro's clock pin, which loads like fifty
-registers. The gate is sized up to ``ICGx4`` for the wire. A buffer at the tap instead, as the first pass
-had it, left up to 91 ps of slew at the pin at SS, and a buffer at each end made the path too slow for the
-offset. The gate and the buffer keep their places through repair.
+registers. The gate starts as ``ICGx4`` and the buffer as ``BUFx8``, and each takes the next stronger size
+until the slew at the gate's output, at the buffer's input and output and at the macro's 25 fF clock pin
+reads at most 50 ps at SS with the wire counted; the tree stage reports the slew at each macro pin before and
+after. A buffer at the tap instead, as the first pass had it, left up to 91 ps of slew at the pin at SS, and
+a buffer at each end made the path too slow for the offset. The gate and the buffer keep their places
+through repair.
 
 Placement stitches each chain from west to east strips of the layout, before the tree exists. After the
 tree is built the flops of each chain are grouped by the leaf net that clocks them and stitched again, leaf
 after leaf along the strip, so that a shift path between two flops of one leaf sees no skew and needs no
-hold delay. The chain's ports, its clock domain and its flops stay as placed.
+hold delay. A link from one leaf into the next needs hold delay for the time by which the next leaf is
+clocked later, and gains it where the next leaf is clocked earlier. Neighbouring leaves in a chain's order
+are therefore swapped where that lowers the summed cost of the links that change, counting a link's length
+in microns and 4 um for each picosecond by which it runs into a later leaf. The chain's ports, its clock
+domain and its flops stay as placed.
 
 Floorplan
 ---------
@@ -475,7 +493,8 @@ every pin face.
 
 The power grid has M1 and M2 rails, M5, M6 and M7 straps and an M8 and M9 mesh, each layer joined to the
 next. The plan estimated 70 mW for the block. The sign-off's power analysis with the workload's activity at
-TT gives 86.4 mW for release 1.1 (run R20) and gave 141.8 mW for release 1.0 (run R13). The macros take
+TT gives 89.5 mW for release 2.0 (run R40), 86.4 mW for release 1.1 (run R20) and gave 141.8 mW for release
+1.0 (run R13). The macros take
 41.9 mW of it (92.6 mW in release 1.0): the power tables of the memory's Liberty view, 13.9 mW of them on
 the gated clock pins, and the specification's 1.6 mW that the analysis adds to each macro. The drop
 analysis carries the total. The static drop is analysed with each rail fed at points on the M9 straps
@@ -484,14 +503,16 @@ under the pads of a 50 um bump array, against the specification's limit of 3% pe
 Spare cells
 -----------
 
-Release 1.3 places spare cells into release 1.2's routed database, so that a later fix can be made in the
-metal layers alone. They change no function: every spare input is tied low, no spare output drives logic,
-and the spare flops only pass the scan chain through in shift.
+Spare cells let a later fix be made in the metal layers alone. They change no function: every input of a
+spare logic cell and the data input of every spare flop are tied low, no spare output drives logic, and the
+spare flops only pass the scan chain through in shift. Release 1.3 placed them into release 1.2's routed
+database. From release 2.0 the flow places them: after the macros and the floorplan and before global
+placement, so that the placer works round them.
 
 Each cluster holds two scan flops (``SDFHx1``), two each of ``NAND2x1``, ``NOR2x1`` and ``INVx1``, one each
 of ``AOI22x1``, ``OAI22x1``, ``AND2x2``, ``OR2x2`` and ``XOR2x2``, two ``BUFx2``, one ``BUFx4`` and one
-``TIELOx1`` that holds every spare input of the cluster. The cells take the regular threshold (RVT), which
-58,188 of the 79,211 flavoured cells of release 1.2's layout use. The mix is the plan's: the block's control
+``TIELOx1`` that holds every tied input of the cluster. The cells take the threshold flavour that most cells
+of the synthesized netlist use, the regular threshold (RVT). The mix is the plan's: the block's control
 logic is registers with an enable or a clear in front (a flop with AOI22 or OAI22, or NAND and NOR pairs),
 compares and counters (XOR2, AND2, OR2) and read-data multiplexers (AOI22, NAND2), and the buffers drive a
 rewired net across a cluster's reach. The cluster at the AXI4-Lite registers (``u_csr``) holds two
@@ -504,33 +525,32 @@ The cluster stands at the open point nearest the tile's centre. 48 of the 80 til
 in the notch, under the macro rows or in their channels. One more cluster stands at each of ``u_csr``,
 ``u_fit``, the live port registers (``u_axis_in.live_*``), the reference port registers
 (``u_axis_in.ref_*``) and the partial-sum buffer (``u_psum_io``), at the register of the group nearest the
-group's centre. The stage finds every place by querying the floorplan and the netlist, and its cells take
-free sites next to their point with every base cell locked.
+group's centre. Registers have no place before global placement, so a trial global placement, legalized,
+finds these five points and is then cleared. The flow legalizes the cells of each cluster next to its point
+round the trial's cells and fixes them; in run R40 the 903 spare cells of the 53 clusters stood at most 17.4 um from
+their points. Placement writes them to ``spares_plan.csv``.
 
 A spare cell is named ``spare_CLUSTER_TYPE_INDEX``: ``CLUSTER`` is ``rRcC`` for the tile in row R and column
 C from the south-west, or ``csr``, ``fit``, ``live``, ``ref`` or ``psum``; ``TYPE`` is ``sdf`` (``clk`` flop),
 ``lsdf`` (``lite_clk`` flop), ``nand2``, ``nor2``, ``inv``, ``aoi22``, ``oai22``, ``and2``, ``or2``, ``xor2``,
-``bufx2``, ``bufx4`` or ``tielo``. The tie net of a cluster is ``spare_CLUSTER_tie``. Every spare cell and
-tie net is marked don't-touch in the database, so no later repair or optimization changes them.
+``bufx2``, ``bufx4`` or ``tielo``. The tie net of a cluster is ``spare_CLUSTER_tie``. Every spare logic cell
+and tie net is marked don't-touch, so no repair or optimization changes them. The spare flops are not,
+because the tree builder stops on a don't-touch sink; no step sizes or moves them, and the final check
+compares every spare with the plan.
 
-Each spare flop hangs on a leaf of its own clock's ungated tree, chosen among the 24 leaves nearest it,
-with at most three spare flops on a leaf, by the SS arrival nearest the register median. A leaf is taken
-only if, with the added pin and wire, every clock pin on it stays at or under 57 ps of slew at SS (3 ps under
-the design's 60 ps), every path launched from its registers keeps at least 20 ps of setup slack and every
-path captured at them at least 5 ps of hold slack in both modes (design review SP-1 and SP-2). Before
-routing, the change that the pin makes to a leaf's figures is the timer's estimate taken 1.5 times, and a
-leaf whose figures before the change miss a rule by less than 2 ps is not tried. After routing, the rules
-are checked again on the extracted wires, and a leaf that misses gives its spares to other leaves. A flop
-whose cluster point has no such leaf may stand beside the registers of a leaf up to 20 um away; where none
-is within reach, the cluster goes without that flop. The north-east corner, where ``u_psum_io``'s
-registers sit behind clock gates, has no ungated ``clk`` leaf that meets the rules, so the clusters
-``r7c9`` and ``psum`` have no flops.
+A spare flop's clock pin is joined to its clock's port net before the tree is built, so it is a sink of its
+domain's ungated tree from the start and the tree balances it with the registers. Every one of the 108 spare
+flops is clocked, the north-east corner's included, where release 1.3 found no leaf that kept its rules and
+left four out. Placement stitches the spare flops into the chains of their clock like every other scan flop,
+with ``scan_en`` on their scan enable, and the tree stage orders them with their leaves. The clock tree stage
+and scan stitching are the only steps that connect a spare cell.
 
-Each spare flop joins the scan chain of its clock after a flop whose launched paths keep 22 ps of setup,
-because its scan input loads that flop's output. It takes the nearest such flop on its own leaf within 8 um,
-so that neither scan link sees clock skew, and otherwise the nearest of its clock. The flop that followed
-moves behind the spare, which shares that flop's scan enable, and the spare's data input is tied low. Hold
-on the new scan links is repaired with buffers on those links alone.
+``make spares-check`` reads the final database and checks every spare against the plan: the same master,
+place and orientation, fixed, each tied input on its cluster's tie net, no output driving anything but a
+flop's next scan input, a flop's clock on its domain's ungated tree, its scan enable from ``scan_en`` and its
+scan input from its chain neighbour. It writes the spare list (name, master, place, orientation, cluster,
+type, clock, chain and position), which ``make views`` hands off as ``sra_spares.csv``.
+``make spares-check-test`` puts four faults into the database and expects the check to name each.
 
 A metal-only change uses a spare by cutting its inputs from the tie net and wiring them to the new
 function, and a spare flop by rewiring its data input: its clock and scan connections already stand. A
