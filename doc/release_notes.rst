@@ -1,6 +1,100 @@
 Gafftopsail-SRA release notes
 =============================
 
+Release 2.0
+-----------
+
+Release 2.0 is the next tape-out of release 1.4's function, cycle for cycle at the ports: ``ID``
+0x5352_0301, ``QFLOOR`` and ``REJECTS``, ``STATUS[3]`` ``LOST``. Releases 1.2 to 1.4 were made as a chain of
+patched copies on release 1.1's layout. Release 2.0 folds their RTL into ``rtl/`` and builds every layer
+again with one flow on the same outline, macro places and orientations, pins, pin order and layers. RTL
+freeze 2.0 was declared at the fold (commit 3cf7611).
+
+Changes
+~~~~~~~
+
+- RTL: release 1.2's quality floor (``QFLOOR``, the keep bits of the field fit, ``REJECTS``) and release
+  1.4's ``LOST`` and ``ID`` version 3 are ordinary RTL in the modules that own their registers (``sra_csr``,
+  ``sra_fit``, ``sra_acc``, ``sra_axis_in``, ``sra``). The term module of the change in metal and its spare
+  mapping do not carry over. The model, the formal scripts, the bench and the cases are release 1.4's.
+- Lock: the lock holds release 1.4's bench (``tb/sra_tb.sv``) and cases (``tests/cases/``, with
+  ``floors``), equal to what the patches of releases 1.2 and 1.4 made. Releases 1.0 to 1.4 were checked
+  against a lock that held release 1.1's bench; from release 2.0 on the lock holds release 1.4's, so a lock
+  check at a 1.x commit now fails on ``tb/``. Their records and release sign-offs stand.
+- Spare cells are part of the flow: release 1.3's 53 clusters (the grid and the clusters at ``u_csr``,
+  ``u_fit``, the port registers and the partial-sum buffer) are placed and fixed after the floorplan and
+  before global placement, every tied input tied low, every spare flop clocked from its domain's ungated
+  tree and stitched into the chains by placement. All 108 spare flops are clocked, the north-east corner's
+  included, where release 1.3 left four out. ``make spares-check`` checks each spare on the final layout
+  against the plan and writes the spare list, a hand-off view again (specification, Spare cells).
+- Clock trees: both SDCs limit the slew on every clock path to 60 ps (``set_max_transition
+  -clock_path``), and ``make clock-slew`` reads the slew at every pin of both trees at each corner in both
+  modes and fails where one is over. The tree builder cuts wires between tree cells at 60 um, tree drivers
+  are strengthened where a pin reads over 50 ps on the estimate, the macros' gates and tap buffers are sized
+  with their wire and the 25 fF macro pin counted, and the routed repair keeps every tree pin under 54 ps
+  (specification, Clock trees).
+- Margins: hold repair keeps 15 ps of setup (10 before) and the routed repair aims setup at 15 ps, because
+  the input port paths of the partial-sum and stream ports, which hold buffers lengthen, set the worst setup.
+  The chains' leaves are swapped where a scan link runs into a later-clocked leaf.
+- Make and CI: the 1.x chain, ``eco/`` and the tools that served only releases 1.2 to 1.4
+  (``tools/eco_patch.sh``, ``eco_prove.sh``, ``spare_map.sh``, ``spare_prove.sh``) leave main, with the
+  configurations ``signoff/sra_qfloor*.toml``, ``sra_spares*.toml`` and ``sra_lost.toml``. ``make signoff``
+  runs ``signoff/sra.toml`` with the release bars again, and the lock check applies. CI runs one flow through
+  detailed routing with the early run, the layout check, the proof of the last netlist, the clock slew and the
+  spare check. The ``REJECTS`` proof (``make rejects-proof``) and the bench against ten wrong designs of
+  ``LOST`` (``make wrong-designs``) run on the folded RTL.
+- Mutants and coverage were drawn again on the new RTL at the same bars. ``make mutant-proof`` now also
+  proves the survivor that keeps column 0 of ``pending_anchor0`` through a reset equal to the field fit
+  unit under the block's order of windows and strip start, and shows it differing without that order.
+
+Figures
+~~~~~~~
+
+Run R40, ``make signoff`` with ``--record`` from a clean checkout of b3ded2c beside the locked files, ended
+in ``SIGNOFF PASS sra: 28 passed`` (85 minutes). Run R41, the release run from a clean checkout of the release commit
+14793c3 beside the locked files, ended in ``SIGNOFF PASS sra: 29 passed`` with the release bars (lock 3 of
+3, record 21 of 21 against R40's rows, 87 minutes) on a final DEF byte for byte R40's. Against release 1.4 (R37):
+
+- setup +12.9 ps at SS in func (+2.3 ps), hold +13.0 ps at FF in shift (+6.7 ps); every corner and mode
+  keeps at least +10 ps of setup and +5 ps of hold;
+- clock-path slew at most 51.5 ps at any pin of either tree at SS, 0 of 23,821 pins over 60 ps (82.0 ps and
+  36 pins over at SS); ``clk`` skew 22.8 ps at SS (30.1 ps), insertion delay 353.8 ps at SS (324.1 ps);
+- 83,259 cells after routing (81,325), 1,848 clock tree buffers (1,546), 6,245 hold buffers (5,720), of
+  them 1,386 on scan links (1,605); the L 65.95% used (65.32%), SLVT 8.49%;
+- 89.5 mW at TT on the workload (86.9 mW), 12.3 mW of it in the clock trees (10.7 mW); drop 1.78% on
+  VDD and 1.34% on VSS;
+- 903 spare cells with 108 flops, all clocked (899 with 104);
+- CI 16 minutes on a clean clone (19 of 19 steps).
+
+The record of R39 to R41 gives the trials and the full table.
+
+Releases 1.4 (df17858), 1.3 (1622685), 1.2 (708885d), 1.1 (b59443e) and 1.0 (1384de6) stay buildable from
+their commits with ``make signoff``.
+
+Known limits and open items of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Two mutant survivors remain argued and not proved, as in release 1.1. Survivor 96 drops the stall term
+  of ``u_rsmp``'s ``live_rd_en`` (``sra_rsmp.sv``): ``make mutant-proof`` keeps a trace in which it reads
+  the live bank in a stall, so it differs at the unit's read port; the row that it fetches is fetched
+  again after the stall, so it is argued equal at the block's outputs, which no proof covers yet. Survivor
+  108 sets the reset value of ``u_corr``'s ``first_copy`` (``sra_corr.sv``): a k-induction proof under the
+  block's order passed its base case and gave no answer on its induction step within 16 minutes, so it is
+  not in ``make mutant-proof``. No bench stimulus in functional mode is known that would kill either. The
+  proof of survivor 104 holds under an assumed order of windows and strip start after a reset, which the
+  bench's assertions check only in part.
+- The cells after routing rose to 83,259 from release 1.4's 81,325, most of it hold buffers of the input
+  ports and data paths and the clock tree's buffers; the L is 65.95% used against the bound of 66.5%.
+- The chains' leaf swap removed a tenth of the scan-link hold buffers (1,386 against 1,605 in release 1.4).
+  On the second trial of R39, most buffers on scan inputs stood on links within one leaf or between leaves
+  whose clocks at FF differ by under 5 ps, where the scan input's hold time, not the chain's order, needs
+  them.
+- The tree stage leaves 15 pins over its 50 ps aim on the estimate, behind two ``ICGx8DC`` gates that have
+  no stronger size; on the extracted wires they read under 54 ps.
+- ``u_fit``'s ``depth_hold`` clear (``sra_fit.sv``, two lines) is unreachable with one lane group, so line
+  coverage is 99.84%.
+- The DRC deck runs on the windows that the sign-off samples, as in every release.
+
 Release 1.4
 -----------
 

@@ -51,10 +51,15 @@ without tap cells and fill. Utilization is of the L.
    R36 lost-strip trials to 9ae3d7e      1     ECO route     n/a     -211.8 n/a     +8.5    n/a      0   n/a
    R37 make signoff, clean clone 8e64b3e 1     GDS, record   81,325  +2.1   0       +8.5    n/a      0   65.32%
    R38 make signoff, clean clone df17858 1     GDS, release  81,325  +2.1   0       +8.5    n/a      0   65.32%
+   R39 respin trials on the folded RTL   1     GDS, layout   83,259  +15.7  0       +13.2   0        0   65.95%
+   R40 make signoff, clean clone b3ded2c 1     GDS, record   83,259  +15.7  0       +13.2   0        0   65.95%
+   R41 make signoff, clean clone 14793c3 1     GDS, release  83,259  +15.7  0       +13.2   0        0   65.95%
    === ================================= ===== ============= ======= ====== ======= ======= ======== === ===========
 
-R38 is release 1.4, R35 release 1.3, R30 release 1.2, R22 release 1.1 and R13 release 1.0, and their records give the sign-off verdicts and
-figures. R36 to R38 are the lost-strip flag in metal on release 1.3's final database (record of R36 to R38): their
+R41 is release 2.0, R38 release 1.4, R35 release 1.3, R30 release 1.2, R22 release 1.1 and R13 release 1.0, and their records give the sign-off verdicts and
+figures. R39 to R41 are release 2.0, the all-layer respin of release 1.4's function with one flow (record of R39 to
+R41): R39's row is its last trial, whose layout R40 rebuilt, and their slack is the flow's final report.
+R36 to R38 are the lost-strip flag in metal on release 1.3's final database (record of R36 to R38): their
 slack is the change's extracted slack after its route, and R36's setup is its worst trial's. R31 to R35 are the spare cells on release 1.2's ECO database before fill (record of R31 to R35): their
 slack is the stage's extracted slack after its second pass, and their overflow is not reported because the
 incremental global route of the stage reports none. R23 to R30 are the quality floor ECO on R21's routed database before fill (record of R23 to R30):
@@ -80,6 +85,7 @@ The records:
 - `Quality floor ECO of release 1.2 <r23_r30_quality_floor_eco.rst>`_ (R23 to R30)
 - `Spare cells of release 1.3 <r31_r35_spare_cells.rst>`_ (R31 to R35)
 - `Lost-strip flag in metal, release 1.4 <r36_r38_lost_strip.rst>`_ (R36 to R38)
+- `All-layer respin, release 2.0 <r39_r41_respin.rst>`_ (R39 to R41)
 - `CI time with the steps side by side <ci_time.rst>`_ (``make ci``, 64 minutes down to 36)
 
 R5, a first pass through clock trees, routing and GDS on R4's placement with the stages run by hand, reached
@@ -87,7 +93,9 @@ R5, a first pass through clock trees, routing and GDS on R4's placement with the
 and +12.0 ps hold at FF in the func mode. A partial sign-off run on it failed electrical (76 ports without a
 buffer) and slack in shift mode (scan_in hold, up to -82 ps at SS). R5 has no record of its own.
 
-The rows named ``sra-lost`` in ``signoff.csv`` are those of R37, the change's whole sign-off from a clean clone
+The rows named ``sra`` in ``signoff.csv`` are those of R40, release 2.0's whole sign-off from a clean clone with
+``--record``, which R41 compared with; before R40 they held the figures of release 1.1 described below. The
+rows named ``sra-lost`` in ``signoff.csv`` are those of R37, the change's whole sign-off from a clean clone
 with ``--record``, which R38 compared with. The rows named ``sra-spares`` in ``signoff.csv`` are those of R32, the spare cells' whole sign-off with
 ``--record``, which R35 compared with. The rows named ``sra-qfloor`` in ``signoff.csv`` are those of R29, the ECO's whole sign-off on R28's layout
 with ``--record``, which R30 compared with. ``signoff.csv`` holds the figures that the sign-off command wrote (``signoff run signoff/sra.toml
