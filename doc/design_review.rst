@@ -161,7 +161,7 @@ their plusargs (``test=NAME``).
      - A sticky ``LOST`` flag that CLEAR resets cannot name the strip. Strips n and n+1 are both blinks, 698 ns apart. Software reads ``LOST`` after strip n, and strip n+1 ends between that read and the CLEAR that follows it, which erases strip n+1's setting. CLEAR also zeroes ``REJECTS``, which software reads today.
      - moderate
      - ``LOST`` describes the last strip counted in ``STRIPS``: it is loaded at each count with that strip's all-left-out bit, so a read in each strip period names the strip without a CLEAR. CLEAR still zeroes it, and a count in the CLEAR's cycle is counted after it (Interface, Lost strip).
-     - Bench run ``test=tlast`` against the model's rule: strips that leave out 4, 3, 4 and 4 windows read ``LOST`` 1, 0, 1, 1 after each count; CLEAR swept around the counts of eight lost strips, one trial in the count's own cycle, which reads ``LOST`` 1 with ``STRIPS`` 1 and ``REJECTS`` 4; STATUS reads swept around setting and clearing counts. ``make lost-bench-test``: the run fails on each of ten wrong designs, among them a sticky ``LOST``, a CLEAR that wins over the count and a CLEAR that keeps ``LOST`` (10 of 10 caught). R37: bench 16 of 16.
+     - Bench run ``test=tlast`` against the model's rule: strips that leave out 4, 3, 4 and 4 windows read ``LOST`` 1, 0, 1, 1 after each count; CLEAR swept around the counts of eight lost strips, one trial in the count's own cycle, which reads ``LOST`` 1 with ``STRIPS`` 1 and ``REJECTS`` 4; STATUS reads swept around setting and clearing counts. ``make lost-bench-test`` (``make wrong-designs`` from release 2.0): the run fails on each of ten wrong designs, among them a sticky ``LOST``, a CLEAR that wins over the count and a CLEAR that keeps ``LOST`` (10 of 10 caught). R37: bench 16 of 16.
    * - RS-1
      - The lock holds release 1.4's bench, so every landing before the fold fails the lock check. The fold changes ``rtl/``, but the 1.x chain's first step applies release 1.2's patch to a copy of ``rtl/``, which ``patch`` then rejects, and the chain's frozen goals no longer describe release 1.1's database.
      - serious
