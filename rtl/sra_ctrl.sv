@@ -182,9 +182,19 @@ module sra_ctrl (
     end
   end
 
+  // Run the checks only in functional mode, from the unit's first reset after test mode
+  // In test mode the unit runs from the reset pin with its clock gates open, and its reset copy still
+  // holds the pin's level on the first edge after it. The enable feeds only the checks, so synthesis
+  // drops it.
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    checks_on <= ~test_mode & (checks_on | ~rst_n_core);
+  end
+
   // Check that the binned first row is queued by the cycle after beat 0
   always_ff @(posedge clk) begin
-    if (rst_n_core & y_valid & y_first) begin
+    if (rst_n_core & checks_on & ~test_mode & y_valid & y_first) begin
       assert (live_primed)
         else $error("live beat 0 accepted before the first reference row reached the correlator");
     end

@@ -704,11 +704,21 @@ module sra_fit #(
     end
   end
 
+  // Run the checks only in functional mode, from the unit's first reset after test mode
+  // In test mode the unit runs from the reset pin with its clock gates open, and its reset copy still
+  // holds the pin's level on the first edge after it. The enable feeds only the checks, so synthesis
+  // drops it.
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    checks_on <= ~test_mode & (checks_on | ~rst_n_core);
+  end
+
   // Check that window 3 completes the field of its own strip before row 160 reads it
   // Its peak must also come before the next strip's beat 0, which replaces the strip record and the gain
   // copy (the bank flips with every strip).
   always_ff @(posedge clk) begin
-    if (rst_n_core) begin
+    if (rst_n_core & checks_on & ~test_mode) begin
       if (start) begin
         assert (!(pk_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | s6_valid | s7_valid))
           else $error("strip started while a window was still in the fit");

@@ -69,11 +69,21 @@ module sra_strip_buf (
     end
   end
 
+  // Run the checks only in functional mode, from the unit's first reset after test mode
+  // In test mode the unit runs from the reset pin with its clock gates open, and its reset copy still
+  // holds the pin's level on the first edge after it. The enable feeds only the checks, so synthesis
+  // drops it.
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    checks_on <= ~test_mode & (checks_on | ~rst_n_core);
+  end
+
   // Check that no macro sees a write and a read in one cycle
   // The back end starts a strip in the cycle after live beat 511, so its first reads of a bank trail the
   // last writes into it by only a few cycles.
   always_ff @(posedge clk) begin
-    if (rst_n_core) begin
+    if (rst_n_core & checks_on & ~test_mode) begin
       for (int bank = 0; bank < 2; bank++) begin
         for (int column = 0; column < 4; column++) begin
           assert (!(live_we[bank][column] & live_rd_en[column] & (live_rd_bank == 1'(bank))))
