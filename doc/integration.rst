@@ -73,7 +73,7 @@ Stream sources
 
 The reference strip for a position must arrive before the live strip, and the block stalls the live stream
 until it is complete. The live stream also stalls at its last beat until the previous strip's partial sums
-have left on ``m_psum`` and four partial sums of the current strip are buffered. A partial-sum source that
+have left on ``m_psum`` and the first four beats of partial sums of the current strip are buffered. A partial-sum source that
 waits for the live strip to finish before it sends partial sums therefore deadlocks the block: send the
 strip's partial sums as soon as the block accepts them.
 

@@ -88,7 +88,7 @@ The n-th live strip after the core reset is registered against the n-th referenc
 takes the n-th strip of partial sums. You can send the reference stream up to two strips ahead of the live
 stream, and the partial sums up to eight beats ahead of the output. Live beat 0 waits until its reference
 strip is complete, and live beat 511 waits until every output beat of the previous strip has been accepted
-and the first four partial sums of this strip are buffered. So the live stream stalls when the reference
+and the first four beats of partial sums of this strip are buffered. So the live stream stalls when the reference
 or the partial sums are late, and the output of a strip never depends on partial sums of a later one.
 
 The fit turnaround, from the cycle in which live beat 511 is accepted to the cycle in which the strip's first
@@ -96,15 +96,17 @@ The fit turnaround, from the cycle in which live beat 511 is accepted to the cyc
 plus the turnaround with one lane group, as built, and 513 cycles plus the turnaround with two.
 
 ``tlast`` is checked, never obeyed. A ``tlast`` that is set on a beat other than 511, or clear on beat 511,
-sets the stream's error flag in ``STATUS``. The block still counts 512 beats to a strip.
+sets the stream's error flag in ``STATUS`` in the cycle after the beat is accepted. The block still counts
+512 beats to a strip.
 
 Register map
 ------------
 
-The AXI4-Lite slave decodes byte addresses 0x000 to 0xFFF with 32-bit registers on word addresses. Every
-response is OKAY. Reads of unmapped addresses return 0 and writes to them are ignored. Byte strobes are
+The AXI4-Lite slave decodes byte addresses 0x000 to 0xFFF with 32-bit registers on word addresses. Address
+bits [1:0] are ignored. Every response is OKAY. Reads of unmapped addresses return 0 and writes to them are ignored. Byte strobes are
 honoured. The slave takes one write and one read at a time. The write address and data may come in either
-order, and the response follows once both have been accepted.
+order, and the response follows once both have been accepted. Bits outside the listed fields read 0 and are
+not stored.
 
 .. table:: Registers
 
@@ -123,8 +125,9 @@ order, and the response follows once both have been accepted.
    0x024         QFLOOR   RW     0            [7:0] quality floor: a window with q[w] below it is not
                                               accumulated
    0x028         REJECTS  RO     0            windows not accumulated, modulo 2^32
-   0x100 + 4i    GAIN0-15 RW     16*i         [8:0] gain of quality band i, 256 = 1; writes above 256
-                                              are stored as 256
+   0x100 + 4i    GAIN0-15 RW     16*i         [8:0] gain of quality band i, 256 = 1; a write whose
+                                              32-bit value, after the byte strobes, is above 256 stores
+                                              256
    ============= ======== ====== ============ ==========================================================
 
 The ID register reads 0x5352_0302 with two lane groups and 0x5352_0301 with one. Release 1.4 reads
@@ -132,7 +135,8 @@ version 3. Releases 1.2 and 1.3 read version 2 and have no ``LOST`` (``STATUS[3]
 and earlier read version 1 and have no ``QFLOOR`` or ``REJECTS``, whose addresses then read 0.
 
 ``STATUS``, ``STRIPS``, ``FIT``, ``OFFSET`` and ``REJECTS`` belong to the core clock and are reset by
-``rst_n``. ``GAIN`` and ``QFLOOR`` belong to ``lite_clk`` and are reset by ``lite_rst_n``.
+``rst_n``. ``FIT`` and ``OFFSET`` load one ``clk`` cycle before the strip's first ``m_psum`` beat is valid,
+with either lane count. ``GAIN`` and ``QFLOOR`` belong to ``lite_clk`` and are reset by ``lite_rst_n``.
 
 Quality floor
 ~~~~~~~~~~~~~
@@ -162,6 +166,8 @@ Commands
 
 RESTART makes the next strip start a frame, as if its header had ``sof`` set. CLEAR sets the ``STATUS``
 flags (``LOST`` too), ``STRIPS`` and ``REJECTS`` to zero. Each command takes effect exactly once, however the two clocks are phased.
+A CLEAR acts on the first ``clk`` edge after its ``bvalid`` rises, so a read accepted once ``bvalid`` has
+risen reads the cleared values.
 
 Where requests meet
 -------------------
@@ -173,9 +179,9 @@ Where requests meet
    ======================================== =========================================================
    GAIN write and a strip's fit             Each strip takes a copy of the table in the cycle after the
                                             one in which its beat 0 is accepted and uses it for all four
-                                            windows. A write whose response is given before that
-                                            cycle is in the copy. A write whose response is given after
-                                            it is used from the next strip. Within the one ``lite_clk``
+                                            windows. A write whose ``bvalid`` rises before that cycle
+                                            is in the copy. A write whose ``bvalid`` rises after it is
+                                            used from the next strip. Within the one ``lite_clk``
                                             cycle around it, the order is free.
    RESTART and a strip's beat 0             The same rule as a GAIN write: the strip whose beat 0 is
                                             accepted after the response starts a frame, and only that
@@ -191,10 +197,11 @@ Where requests meet
    STATUS read in the cycle of a LOST event The read returns ``LOST`` of the strip before or of the
                                             strip just counted, with the error flags of the same cycle,
                                             never a mix.
-   ``rst_n`` alone during traffic           ``LOST`` reads 0 from the reset on until the next strip is
-                                            counted, as the other core registers do.
-   Read and write of one register           The read returns the value before the write when both are
-   in the same ``lite_clk`` cycle           accepted in the same cycle.
+   ``rst_n`` alone during traffic           ``LOST`` reads 0 from the second ``clk`` edge after ``rst_n``
+                                            falls until the next strip is counted, as the other core
+                                            registers do.
+   Read and write of one register           A read returns the value before any write that is accepted
+                                            in its own ``lite_clk`` cycle or later.
    Read of FIT, OFFSET, STRIPS or REJECTS   Each register returns the old or the new value, never a mix
    during a commit or a count               of the two. Four FIT reads may straddle a commit.
    Reference write and correlator read      Never in one bank at once: a reference strip is written only
@@ -209,7 +216,8 @@ Resets
 Each reset is asserted asynchronously and must stay low for at least four rising edges of its own clock
 (``rst_n`` four ``clk`` edges, ``lite_rst_n`` four ``lite_clk`` edges). That covers the clock gate's latch
 cycle and the synchronous reset of every pipeline register. The block leaves reset three rising edges of the
-clock after the reset pin rises, and its ready outputs rise on the fourth. Ready and valid outputs of a
+clock after the reset pin rises, and its ready outputs rise on the fourth (``s_live_tready`` once live beat 0
+may be accepted). Ready and valid outputs of a
 domain are low from the moment its reset is asserted until then, so no transfer completes on a port while
 the logic behind it is in reset. The first transfer may be offered in the first cycle after the domain
 leaves reset.

@@ -224,7 +224,7 @@ backpressure, and with it the strip period given under Throughput.
    one row of all four reference macros a cycle. Beat 0 is accepted once priming is done. A header that is
    offered later than the previous strip's turnaround allows stalls beat 0 for the rest of the priming.
 3. Live beat 511 of strip n waits until every beat of strip n-1 has been accepted on ``m_psum`` and at least
-   four partial sums of strip n are buffered from ``s_psum``. Strip n then starts in a resampler that is
+   the first four beats of partial sums of strip n are buffered from ``s_psum``. Strip n then starts in a resampler that is
    idle, its first output beat meets an empty output path, and the live bank of strip n-1 is free for strip
    n+1.
 
