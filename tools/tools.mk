@@ -187,6 +187,62 @@ xsim: FORCE
 	    grep -v '^ *Time:' $(XSIM_DIR)/$$start.log | tail -2; \
 	done
 
+# Test mode spells during strip traffic, each followed by a checked run of a case from reset
+# TEST_MODE_RTL may name a folder whose sources take the place of the RTL files of the same name. The first
+# error ends the run, so an assertion of the RTL leaves no PASS line.
+TEST_MODE_DIR := build/test_mode
+TEST_MODE_RTL ?=
+TEST_MODE_SEED ?= 1
+test_mode_sources = for file in $(RTL_FILES); do \
+        if [ -n "$(1)" ] && [ -f "$(1)/$$(basename $$file)" ]; then echo "$(1)/$$(basename $$file)"; else echo "$$file"; fi; \
+    done
+test_mode_run = sources=$$($(call test_mode_sources,$(2))); \
+    timeout 300 $(SIM) $$sources $(BENCH_MODEL) -v $(KIT_SEQ_MODEL) tests/test_mode_tb.sv \
+    --top test_mode_tb -nospecify --timescale 1ns/1ps --threads 2 --build-threads 2 --stop-after-errors 1 \
+    +seed=$(TEST_MODE_SEED) $(3) > $(1) 2>&1
+
+test-mode-sim: FORCE
+	@mkdir -p $(TEST_MODE_DIR)
+	@if [ -n "$(TEST_MODE_RTL)" ]; then \
+	    replaced=$$($(call test_mode_sources,$(TEST_MODE_RTL)) | grep '^$(TEST_MODE_RTL)/' | tr '\n' ' ' || true); \
+	    [ -n "$$replaced" ] || { echo "$(TEST_MODE_RTL) holds no source of $(RTL_LIST)"; exit 1; }; \
+	    echo "test mode simulation with $$replaced"; \
+	fi
+	@echo "test mode simulation, seed $(TEST_MODE_SEED), log in $(TEST_MODE_DIR)/sim.log"
+	@$(call test_mode_run,$(TEST_MODE_DIR)/sim.log,$(TEST_MODE_RTL)) \
+	    && tail -1 $(TEST_MODE_DIR)/sim.log | grep -qx PASS \
+	    || { grep -v '^ *Time:' $(TEST_MODE_DIR)/sim.log | tail -20; exit 1; }
+	@grep -v '^ *Time:' $(TEST_MODE_DIR)/sim.log | tail -3
+
+# The same run with units whose assertions are enabled by the unit's reset alone, which must end on one of them
+# The faulty copies come from the sources with the test mode terms taken out of each check's enable. The whole
+# run must stop in sra_fit at its first spell, and its second spell alone must stop in sra_strip_buf.
+TEST_MODE_FAULT_UNITS := sra_ctrl sra_strip_buf sra_fit
+TEST_MODE_FAULT_DIR := $(TEST_MODE_DIR)/fault
+TEST_MODE_FAULT_RUNS := all:sra_fit 1:sra_strip_buf
+
+test-mode-sim-fault: FORCE
+	@rm -rf $(TEST_MODE_FAULT_DIR) && mkdir -p $(TEST_MODE_FAULT_DIR)/rtl
+	@for unit in $(TEST_MODE_FAULT_UNITS); do \
+	    sed 's/rst_n_core & checks_on & ~test_mode/rst_n_core/' rtl/$$unit.sv > $(TEST_MODE_FAULT_DIR)/rtl/$$unit.sv; \
+	    ! cmp -s rtl/$$unit.sv $(TEST_MODE_FAULT_DIR)/rtl/$$unit.sv \
+	        || { echo "rtl/$$unit.sv holds no check enabled by checks_on and test_mode"; exit 1; }; \
+	done
+	@for run in $(TEST_MODE_FAULT_RUNS); do \
+	    spell=$${run%%:*}; unit=$${run#*:}; log=$(TEST_MODE_FAULT_DIR)/$$spell.log; \
+	    echo "test mode simulation with checks of $(TEST_MODE_FAULT_UNITS) enabled by reset alone," \
+	        "$$([ $$spell = all ] && echo every spell || echo spell $$spell alone), which must fail in $$unit"; \
+	    if $(call test_mode_run,$$log,$(TEST_MODE_FAULT_DIR)/rtl,$$([ $$spell = all ] || echo +spell=$$spell)); then \
+	        echo "the run passed with the faulty units"; grep -v '^ *Time:' $$log | tail -3; exit 1; \
+	    fi; \
+	    grep -qE "^ERROR: $(TEST_MODE_FAULT_DIR)/rtl/$$unit\.sv:[0-9]+: " $$log && ! tail -1 $$log | grep -qx PASS \
+	        || { echo "the run failed without an assertion of $$unit"; grep -v '^ *Time:' $$log | tail -20; exit 1; }; \
+	    grep -E 'spell [0-9]+ .* entered|^ERROR: ' $$log | tail -2; \
+	done
+	@echo "test mode simulation failed on the assertions, as it must"
+
+.PHONY: test-mode-sim test-mode-sim-fault
+
 # Scan shift simulation of the stitched netlist through every chain, ending with the leave-test-mode step
 SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 SCAN_DIR := build/scan
