@@ -46,10 +46,23 @@ with no slower an edge than the SDC's driving cell gives (20 ps at SS), or time 
 against the limit at the top.
 
 The crossing paths leave this much room for skew between the pins. If ``lite_clk`` arrives later than
-``clk``, the hold slack of the paths from ``clk`` to ``lite_clk`` (28.4 ps at FF in R21) is spent first. If
-it arrives earlier, the hold slack of the paths from ``lite_clk`` to ``clk`` (30.8 ps at FF) is. Keep the
-two pins within 20 ps of each other at every corner, which leaves about 8 ps of the block's own hold
-margin.
+``clk``, the hold slack of the paths from ``clk`` to ``lite_clk`` is spent first. If it arrives earlier, the
+hold slack of the paths from ``lite_clk`` to ``clk`` is. The table gives the worst of each on release 2.0's
+final layout with the sign-off's extraction (run R42, ``make crossing-slack``), the same in ``func`` and
+``shift``.
+
+.. table:: Worst hold slack of the crossing paths (ps, run R42)
+
+   ========================= ====== ====== ======
+   paths                     SS     TT     FF
+   ========================= ====== ====== ======
+   ``clk`` to ``lite_clk``   66.0   45.5   31.2
+   ``lite_clk`` to ``clk``   92.4   50.3   27.7
+   ========================= ====== ====== ======
+
+Keep the two pins within 20 ps of each other at every corner. That leaves 7.7 ps of hold slack on the paths
+from ``lite_clk`` to ``clk`` at FF and 11.2 ps the other way, above the block's 5 ps hold margin. The setup
+slack of the crossing paths, 90.2 ps or more at SS, is not the limit.
 
 Port budgets
 ------------

@@ -283,7 +283,9 @@ either side is in reset and for one receiver cycle after it.
 
 ``test_mode`` bypasses the synchronizers and holds their flops in reset, so the block leaves test mode in
 reset. Its units come out of reset three cycles after ``test_mode`` falls, and the ready outputs rise one
-cycle later.
+cycle later. The assertions of the RTL check the functional mode alone. In test mode the units run from the
+reset pins with every clock gate open, so each unit's assertions are off while ``test_mode`` is 1 and until
+the unit has been reset after it.
 
 .. table:: Modes
 
