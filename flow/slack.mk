@@ -38,3 +38,37 @@ $(SLACK_TABLE): $(SLACK_STEPS) $(TURNAROUND_FIGURE) scripts/slack_table.py
 $(SLACK_REPORT): $(SLACK_TABLE) ;
 
 slack-table: $(SLACK_TABLE)
+
+# Slack between clk and lite_clk, each mode and corner in a session of its own
+# The parasitics are the sign-off's own extraction of each corner, from a run folder given as CROSSING_RUN.
+CROSSING_RUN ?= build/signoff-layout
+CROSSING_WORK = $(FLOW_DIR)/crossing
+CROSSING_REPORT = $(FLOW_DIR)/reports/crossing_slack.rpt
+crossing_libs_SS = $(LIB_SS)
+crossing_libs_TT = $(LIB_TT)
+crossing_libs_FF = $(LIB_FF)
+crossing_sdc_func = $(FUNC_SDC)
+crossing_sdc_shift = $(SHIFT_SDC)
+
+.PHONY: crossing-slack
+
+crossing-slack:
+	@mkdir -p $(CROSSING_WORK) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@for mode in func shift; do for corner in SS TT FF; do \
+	    spef=$(CROSSING_RUN)/parasitics/$$corner.spef; table=$(CROSSING_WORK)/$${mode}_$$corner.tsv; \
+	    log=$(FLOW_DIR)/logs/crossing_$${mode}_$$corner.log; \
+	    test -s $$spef || { echo "crossing slack: $$spef is missing"; exit 1; }; \
+	    rm -f $$table; \
+	    case $$corner in SS) libs="$(crossing_libs_SS)";; TT) libs="$(crossing_libs_TT)";; FF) libs="$(crossing_libs_FF)";; esac; \
+	    sdc=$$([ $$mode = func ] && echo $(crossing_sdc_func) || echo $(crossing_sdc_shift)); \
+	    CROSSING_MODE=$$mode CROSSING_CORNER=$$corner CROSSING_LIBS="$$libs" CROSSING_SPEF=$$spef \
+	        CROSSING_SDC=$$sdc CROSSING_OUT=$$table $(PNR) flow/crossing_slack.tcl > $$log 2>&1 \
+	        || { grep -E "^crossing:|ERROR|Error" $$log | tail -20; exit 1; }; \
+	    test $$(wc -l < $$table) -eq 4 || { echo "crossing slack: $$table has not four rows"; exit 1; }; \
+	    grep "^crossing: $$mode $$corner " $$log; \
+	done; done
+	@{ printf "mode\tcorner\tlaunch\tcapture\tcheck\tslack_ps\tstartpoint\tendpoint\n"; \
+	   cat $(CROSSING_WORK)/func_SS.tsv $(CROSSING_WORK)/func_TT.tsv $(CROSSING_WORK)/func_FF.tsv \
+	       $(CROSSING_WORK)/shift_SS.tsv $(CROSSING_WORK)/shift_TT.tsv $(CROSSING_WORK)/shift_FF.tsv; } \
+	    > $(CROSSING_REPORT)
+	@echo "crossing slack: $(CROSSING_REPORT)"
