@@ -88,8 +88,9 @@ include formal/formal.mk
 -include flow/power.mk
 
 help:
-	@echo "targets: model model-test lists bench xsim synth equiv sim floorplan place cts route eco final check"
-	@echo "         scan-sim final-checks clock-slew spares-check equiv-final views slack-table cell-classes early layout-signoff signoff ci"
+	@echo "targets: model model-test lists bench xsim test-mode-sim test-mode-sim-fault synth equiv sim floorplan place cts"
+	@echo "         route eco final check scan-sim final-checks clock-slew spares-check equiv-final views slack-table cell-classes"
+	@echo "         early layout-signoff signoff ci"
 	@echo "         mutant-proof rejects-proof wrong-designs power-report shift-power"
 
 # Reference model
@@ -143,8 +144,8 @@ layout-signoff: final
 
 # Full sign-off, from the sources to GDS, with the design's own checks beside it
 # Every check runs, and the target fails if any of them failed.
-OWN_CHECKS := check final-checks clock-slew spares-check spares-check-test scan-sim xsim equiv-final views cell-classes \
-              mutant-proof rejects-proof wrong-designs
+OWN_CHECKS := check final-checks clock-slew spares-check spares-check-test scan-sim xsim test-mode-sim test-mode-sim-fault \
+              equiv-final views cell-classes mutant-proof rejects-proof wrong-designs
 
 # The release bars hold every check of the whole run, so the whole run is made with them.
 SIGNOFF_RELEASE := --release
@@ -166,8 +167,9 @@ wrong-designs:
 # Continuous integration
 # Every step runs and reports, with its own log in build/ci/. A step whose inputs failed is counted as
 # failed without running.
-CI_STEPS := lists bench mutant-proof rejects-proof wrong-designs model-test xsim synth equiv floorplan place early \
-            check final equiv-final clock-slew spares-check spares-check-test
+CI_STEPS := lists bench mutant-proof rejects-proof wrong-designs model-test xsim test-mode-sim test-mode-sim-fault \
+            synth equiv floorplan place early check final layout-signoff equiv-final clock-slew spares-check \
+            spares-check-test
 CI_DIR := build/ci
 CI_RESULTS := $(CI_DIR)/results.txt
 
@@ -178,6 +180,7 @@ ci_needs.place := floorplan
 ci_needs.early := place
 ci_needs.check := place
 ci_needs.final := place
+ci_needs.layout-signoff := final
 ci_needs.equiv-final := final
 ci_needs.clock-slew := final
 ci_needs.spares-check := final
@@ -189,9 +192,9 @@ ci_needs.spares-check-test := final
 # The flow stages take 8 threads, sign-off and equivalence 4 and the simulator 2 or 3, so the three tracks
 # ask for at most 16 at once.
 CI_TRACKS := checks layout side
-ci_track.checks := lists model-test xsim bench mutant-proof
+ci_track.checks := lists model-test xsim test-mode-sim test-mode-sim-fault bench mutant-proof
 ci_track.layout := synth floorplan place final equiv-final
-ci_track.side := rejects-proof wrong-designs equiv check early clock-slew spares-check spares-check-test
+ci_track.side := rejects-proof wrong-designs equiv check early layout-signoff clock-slew spares-check spares-check-test
 
 ci_tracked := $(foreach track,$(CI_TRACKS),$(ci_track.$(track)))
 ifneq ($(sort $(ci_tracked)),$(sort $(CI_STEPS)))
