@@ -188,13 +188,16 @@ ci_needs.spares-check-test := final
 
 # Tracks
 # The steps of a track run one after another and the tracks side by side. The layout track holds the
-# flow from synthesis to the final layout, and the proof of its netlist follows it.
-# The flow stages take 8 threads, sign-off and equivalence 4 and the simulator 2 or 3, so the three tracks
-# ask for at most 16 at once.
+# flow from synthesis to the final layout, and the proof of its netlist and the checks of the final layout
+# follow it. The layout sign-off, the longest step, starts in the side track once the final layout exists.
+# It gets 6 threads, so that its six timing sessions run in one round before the two constraint audits,
+# which take one thread each. The flow stages take 8 threads, equivalence 4 and the simulator 2 or 3, so
+# the tracks ask for at most 17 at once, while the clock slew check runs beside those sessions.
 CI_TRACKS := checks layout side
 ci_track.checks := lists model-test xsim test-mode-sim test-mode-sim-fault bench mutant-proof
-ci_track.layout := synth floorplan place final equiv-final
-ci_track.side := rejects-proof wrong-designs equiv check early layout-signoff clock-slew spares-check spares-check-test
+ci_track.layout := synth floorplan place final equiv-final clock-slew spares-check spares-check-test
+ci_track.side := rejects-proof wrong-designs equiv check early layout-signoff
+ci_vars.layout-signoff := SIGNOFF_THREADS=6
 
 ci_tracked := $(foreach track,$(CI_TRACKS),$(ci_track.$(track)))
 ifneq ($(sort $(ci_tracked)),$(sort $(CI_STEPS)))
