@@ -48,8 +48,9 @@ against the limit at the top.
 The crossing paths leave this much room for skew between the pins. If ``lite_clk`` arrives later than
 ``clk``, the hold slack of the paths from ``clk`` to ``lite_clk`` is spent first. If it arrives earlier, the
 hold slack of the paths from ``lite_clk`` to ``clk`` is. The table gives the worst of each on release 2.0's
-final layout with the sign-off's extraction (run R42, ``make crossing-slack``), the same in ``func`` and
-``shift``.
+final layout with the sign-off's extraction, the same in ``func`` and ``shift`` (run R42, ``make
+crossing-slack``, one corner a session, whose worst slack of the whole block lies within 0.6 ps of the
+sign-off's).
 
 .. table:: Worst hold slack of the crossing paths (ps, run R42)
 
