@@ -230,6 +230,7 @@ module test_mode_tb;
   int     register_reads;
   int     reads_cut;
   int     handshake_checks;
+  int     enable_checks;
   int     spells_run;
 
   int unsigned rng;
@@ -273,6 +274,16 @@ module test_mode_tb;
   function automatic int due_before(spell_t spell);
     if (spell.anchor == ON_OUTPUT) return spell.strip * BEATS + spell.beat;
     return spell.strip >= 2 ? (spell.strip - 1) * BEATS : 0;
+  endfunction
+
+  // Check the enables of the units' assertions, which must be off in a spell and on once a round runs
+  function automatic void check_enables(bit expected, string when);
+    logic [2:0] enables;
+    enables = {dut.u_ctrl.checks_on, dut.u_strip_buf.checks_on, dut.u_fit.checks_on};
+    enable_checks++;
+    if (enables !== {3{expected}}) begin
+      fail($sformatf("%s: assertion enables of u_ctrl, u_strip_buf, u_fit read %b, expected %b", when, enables, {3{expected}}));
+    end
   endfunction
 
   function automatic bit core_active();
@@ -613,6 +624,7 @@ module test_mode_tb;
       end
       SPELL: begin
         spell_cycle++;
+        if (spell_cycle >= 2) check_enables(1'b0, $sformatf("spell %0d, cycle %0d", spell_index, spell_cycle));
         if (spell_cycle == SPELL_CYCLES) leave_spell();
       end
       PIN_RESET: begin
@@ -623,6 +635,7 @@ module test_mode_tb;
           phase = FLOW;
           last_progress = cycle;
           $display("test_mode: cycle %0d: round %0d starts from reset", cycle, round);
+          check_enables(1'b1, $sformatf("round %0d out of reset", round));
         end
       end
       default: ;
@@ -651,10 +664,11 @@ module test_mode_tb;
   task automatic finish_run();
     $display("test_mode: %0d of %0d spells, %0d rounds, %0d strips and %0d m_psum beats compared (%0d due), %0d mismatches",
              spells_run, spells.size(), round, strips_compared, beats_compared, beats_due, mismatches);
-    $display("test_mode: %0d register reads, %0d cut by spells, %0d reset handshake checks, %0d errors",
-             register_reads, reads_cut, handshake_checks, errors);
+    $display("test_mode: %0d register reads, %0d cut by spells, %0d reset handshake checks, %0d assertion enable checks, %0d errors",
+             register_reads, reads_cut, handshake_checks, enable_checks, errors);
     if (mismatches > 0) fail($sformatf("%0d m_psum beats differ from the case", mismatches));
     if (beats_compared < beats_due) fail($sformatf("only %0d m_psum beats compared, %0d due", beats_compared, beats_due));
+    if (enable_checks < round) fail($sformatf("only %0d checks of the assertion enables in %0d rounds", enable_checks, round));
     if (errors == 0) begin
       $display("PASS");
     end else begin
