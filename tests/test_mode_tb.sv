@@ -277,13 +277,16 @@ module test_mode_tb;
   endfunction
 
   // Check the enables of the units' assertions, which must be off in a spell and on once a round runs
+  // NO_ENABLE_READS leaves the reads out, for units that have no such enable.
   function automatic void check_enables(bit expected, string when);
+`ifndef NO_ENABLE_READS
     logic [2:0] enables;
     enables = {dut.u_ctrl.checks_on, dut.u_strip_buf.checks_on, dut.u_fit.checks_on};
     enable_checks++;
     if (enables !== {3{expected}}) begin
       fail($sformatf("%s: assertion enables of u_ctrl, u_strip_buf, u_fit read %b, expected %b", when, enables, {3{expected}}));
     end
+`endif
   endfunction
 
   function automatic bit core_active();
@@ -668,7 +671,11 @@ module test_mode_tb;
              register_reads, reads_cut, handshake_checks, enable_checks, errors);
     if (mismatches > 0) fail($sformatf("%0d m_psum beats differ from the case", mismatches));
     if (beats_compared < beats_due) fail($sformatf("only %0d m_psum beats compared, %0d due", beats_compared, beats_due));
+`ifndef NO_ENABLE_READS
     if (enable_checks < round) fail($sformatf("only %0d checks of the assertion enables in %0d rounds", enable_checks, round));
+`else
+    $display("test_mode: assertion enables not read");
+`endif
     if (errors == 0) begin
       $display("PASS");
     end else begin
