@@ -189,17 +189,19 @@ xsim: FORCE
 
 # Test mode spells during strip traffic, each followed by a checked run of a case from reset
 # TEST_MODE_RTL may name a folder whose sources take the place of the RTL files of the same name. The first
-# error ends the run, so an assertion of the RTL leaves no PASS line.
+# error ends the run, so an assertion of the RTL leaves no PASS line. TEST_MODE_DEFINES=NO_ENABLE_READS runs
+# the bench on units without the assertion enables, such as those of release 2.0.
 TEST_MODE_DIR := build/test_mode
 TEST_MODE_RTL ?=
 TEST_MODE_SEED ?= 1
+TEST_MODE_DEFINES ?=
 test_mode_sources = for file in $(RTL_FILES); do \
         if [ -n "$(1)" ] && [ -f "$(1)/$$(basename $$file)" ]; then echo "$(1)/$$(basename $$file)"; else echo "$$file"; fi; \
     done
 test_mode_run = sources=$$($(call test_mode_sources,$(2))); \
     timeout 300 $(SIM) $$sources $(BENCH_MODEL) -v $(KIT_SEQ_MODEL) tests/test_mode_tb.sv \
     --top test_mode_tb -nospecify --timescale 1ns/1ps --threads 2 --build-threads 2 --stop-after-errors 1 \
-    +seed=$(TEST_MODE_SEED) $(3) > $(1) 2>&1
+    $(addprefix -D ,$(TEST_MODE_DEFINES)) +seed=$(TEST_MODE_SEED) $(3) > $(1) 2>&1
 
 test-mode-sim: FORCE
 	@mkdir -p $(TEST_MODE_DIR)
