@@ -255,7 +255,7 @@ ci:
 	    result=$$(cat $(CI_DIR)/$$step.result 2> /dev/null || echo "FAIL $$step 0 no result"); \
 	    read -r verdict name seconds detail <<< "$$result"; \
 	    echo "$$verdict $$name" >> $(CI_RESULTS); \
-	    printf "%-15s %s %5d s%s\n" $$name $$verdict $$seconds "$${detail:+  $$detail}"; \
+	    printf "%-19s %s %5d s%s\n" $$name $$verdict $$seconds "$${detail:+  $$detail}"; \
 	done; \
 	passed=$$(grep -c '^PASS' $(CI_RESULTS) || true); failed=$$(grep -c '^FAIL' $(CI_RESULTS) || true); \
 	echo "$$passed passed, $$failed failed"; \
