@@ -170,8 +170,8 @@ their plusargs (``test=NAME``).
    * - RS-2
      - Keeping the metal-change steps with a CI test on release 2.0's final database tests build scripts, and that database exists only after fill, outside CI's flow.
      - moderate
-     - The metal-change steps leave main with the rest of the 1.x ``eco/`` scripts; a later metal fix writes its own on release 2.0's signed-off database.
-     - README and release notes give the commit and run from which each of releases 1.0 to 1.4 is built.
+     - The metal-change steps leave make and CI with the rest of the 1.x ``eco/`` scripts, which stay in the tree and run at df17858 (release 1.4); a later metal fix writes its own on the signed-off database.
+     - README and release notes give the commit and run from which each release is built, and the commit at which the chain's scripts run.
    * - RS-3
      - Tying every spare input low ties a spare flop's clock, scan enable and scan input too. The flop is then no clock sink, and with its scan enable at 0 it loads 0 on every shift cycle, so the scan shift simulation reads zeros behind it.
      - moderate

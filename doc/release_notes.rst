@@ -1,6 +1,50 @@
 Gafftopsail-SRA release notes
 =============================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the RTL's assertions turned off in test mode. Its netlist and layout are
+release 2.0's: the synthesized netlist and the final DEF are byte for byte the same, and the synthesized
+netlist is proved equal to the new RTL. The hand-off views of release 2.0 stand.
+
+Changes
+~~~~~~~
+
+- RTL: the assertions of ``sra_ctrl``, ``sra_strip_buf`` and ``sra_fit`` check the functional mode alone.
+  Each unit's are off while ``test_mode`` is 1 and until the unit has been reset after it (specification,
+  Clocks, resets and modes). Before, an RTL simulation of the block or of the chip that used test mode
+  stopped on them while the block behaved as documented. Assertions are not synthesized, so no cell changed.
+- Tests: ``make test-mode-sim`` enters test mode at 38 points of strip traffic and checks the block from
+  reset after each spell. ``make test-mode-sim-fault`` runs it on copies of the three units with each check
+  enabled by reset alone, and requires it to stop on their assertions. Both run in CI and in ``make
+  signoff``.
+- CI: the sign-off's layout and timing checks run on the final layout again (``make layout-signoff``), so
+  negative slack in any mode at any corner, a router DRC violation or an unrouted net fails CI unless
+  ``signoff/pending`` lists it. CI takes 47 minutes, over its aim of about 30.
+- The ECO chain of releases 1.2 to 1.4 (``eco/``, the drivers in ``tools/`` and the configurations of the
+  patched copies) is back in the tree, outside the build and CI. It runs at commit df17858.
+- Documents: the interface and integration notes say what the RTL does at twelve places where a reader had to
+  guess. The 20 ps allowed between the ``clk`` and ``lite_clk`` pins is restated from the crossing paths'
+  hold slack on release 2.0's layout (``make crossing-slack``, run R42): 27.7 ps at worst, at FF.
+
+Figures
+~~~~~~~
+
+Run R43, ``make signoff`` with the release bars from a clean checkout of the release commit a3c7f5e beside
+the locked files, ended in ``SIGNOFF PASS sra: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (106 minutes, lock 3 of 3, record 21 of 21 against R40's
+rows) on a final DEF byte for byte R40's. Every figure of release 2.0 holds unchanged. The record of R42 and
+R43 gives the runs.
+
+Known limits and open items of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Those of release 2.0, below.
+- CI misses its aim of about 30 minutes by the layout sign-off's constraint audits.
+- The test mode bench cannot see an assertion itself. It relies on the simulator stopping at the first
+  error, which ``make test-mode-sim`` asks for. It reads the units' assertion enables by their hierarchical
+  names, off in each spell and on in each round after it, so a renamed enable fails it.
+
 Release 2.0
 -----------
 

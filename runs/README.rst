@@ -54,10 +54,14 @@ without tap cells and fill. Utilization is of the L.
    R39 respin trials on the folded RTL   1     GDS, layout   83,259  +15.7  0       +13.2   0        0   65.95%
    R40 make signoff, clean clone b3ded2c 1     GDS, record   83,259  +15.7  0       +13.2   0        0   65.95%
    R41 make signoff, clean clone 14793c3 1     GDS, release  83,259  +15.7  0       +13.2   0        0   65.95%
+   R42 release 2.0 rebuilt, RTL f5d4287  1     GDS, layout   83,259  +15.7  0       +13.2   0        0   65.95%
+   R43 make signoff, clean clone a3c7f5e 1     GDS, release  83,259  +15.7  0       +13.2   0        0   65.95%
    === ================================= ===== ============= ======= ====== ======= ======= ======== === ===========
 
-R41 is release 2.0, R38 release 1.4, R35 release 1.3, R30 release 1.2, R22 release 1.1 and R13 release 1.0, and their records give the sign-off verdicts and
-figures. R39 to R41 are release 2.0, the all-layer respin of release 1.4's function with one flow (record of R39 to
+R43 is release 2.1, R41 release 2.0, R38 release 1.4, R35 release 1.3, R30 release 1.2, R22 release 1.1 and R13 release 1.0, and their records give the sign-off verdicts and
+figures. R42 and R43 are release 2.1, release 2.0's layout with the RTL's assertions off in test mode
+(record of R42 and R43): R42 rebuilt release 2.0's layout in the working build and showed it unchanged by
+the new RTL, and its layout sign-off checks and crossing slack were measured there. R39 to R41 are release 2.0, the all-layer respin of release 1.4's function with one flow (record of R39 to
 R41): R39's row is its last trial, whose layout R40 rebuilt, and their slack is the flow's final report.
 R36 to R38 are the lost-strip flag in metal on release 1.3's final database (record of R36 to R38): their
 slack is the change's extracted slack after its route, and R36's setup is its worst trial's. R31 to R35 are the spare cells on release 1.2's ECO database before fill (record of R31 to R35): their
@@ -86,6 +90,7 @@ The records:
 - `Spare cells of release 1.3 <r31_r35_spare_cells.rst>`_ (R31 to R35)
 - `Lost-strip flag in metal, release 1.4 <r36_r38_lost_strip.rst>`_ (R36 to R38)
 - `All-layer respin, release 2.0 <r39_r41_respin.rst>`_ (R39 to R41)
+- `Checks off in test mode and CI on the routed layout, release 2.1 <r42_r43_test_mode.rst>`_ (R42, R43)
 - `CI time with the steps side by side <ci_time.rst>`_ (``make ci``, 64 minutes down to 36)
 
 R5, a first pass through clock trees, routing and GDS on R4's placement with the stages run by hand, reached

@@ -8,7 +8,16 @@ measurement, into 32-bit partial sums. It is one flat ASAP7 block at 1.5 GHz wit
 
 <img src="runs/img/r40_spares_small.png" width="420" alt="Layout of sra, release 2.0: the L outline with its sixteen macros in blue, the standard cells in grey, and the 53 clusters of spare cells in red frames with the point that placement chose for each as a yellow cross">
 
-**Status: release 2.0, signed off.** Release 2.0 is the next tape-out of release 1.4's function, cycle for cycle
+**Status: release 2.1, signed off.** Release 2.1 is release 2.0 with the RTL's assertions turned off in test
+mode, on the same netlist and layout: the synthesized netlist and the final DEF are byte for byte release
+2.0's, and the synthesized netlist is proved equal to the new RTL. Run R43, `make signoff` with the release
+bars from a clean checkout of the release commit a3c7f5e beside the locked files, ended in
+`SIGNOFF PASS sra: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (106 minutes), with the lock check 3 of 3 and the record check 21 of 21 against R40's
+rows. Its sign-off figures equal R40's, so the table below gives R40's figures for both releases, with the
+rows that release 2.1 added or changed marked R43 or CI. CI judges the routed layout's slack again (see
+Building and testing).
+
+Release 2.0 is the next tape-out of release 1.4's function, cycle for cycle
 at the ports: `ID` 0x5352_0301, `QFLOOR` and `REJECTS`, `STATUS[3]` `LOST`. The quality floor and the
 lost-strip flag, which releases 1.2 and 1.4 added as ECOs, are ordinary RTL in the modules that own their
 registers, and one flow builds every layer again on release 1.1's outline, macro places and pins. The flow
@@ -19,19 +28,19 @@ and it builds a clock tree that keeps every pin of both trees, trunk and gates i
 `SIGNOFF PASS sra: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (85 minutes). Run R41, `make signoff` with the release bars from a clean checkout of the release commit 14793c3
 beside the locked files, ended in `SIGNOFF PASS sra: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
 (87 minutes), with the lock check 3 of 3 and the record check 21 of 21 against R40's rows, on a final DEF
-byte for byte R40's. Later commits change the documents, the records, the power report's classes and the
-pictures, not the build of the sign-off. [signoff/pending](signoff/pending) is empty. Two
+byte for byte R40's. [signoff/pending](signoff/pending) is empty. Two
 mutant survivors stay argued and not proved, and the other open items are listed in the
 [release notes](doc/release_notes.rst).
 
 RTL freeze 2.0 was declared at the fold, commit 3cf7611: the RTL of releases 1.2 and 1.4 as ordinary RTL.
-A later change of `rtl/` needs a reason from a report, a review or a failing test. The lock holds release
+A later change of `rtl/` needs a reason from a report, a review or a failing test. Release 2.1's change
+(commit f5d4287) came from a failing test: the test mode bench stops on the RTL's assertions without it. The lock holds release
 1.4's bench and cases since release 2.0, so the lock check of a 1.x commit now fails on `tb/`; releases 1.0
 to 1.4 were checked against release 1.1's bench, and their sign-offs stand as recorded.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off with the release bars, lock applied | SIGNOFF PASS | R40 with `--record`: `SIGNOFF PASS sra: 28 passed` (lock 3 of 3 beside the locked files); R41 with the release bars: `SIGNOFF PASS sra: 29 passed` (lock 3 of 3, record 21 of 21) | R40, R41 |
+| sign-off with the release bars, lock applied | SIGNOFF PASS | release 2.1, R43: `SIGNOFF PASS sra: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (lock 3 of 3, record 21 of 21); release 2.0, R40 with `--record`: `SIGNOFF PASS sra: 28 passed` and R41: `SIGNOFF PASS sra: 29 passed` | R43, R40, R41 |
 | function of release 1.4, cycle for cycle at the ports | `ID` 0x5352_0301, `QFLOOR`, `REJECTS`, `LOST` | locked bench 16 of 16; 10 of 10 wrong designs of `LOST` and `ID` caught; `REJECTS` add proved for every start value, three broken adds rejected; synthesized and final netlists proved equal to the RTL; sign-off equiv 6 of 6, rtl 7 of 7 | R40 |
 | clock | 1.5 GHz (0.666667 ns) | setup +12.9 ps in sign-off (func, SS) | R40 |
 | setup and hold in func and shift at SS, FF and TT, extracted | setup at least +10 ps, hold at least +5 ps | setup +12.9 ps (func SS; +92.0 TT, +129.6 FF; shift +2,558 ps and more); hold +13.0 ps (shift FF; func FF +14.2, TT +17.9, SS +25.8); slack 39 of 39 | R40 |
@@ -55,9 +64,10 @@ to 1.4 were checked against release 1.1's bench, and their sign-offs stand as re
 | spare cells | release 1.3's clusters, every spare flop clocked and chained | 903 cells in 53 clusters, all 108 flops on their ungated trees and chains; spare check 0 misses; the list handed off | R40 |
 | scan shift through every chain, then leave test mode | pass | 16 of 16 chains, spare flops in | R40 |
 | four-state reset simulation | no control output unknown | pass, from a functional start and from test mode | R40 |
+| RTL simulation through test mode | no assertion fires, every output right after the reset | 38 of 38 spells of test mode during strip traffic, 19,861 beats and 1,402 register reads compared, 0 mismatches; the run with checks enabled by reset alone stops on `sra_fit`'s and `sra_strip_buf`'s assertions | R43 |
 | gate-level simulation | pass | 24 of 24 runs from four starts, synthesized and final netlists | R40 |
 | hand-off views | GDS, netlist, SPEF, abstract, Liberty at SS, TT and FF, SDC by mode, clone map, stage slack table, spare list | all written from R40's database and read back | R40 |
-| CI | about 30 minutes | 16 minutes, 19 of 19, on a clean clone of 3f9d745 | CI |
+| CI | about 30 minutes, judging the routed layout's slack | 47 minutes, 22 of 22, on a clean clone of fd469c1, 30 of them in the layout sign-off: **aim missed by 17 minutes** | CI |
 
 The runs and their records are in [runs/](runs/README.rst). The hand-off (`make views`) holds the GDS,
 netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, the SDC of each mode, the clone map, the stage
@@ -85,12 +95,16 @@ the L gives on the netlist of the freeze as placed with scan flops, and the flow
 
 Releases 1.2 to 1.4 were made on release 1.1's layout as a chain of patched copies: the quality floor as a
 functional ECO on the routed database (1.2), spare cells placed into that ECO's database (1.3) and the
-lost-strip flag in metal on the spare cells (1.4). Release 2.0 folds their RTL into `rtl/` and drops the
-chain, its `eco/` scripts and the drivers in `tools/` that served it, the metal-change steps (matching,
-mapping onto spares, proof) among them. A later metal fix writes its own steps on release 2.0's signed-off
-database, with release 1.4's as the pattern. Each release stays buildable from its commit with `make
-signoff` there: release 1.4 from df17858 (run R38), 1.3 from 1622685 (R35), 1.2 from 708885d (R30), 1.1
-from b59443e (R22) and 1.0 from 1384de6 (R13). Their records and the release notes give their figures.
+lost-strip flag in metal on the spare cells (1.4). Release 2.0 folds their RTL into `rtl/` and builds
+every layer again, so the make and CI of main no longer run the chain. Its scripts and patches stay in the
+tree, outside the build and CI: [eco/](eco/README.rst), the drivers `tools/eco_patch.sh`,
+`tools/eco_prove.sh`, `tools/spare_map.sh` and `tools/spare_prove.sh`, and the configurations
+`signoff/sra_qfloor.toml`, `signoff/sra_qfloor_frozen.toml`, `signoff/sra_spares.toml`,
+`signoff/sra_spares_frozen.toml` and `signoff/sra_lost.toml`. They run from commit df17858 (release 1.4),
+whose Makefile includes them. Each release stays buildable from its commit with `make signoff` there:
+release 2.1 from a3c7f5e (run R43), 2.0 from 14793c3 (R41), 1.4 from df17858 (R38), 1.3 from 1622685
+(R35), 1.2 from 708885d (R30), 1.1 from b59443e (R22) and 1.0 from 1384de6 (R13). Their records and the
+release notes give their figures.
 
 ## Documents
 
@@ -105,17 +119,27 @@ from b59443e (R22) and 1.0 from 1384de6 (R13). Their records and the release not
 
 The test command is `make ci`, which `.ci/run` calls. It runs the lock and the locked bench with the
 sign-off's mutant and coverage checks, the mutant proofs, the `REJECTS` proof with its broken adds, the bench
-against wrong designs of `LOST`, the model's self-test and the four-state reset simulation; synthesis and
-its equivalence proof; the floorplan and placement at full size, the early sign-off run on the placed design
-and the layout check; the flow through the clock tree, routing, the routed repair, fill and GDS; and on the
-final layout the proof of its netlist, the clock slew at every tree pin and the spare check with its test.
-It prints `N passed, N failed`.
+against wrong designs of `LOST`, the model's self-test, the four-state reset simulation and the test mode
+simulation with its run on faulty units; synthesis and its equivalence proof; the floorplan and placement
+at full size, the early sign-off run on the placed design and the layout check; the flow through the clock
+tree, routing, the routed repair, fill and GDS; and on the final layout the sign-off's layout and timing
+checks (`make layout-signoff`: placement, macros, grid, routing, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions), the proof of its netlist, the clock slew at every tree pin and the
+spare check with its test. It prints `N passed, N failed`.
+
+CI therefore fails on negative setup, hold, recovery, removal, gating or pulse-width slack of the routed
+layout in any mode at any corner, on a router DRC violation, an open or a short, and on an unconstrained
+path, unless [signoff/pending](signoff/pending) lists it. It does not run the sign-off's checks gatesim,
+size, equiv, rtl, structure, crossings, power, ir, drc, lvs, goals and record, which `make signoff` runs;
+the project's own proofs of the synthesized and final netlists run in CI.
 
 The steps run in three tracks side by side: the bench checks with the proofs, the layout flow, and the
 proofs and checks beside the flow. A step starts once the steps whose results it reads have passed, and a
 step whose inputs failed is counted as failed without running. Each step writes its own log in `build/ci/`,
 which `make ci` prints when the step ends, and a table of every step's result and time closes the run.
-`.ci/run` on a clean clone of 3f9d745 passed 19 of 19 in 16 minutes, beside run R41's sign-off.
+`.ci/run` on a clean clone of fd469c1 with an empty home passed 22 of 22 in 47 minutes, with nothing else
+running on the machine. The layout sign-off takes 30 minutes of it, most of them in its two constraint
+audits, so CI misses its aim of about 30 minutes by 17.
 
 | command | result |
 |---|---|
@@ -127,6 +151,8 @@ which `make ci` prints when the step ends, and a table of every step's result an
 | `make clock-slew` | the slew at every pin of both clock trees, in each mode and at each corner, against 60 ps (`build/flow/reports/clock_slew.rpt`) |
 | `make spares-check`, `make spares-check-test` | every spare cell of the final layout against the plan, with its ties, clock and chain, and the spare list (`build/flow/spares.csv`); the same check on a layout with four faults, each of which it must name |
 | `make scan-sim`, `make xsim` | scan shift simulation of the final netlist, four-state reset simulation |
+| `make test-mode-sim`, `make test-mode-sim-fault` | test mode spells during strip traffic, each followed by a run of the short case from reset that is compared beat by beat and register by register; the same run on copies of the units whose checks are enabled by reset alone, which must fail on their assertions |
+| `make crossing-slack` | worst setup and hold slack between `clk` and `lite_clk`, each mode and corner in a session of its own, with the parasitics of a sign-off run (`CROSSING_RUN`, by default `build/signoff-layout`) |
 | `make views` | the hand-off views in `build/views/`: abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, the SDC of each mode, the clone map, the stage slack table and the spare list, read back, compared with flat timing and checked |
 | `make slack-table` | the stage slack table of the turnaround chain, window 3 and the pixel path (`build/views/sra_slack.rst`) |
 | `make cell-classes` | the final cells counted by class, and the hold buffers by endpoint and mode |
@@ -142,7 +168,7 @@ which `make ci` prints when the step ends, and a table of every step's result an
 | `make signoff` | the flow, the design's own checks and views, then the whole sign-off of `signoff/sra.toml` with the release bars |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and is not
-committed. `make signoff` from a clean checkout took 85 minutes on R40 (106 on R37 for release 1.4's chain, 65 on R22 for release 1.1).
+committed. `make signoff` from a clean checkout took 106 minutes on R43, beside a CI run (85 on R40, 106 on R37 for release 1.4's chain, 65 on R22 for release 1.1).
 
 The project needs the installed sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), Verilator, Yosys and SymbiYosys (the
@@ -157,11 +183,12 @@ no copy of its checks.
 | `rtl/` | SystemVerilog RTL, one module per file, `rtl/files.f` |
 | `tb/` | the top-level testbench and the macro's simulation model |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/` | generated cases (`tests/cases/`), the four-state reset and scan shift benches |
+| `tests/` | generated cases (`tests/cases/`), the four-state reset, test mode and scan shift benches |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, pins, power grid, spare cells, scan, placement, clock tree, routing, routed repair, fill, view, check and picture scripts |
 | `formal/` | the unit-level proofs of surviving mutants, with their miters and clock gate model, and the proof of the `REJECTS` add with its broken adds |
 | `scripts/` | layout check, scan chain tracer, ROM generator, view check, pin comparison, spare picture, the bench against wrong designs |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configuration, locked limits, pending items; the configurations of releases 1.2 to 1.4's patched copies |
+| `eco/` | the ECO chain of releases 1.2 to 1.4, outside the build; it runs at df17858 |
 | `tools/` | everything that names a particular tool |
 | `runs/` | run table and records |
