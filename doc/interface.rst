@@ -147,14 +147,14 @@ before, so with ``QFLOOR`` at 0 every output equals that of release 1.1. The flo
 only: the field fit, its recursion and the ``FIT`` registers keep the raw quality. Each strip takes a copy of
 ``QFLOOR`` together with its copy of the gain table and uses it for all four windows.
 
-``REJECTS`` adds the number of windows that a strip left out (0 to 4) in the cycle in which the strip's last
+``REJECTS`` adds the number of windows that a strip left out (0 to 4) in the cycle after the strip's last
 ``m_psum`` beat is accepted, the event that ``STRIPS`` counts. CLEAR sets it to zero.
 
 Lost strip
 ~~~~~~~~~~
 
 ``STATUS[3]`` ``LOST`` (release 1.4) belongs to the core clock and is reset by ``rst_n``. Unlike the sticky
-error flags in bits 2 to 0, it describes one strip: it is loaded in the cycle in which a strip's last
+error flags in bits 2 to 0, it describes one strip: it is loaded in the cycle after the strip's last
 ``m_psum`` beat is accepted, the event that counts ``STRIPS`` and ``REJECTS``, with whether that strip left
 out all four windows. A ``STATUS`` read within each strip period therefore names the strip without a CLEAR.
 A strip with fewer than four windows left out sets it to 0. CLEAR sets it to 0 as it does the other flags,
